@@ -7,6 +7,7 @@ module bpc_async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             test_enable,
   input  logic             wr_push,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -18,6 +19,7 @@ module bpc_async_fifo #(
 );
 
   logic [7:0][WIDTH-1:0] words;
+  logic                  words_clk;
 
   logic [3:0] write_count;
   logic [3:0] write_next;
@@ -37,13 +39,28 @@ module bpc_async_fifo #(
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      words <= '0;
       write_count <= '0;
       write_gray <= '0;
     end else if (wr_push & ~wr_full) begin
-      words[write_count[2:0]] <= wr_data;
       write_count <= write_next;
       write_gray <= write_next ^ (write_next >> 1);
+    end
+  end
+
+  // The words are clocked only while a push is offered, so an idle link
+  // leaves them still. The full flag stays out of the enable to keep it short.
+  bpc_clock_gate u_words_gate (
+    .clk         (wr_clk),
+    .enable      (wr_push),
+    .test_enable (test_enable),
+    .gated_clk   (words_clk)
+  );
+
+  always_ff @(posedge words_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      words <= '0;
+    end else if (~wr_full) begin
+      words[write_count[2:0]] <= wr_data;
     end
   end
 

@@ -2,6 +2,7 @@
 
 module bpc_config (
   input  logic        clk,
+  input  logic        clk_bus,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -90,7 +91,7 @@ module bpc_config (
 
   // register banks
   bpc_clock_gate control_gate (
-    .clk         (clk),
+    .clk         (clk_bus),
     .enable      (write_select[ADDR_CONTROL]),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
@@ -105,7 +106,7 @@ module bpc_config (
   end
 
   bpc_clock_gate harmonic_gate (
-    .clk         (clk),
+    .clk         (clk_bus),
     .enable      (write_select[ADDR_HARMONIC]),
     .test_enable (scan_en),
     .gated_clk   (harmonic_clk)
@@ -120,7 +121,7 @@ module bpc_config (
   end
 
   bpc_clock_gate window_gate (
-    .clk         (clk),
+    .clk         (clk_bus),
     .enable      (write_select[ADDR_WINDOW_PHASE]),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
@@ -135,7 +136,7 @@ module bpc_config (
   end
 
   bpc_clock_gate threshold_gate (
-    .clk         (clk),
+    .clk         (clk_bus),
     .enable      (write_select[ADDR_MAG_THRESHOLD]),
     .test_enable (scan_en),
     .gated_clk   (threshold_clk)
@@ -150,7 +151,7 @@ module bpc_config (
   end
 
   bpc_clock_gate bunches_gate (
-    .clk         (clk),
+    .clk         (clk_bus),
     .enable      (write_select[ADDR_BUNCH_ENABLE]),
     .test_enable (scan_en),
     .gated_clk   (bunches_clk)
@@ -165,7 +166,7 @@ module bpc_config (
   end
 
   bpc_clock_gate radial_minimum_gate (
-    .clk         (clk),
+    .clk         (clk_bus),
     .enable      (write_select[ADDR_RADIAL_MIN]),
     .test_enable (scan_en),
     .gated_clk   (radial_minimum_clk)
@@ -180,7 +181,7 @@ module bpc_config (
   end
 
   bpc_clock_gate dds_control_gate (
-    .clk         (clk),
+    .clk         (clk_bus),
     .enable      (write_select[ADDR_DDS_CONTROL]),
     .test_enable (scan_en),
     .gated_clk   (dds_control_clk)
@@ -195,7 +196,7 @@ module bpc_config (
   end
 
   bpc_clock_gate prescale_gate (
-    .clk         (clk),
+    .clk         (clk_bus),
     .enable      (write_select[ADDR_RAMP_PRESCALE]),
     .test_enable (scan_en),
     .gated_clk   (prescale_clk)
@@ -252,7 +253,7 @@ module bpc_config (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_bus or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
     end else if (reg_read & in_range) begin

@@ -9,6 +9,7 @@ module bpc_fir
 (
   input  logic                   clk,
   input  logic                   clk_filt,
+  input  logic                   clk_bus,
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   reg_write,
@@ -116,7 +117,7 @@ module bpc_fir
     logic [CW-1:0] row;
 
     bpc_clock_gate u_gate (
-      .clk(clk),
+      .clk(clk_bus),
       .enable(reg_write & coefficient_hit & (reg_addr[5:0] == 6'(a))),
       .test_enable(scan_en),
       .gated_clk(row_clock)
@@ -139,7 +140,7 @@ module bpc_fir
   assign cycles_hit = reg_addr == 8'h31;
   assign runs_hit = reg_addr == 8'h32;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_filt or negedge rst_n) begin
     if (!rst_n) begin
       filter_cycles <= '0;
     end else if (reg_write & cycles_hit) begin
@@ -149,7 +150,7 @@ module bpc_fir
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_filt or negedge rst_n) begin
     if (!rst_n) begin
       filter_runs <= '0;
     end else if (reg_write & runs_hit) begin
@@ -159,7 +160,7 @@ module bpc_fir
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_bus or negedge rst_n) begin
     if (!rst_n) begin
       fir_reg_rdata <= '0;
     end else if (reg_read & coefficient_hit) begin
@@ -189,7 +190,7 @@ module bpc_fir
   // Active bank, copied whole by a commit. A run starting in the swap cycle
   // fetches its first coefficients one cycle later, so it sees the new set.
   bpc_clock_gate u_active_gate (
-    .clk(clk),
+    .clk(clk_filt),
     .enable(swap),
     .test_enable(scan_en),
     .gated_clk(active_clock)
@@ -373,7 +374,8 @@ module bpc_fir
     end
   end
 
-  // Clock request
-  assign filter_clock_enable = detector_enable | phase_loop_enable | filter_request | run_active | waiting | fetch_valid | operand_valid | partial_valid | product_valid | accumulator_last | result_valid | gain_busy;
+  // Clock request. The active bank gate and the throughput counters hang on
+  // this clock, so a commit and a register write turn it on as well.
+  assign filter_clock_enable = detector_enable | phase_loop_enable | filter_request | run_active | waiting | fetch_valid | operand_valid | partial_valid | product_valid | accumulator_last | result_valid | gain_busy | commit | commit_pending | reg_write;
 
 endmodule

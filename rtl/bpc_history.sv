@@ -9,6 +9,7 @@ module bpc_history
   import bpc_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    clk_hist,
   input  logic                    rst_n,
   input  logic                    history_write,
   input  logic [3:0]              history_bunch,
@@ -16,6 +17,7 @@ module bpc_history
   input  logic                    phase_loop_enable,
   input  logic [15:0]             bunch_enable,
   input  logic                    bist_active,
+  input  logic                    reg_access_seen,
   input  logic                    filter_read,
   input  logic [8:0]              filter_address0,
   input  logic [8:0]              filter_address1,
@@ -41,7 +43,8 @@ module bpc_history
   input  logic                    mbist_port_b,
   input  logic                    mbist_check,
   input  logic                    mbist_expect,
-  output logic [1:0]              mbist_fail
+  output logic [1:0]              mbist_fail,
+  output logic                    history_clock_enable
 );
 
   localparam logic [3:0] TARGET = 4'd6;
@@ -97,7 +100,7 @@ module bpc_history
   assign write_collision = filter_read & (filter_address[candidate_slot[0]] == candidate_address);
   assign write_now = candidate & ~mbist_hold & ~write_collision;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_hist or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       pending_bunch <= '0;
@@ -118,7 +121,7 @@ module bpc_history
   end
 
   // Slots and valid counts
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_hist or negedge rst_n) begin
     if (!rst_n) begin
       phase_loop_enable_seen <= 1'b0;
       bunch_enable_seen <= '0;
@@ -136,7 +139,7 @@ module bpc_history
   // counts as the first valid one.
   assign count_before = clear_count[candidate_bunch] ? '0 : valid_count[candidate_bunch];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_hist or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
       valid_count <= '0;
@@ -166,7 +169,7 @@ module bpc_history
   assign read_collision = filter_read & (filter_address[read_macro] == read_address);
   assign read_now = link_read & ~read_issued & ~read_returned & ~candidate & ~mbist_hold & ~read_collision;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_hist or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 1'b0;
       read_issued_macro <= 1'b0;
@@ -181,7 +184,7 @@ module bpc_history
   end
 
   // Port A read data, registered straight from the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_hist or negedge rst_n) begin
     if (!rst_n) begin
       link_data <= '0;
     end else begin
@@ -198,6 +201,10 @@ module bpc_history
   assign port_a_data = {{(32-SAMPLE_WIDTH){candidate_sample[SAMPLE_WIDTH-1]}}, candidate_sample};
   assign port_a_enable[0] = write_now ? ~candidate_slot[0] : read_now & ~read_macro;
   assign port_a_enable[1] = write_now ? candidate_slot[0] : read_now & read_macro;
+
+  // Clock request. A write, a held write, a link access, BIST and the cycle
+  // after a register access, in which the enables seen here may change.
+  assign history_clock_enable = history_write | pending | tbl_req | read_issued | read_returned | bist_active | reg_access_seen;
 
   // Macros
   for (genvar m = 0; m < 2; m++) begin : g_macro

@@ -10,6 +10,7 @@ module bpc_link (
   input  logic        link_clk,
   input  logic        link_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [15:0] link_rx_data,
   input  logic        link_rx_last,
   input  logic        link_rx_valid,
@@ -162,16 +163,17 @@ module bpc_link (
   bpc_async_fifo #(
     .WIDTH (17)
   ) u_rx_fifo (
-    .wr_clk   (link_clk),
-    .wr_rst_n (link_side_rst_n),
-    .wr_push  (rx_push),
-    .wr_data  ({link_rx_last, link_rx_data}),
-    .wr_full  (rx_full),
-    .rd_clk   (clk),
-    .rd_rst_n (core_side_rst_n),
-    .rd_pop   (rx_pop),
-    .rd_data  (rx_word),
-    .rd_empty (rx_empty)
+    .wr_clk      (link_clk),
+    .wr_rst_n    (link_side_rst_n),
+    .test_enable (scan_en),
+    .wr_push     (rx_push),
+    .wr_data     ({link_rx_last, link_rx_data}),
+    .wr_full     (rx_full),
+    .rd_clk      (clk),
+    .rd_rst_n    (core_side_rst_n),
+    .rd_pop      (rx_pop),
+    .rd_data     (rx_word),
+    .rd_empty    (rx_empty)
   );
 
   // transmit framing, with the pins driven from link_clk registers
@@ -216,16 +218,17 @@ module bpc_link (
   bpc_async_fifo #(
     .WIDTH (17)
   ) u_tx_fifo (
-    .wr_clk   (clk),
-    .wr_rst_n (core_side_rst_n),
-    .wr_push  (tx_push),
-    .wr_data  (tx_word),
-    .wr_full  (tx_full),
-    .rd_clk   (link_clk),
-    .rd_rst_n (link_side_rst_n),
-    .rd_pop   (tx_pop),
-    .rd_data  (tx_head),
-    .rd_empty (tx_empty)
+    .wr_clk      (clk),
+    .wr_rst_n    (core_side_rst_n),
+    .test_enable (scan_en),
+    .wr_push     (tx_push),
+    .wr_data     (tx_word),
+    .wr_full     (tx_full),
+    .rd_clk      (link_clk),
+    .rd_rst_n    (link_side_rst_n),
+    .rd_pop      (tx_pop),
+    .rd_data     (tx_head),
+    .rd_empty    (tx_empty)
   );
 
   // core side

@@ -9,6 +9,7 @@ module bpc_phase_gain
 (
   input  logic                    clk,
   input  logic                    clk_filt,
+  input  logic                    clk_bus,
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    reg_write,
@@ -91,7 +92,7 @@ module bpc_phase_gain
     logic [15:0] value;
 
     bpc_clock_gate u_gate (
-      .clk(clk),
+      .clk(clk_bus),
       .enable(reg_write & (reg_addr == 8'h10 + 8'(b))),
       .test_enable(scan_en),
       .gated_clk(gain_clock)
@@ -165,7 +166,7 @@ module bpc_phase_gain
     assign stored_load[b] = zero ? (value != '0) : update;
 
     bpc_clock_gate u_gate (
-      .clk(clk),
+      .clk(clk_filt),
       .enable(stored_load[b]),
       .test_enable(scan_en),
       .gated_clk(stored_clock)
@@ -291,7 +292,7 @@ module bpc_phase_gain
   assign gain_busy = result_valid | scale_valid | scaled_valid | settle_start | (settle_count != '0);
 
   // Register reads
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_bus or negedge rst_n) begin
     if (!rst_n) begin
       gain_reg_rdata <= '0;
     end else if (!reg_read) begin

@@ -139,10 +139,19 @@ module kenitra_bpc
   logic filter_clock_enable;
   logic radial_clock_enable;
   logic [5:0] ramp_clock_enable;
+  logic history_clock_enable;
+  logic bus_clock_enable;
+  logic reg_access_seen;
+  logic sum_clock_enable;
+  logic sum_wake;
+  logic [1:0] sum_wake_seen;
   logic clk_det;
   logic clk_filt;
   logic clk_rad;
   logic clk_ramp;
+  logic clk_hist;
+  logic clk_bus;
+  logic clk_sum;
 
   bpc_clock_gate u_gate_detector (
     .clk         (clk),
@@ -172,6 +181,55 @@ module kenitra_bpc
     .gated_clk   (clk_ramp)
   );
 
+  bpc_clock_gate u_gate_history (
+    .clk         (clk),
+    .enable      (history_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_hist)
+  );
+
+  // Register banks and read data run on the bus clock. It stays on for one
+  // cycle after each access, so read data returns to zero and units that
+  // watch a configuration register see it change.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reg_access_seen <= 1'b0;
+    end else begin
+      reg_access_seen <= reg_write | reg_read;
+    end
+  end
+
+  assign bus_clock_enable = reg_write | reg_read | reg_access_seen;
+
+  bpc_clock_gate u_gate_bus (
+    .clk         (clk),
+    .enable      (bus_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_bus)
+  );
+
+  // The frequency sum is two register stages deep, so it is clocked for two
+  // cycles after any clock of its inputs (filter, radial loop, ramps and a
+  // register write) was on.
+  assign sum_wake = filter_clock_enable | radial_clock_enable | (|ramp_clock_enable) | reg_write;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sum_wake_seen <= '0;
+    end else begin
+      sum_wake_seen <= {sum_wake_seen[0], sum_wake};
+    end
+  end
+
+  assign sum_clock_enable = |sum_wake_seen;
+
+  bpc_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (sum_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sum)
+  );
+
   // Link
   bpc_link u_link (
     .clk            (clk),
@@ -179,6 +237,7 @@ module kenitra_bpc
     .link_clk       (link_clk),
     .link_rst_n     (link_rst_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .link_rx_data   (link_rx_data),
     .link_rx_last   (link_rx_last),
     .link_rx_valid  (link_rx_valid),
@@ -211,6 +270,7 @@ module kenitra_bpc
   // Configuration registers
   bpc_config u_config (
     .clk                (clk),
+    .clk_bus            (clk_bus),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .reg_write          (reg_write),
@@ -303,7 +363,7 @@ module kenitra_bpc
   assign dds_ramp[3] = ramp_value[3];
 
   bpc_freq_sum u_freq_sum (
-    .clk                (clk),
+    .clk                (clk_sum),
     .rst_n              (core_rst_n),
     .phase_loop_enable  (phase_loop_enable),
     .radial_loop_enable (radial_loop_enable),
@@ -404,40 +464,43 @@ module kenitra_bpc
   logic [6:0]              filter_count;
 
   bpc_history u_history (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .history_write     (history_write),
-    .history_bunch     (history_bunch),
-    .history_sample    (history_sample),
-    .phase_loop_enable (phase_loop_enable),
-    .bunch_enable      (bunch_enable),
-    .bist_active       (bist_active),
-    .filter_read       (filter_read),
-    .filter_address0   (filter_address0),
-    .filter_address1   (filter_address1),
-    .filter_data0      (filter_data0),
-    .filter_data1      (filter_data1),
-    .filter_request    (filter_request),
-    .filter_bunch      (filter_bunch),
-    .filter_slot       (filter_slot),
-    .filter_count      (filter_count),
-    .tbl_req           (tbl_req),
-    .tbl_write         (tbl_write),
-    .tbl_target        (tbl_target),
-    .tbl_addr          (tbl_addr),
-    .history_tbl_ack   (history_tbl_ack),
-    .history_tbl_rdata (history_tbl_rdata),
-    .mbist_hold        (mbist_hold),
-    .mbist_enable      (mbist_enable),
-    .mbist_men         (mbist_men),
-    .mbist_wen         (mbist_wen),
-    .mbist_ren         (mbist_ren),
-    .mbist_addr        (mbist_addr),
-    .mbist_data        (mbist_data),
-    .mbist_port_b      (mbist_port_b),
-    .mbist_check       (mbist_check),
-    .mbist_expect      (mbist_expect),
-    .mbist_fail        (mbist_fail[7:6])
+    .clk                  (clk),
+    .clk_hist             (clk_hist),
+    .rst_n                (core_rst_n),
+    .history_write        (history_write),
+    .history_bunch        (history_bunch),
+    .history_sample       (history_sample),
+    .phase_loop_enable    (phase_loop_enable),
+    .bunch_enable         (bunch_enable),
+    .bist_active          (bist_active),
+    .reg_access_seen      (reg_access_seen),
+    .filter_read          (filter_read),
+    .filter_address0      (filter_address0),
+    .filter_address1      (filter_address1),
+    .filter_data0         (filter_data0),
+    .filter_data1         (filter_data1),
+    .filter_request       (filter_request),
+    .filter_bunch         (filter_bunch),
+    .filter_slot          (filter_slot),
+    .filter_count         (filter_count),
+    .tbl_req              (tbl_req),
+    .tbl_write            (tbl_write),
+    .tbl_target           (tbl_target),
+    .tbl_addr             (tbl_addr),
+    .history_tbl_ack      (history_tbl_ack),
+    .history_tbl_rdata    (history_tbl_rdata),
+    .mbist_hold           (mbist_hold),
+    .mbist_enable         (mbist_enable),
+    .mbist_men            (mbist_men),
+    .mbist_wen            (mbist_wen),
+    .mbist_ren            (mbist_ren),
+    .mbist_addr           (mbist_addr),
+    .mbist_data           (mbist_data),
+    .mbist_port_b         (mbist_port_b),
+    .mbist_check          (mbist_check),
+    .mbist_expect         (mbist_expect),
+    .mbist_fail           (mbist_fail[7:6]),
+    .history_clock_enable (history_clock_enable)
   );
 
   // Filter engine
@@ -449,6 +512,7 @@ module kenitra_bpc
   bpc_fir u_fir (
     .clk                 (clk),
     .clk_filt            (clk_filt),
+    .clk_bus             (clk_bus),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .reg_write           (reg_write),
@@ -482,6 +546,7 @@ module kenitra_bpc
   bpc_phase_gain u_phase_gain (
     .clk               (clk),
     .clk_filt          (clk_filt),
+    .clk_bus           (clk_bus),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .reg_write         (reg_write),
