@@ -7,6 +7,7 @@
 module bpc_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        tap_run,
   input  logic        tap_invert,
@@ -58,6 +59,9 @@ module bpc_mbist (
   logic        element_done;
   logic        pass_done;
 
+  logic        control_clock_enable;
+  logic        control_clk;
+
   // TAP and mode inputs. The run bit resets to 1 so that a run bit left set
   // in the TAP does not look like a new rise when a core reset ends.
   bpc_sync #(
@@ -88,8 +92,20 @@ module bpc_mbist (
     end
   end
 
+  // The sequencer and the BIST bus sit still while idle, so they take a clock
+  // only during a run and in the cycle that may start one. Their reset values
+  // are the idle values, which they would otherwise reach a cycle after reset.
+  assign control_clock_enable = (state != STATE_IDLE) | (run_sync & ~run_seen);
+
+  bpc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // run control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       step <= '0;
@@ -154,7 +170,7 @@ module bpc_mbist (
   end
 
   // address and element sequencing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       element <= '0;
       second_op <= 1'b0;
@@ -183,17 +199,17 @@ module bpc_mbist (
   end
 
   // BIST bus, one access a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_men <= 1'b0;
-      mbist_wen <= 1'b0;
+      mbist_wen <= 1'b1;
       mbist_ren <= 1'b0;
       mbist_addr <= '0;
       mbist_data <= 1'b0;
       mbist_port_b <= 1'b0;
-      issue_expect <= 1'b0;
+      issue_expect <= 1'b1;
       mbist_check <= 1'b0;
-      mbist_expect <= 1'b0;
+      mbist_expect <= 1'b1;
     end else begin
       mbist_men <= (state == STATE_MARCH) & ~abort;
       mbist_wen <= write_op;
@@ -208,7 +224,7 @@ module bpc_mbist (
   end
 
   // sticky fail flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_flags <= '0;
     end else if (start) begin

@@ -604,6 +604,7 @@ module kenitra_bpc
   bpc_mbist u_mbist (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .tap_run      (tap_run),
     .tap_invert   (tap_invert),
