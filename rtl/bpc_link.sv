@@ -86,6 +86,7 @@ module bpc_link (
   logic [63:0] response_data;
   logic [2:0]  response_words;
   logic        response_last;
+  logic        response_soon;
   logic        response_ready;
 
   // resets of both sides
@@ -242,6 +243,7 @@ module bpc_link (
     .response_data  (response_data),
     .response_words (response_words),
     .response_last  (response_last),
+    .response_soon  (response_soon),
     .response_ready (response_ready),
     .reg_write      (reg_write),
     .reg_read       (reg_read),
@@ -267,10 +269,12 @@ module bpc_link (
   bpc_response_encoder u_encoder (
     .clk            (clk),
     .rst_n          (core_side_rst_n),
+    .scan_en        (scan_en),
     .response_valid (response_valid),
     .response_data  (response_data),
     .response_words (response_words),
     .response_last  (response_last),
+    .response_soon  (response_soon),
     .response_ready (response_ready),
     .tx_push        (tx_push),
     .tx_word        (tx_word),

@@ -14,6 +14,7 @@ module bpc_packet_decoder (
   output logic [63:0] response_data,
   output logic [2:0]  response_words,
   output logic        response_last,
+  output logic        response_soon,
   input  logic        response_ready,
   output logic        reg_write,
   output logic        reg_read,
@@ -196,6 +197,9 @@ module bpc_packet_decoder (
       response_last = remaining == 8'd0;
     end
   end
+
+  // Encoder clock request, from the state alone
+  assign response_soon = (state == STATE_RESPOND) | (state == STATE_REG_CAPTURE) | (state == STATE_TABLE_READ);
 
   // request sequencing
   always_ff @(posedge clk or negedge rst_n) begin

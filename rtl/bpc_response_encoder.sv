@@ -3,10 +3,12 @@
 module bpc_response_encoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        response_valid,
   input  logic [63:0] response_data,
   input  logic [2:0]  response_words,
   input  logic        response_last,
+  input  logic        response_soon,
   output logic        response_ready,
   output logic        tx_push,
   output logic [16:0] tx_word,
@@ -18,6 +20,7 @@ module bpc_response_encoder (
   logic [2:0]  words_left;
   logic        last_item;
   logic [63:0] aligned;
+  logic        encoder_clk;
 
   assign response_ready = ~busy;
   assign tx_push = busy & ~tx_full;
@@ -32,7 +35,15 @@ module bpc_response_encoder (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clocked while busy or while the decoder is in a responding state
+  bpc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (busy | response_soon),
+    .test_enable (scan_en),
+    .gated_clk   (encoder_clk)
+  );
+
+  always_ff @(posedge encoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       shift <= '0;
