@@ -458,12 +458,69 @@ Clock structure
 
 ``clk`` enters at the south edge and runs up a trunk to a root placed near
 the centre of gravity of the flops. The root-level clock gates sit at the
-root, one for each of the detector, the filter (FIR and phase gain), the
-radial loop and the ramp engines. An ungated branch feeds the LO
-accumulator, the bucket and turn counters, the DDS channels, the
-configuration registers, the link core side and the MBIST controller.
-Register banks have their own gates on their write enables. Each gate is a
-wrapper around sg13g2_slgcp_1 with its test enable on ``scan_en``.
+root, and each is open only while the units behind it have work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - clock
+     - units
+     - gate open while
+   * - ``clk_det``
+     - ADC registers, LO rotation CORDIC, mixers, integrators, vector
+       CORDIC, decimator
+     - the detector is enabled, and for the drain cycles after it is
+       disabled
+   * - ``clk_filt``
+     - FIR engine, active coefficient bank, throughput counters, gain
+       multiply, stored products, product sum and loop gain
+     - the detector or the phase loop is enabled, a filter run or a gain
+       update is in flight, a commit is pending, or a register is written
+   * - ``clk_rad``
+     - radial loop
+     - the radial loop is enabled
+   * - ``clk_ramp``
+     - ramp engines
+     - an engine runs or starts, or a table access to it is open
+   * - ``clk_hist``
+     - history write, slot and count logic, link reads of the history
+     - a history write is offered or held, a table request is open, BIST
+       is active, or in the cycle after a register access
+   * - ``clk_bus``
+     - register banks and read data registers
+     - a register is written or read, and in the cycle after
+   * - ``clk_sum``
+     - frequency sum
+     - in the two cycles after ``clk_filt``, ``clk_rad`` or ``clk_ramp``
+       was open or a register was written
+
+The ungated branch feeds only what must run while idle: the LO
+accumulator, the bucket and turn counters, the DDS channels and the DAC
+registers, the link core side (decoder, FIFO pointers and synchronizers),
+the status bits of the configuration registers, the reset synchronizers
+and the MBIST input synchronizers. Beside the seven root gates it reaches
+three leaf gates. The MBIST sequencer is clocked only during a run, the
+response encoder only while it holds a response, and the words of the
+transmit FIFO only while a word is pushed. The words of the receive FIFO
+have the same kind of gate on ``link_clk``.
+
+Register banks have their own gates on their write enables. These hang
+below ``clk_bus``, and the gates of the stored products and of the active
+coefficient bank below ``clk_filt``, so the ungated tree reaches no bank
+gate at all. Each gate is a wrapper around sg13g2_slgcp_1 with its test
+enable on ``scan_en``.
+
+A gate must never change the function, so every enable covers each cycle
+in which a flop behind it loads a new value. The frequency sum shows how.
+Its inputs come from flops on ``clk_filt``, ``clk_rad``, ``clk_ramp`` and
+the register banks, so a new input can only appear after an edge at which
+one of these gates was open, and the sum's two register stages need two
+more edges to pass it on. Its enable is therefore the OR of those enables
+and of the register write strobe, delayed by one and by two cycles in
+flops. The gate at the root sees an early clock and leaves its enable
+little time, so the enables of ``clk_hist``, ``clk_bus`` and ``clk_sum``
+are short ORs of flops.
 
 The macros take their clock from a shorter branch than the flops, so their
 clock arrives early. That early clock adds directly to the 1.5 ns read
@@ -506,11 +563,11 @@ Idle power
 With the beam off and the ramps stopped, the standard-cell power (total
 minus macros) must be at most 15% of that of the virus run. The testbench
 run ``+test=idle`` keeps the DDS channels running at a held frequency and
-noise on the ADC pins. The detector, filter, radial loop and ramp engine
-gates are then closed, and the ADC noise stops at the gated input
-registers. We estimate idle power at 13 to 14% of the virus load, which is
-too close to the limit to call, so it is measured on the final netlist with
-extracted parasitics.
+noise on the ADC pins. Every root gate is then closed, apart from single
+cycles around the testbench's occasional register reads, and the ADC noise
+stops at the gated input registers. Only the ungated branch of Clock
+structure keeps its clock, which is about 700 of the 10,980 flops. The
+limit is checked on the final netlist with extracted parasitics.
 
 The LO accumulator and the bucket and turn counters stay on the ungated
 clock. The beam keeps following the DDS channels while the detector is off,
