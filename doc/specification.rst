@@ -485,8 +485,8 @@ root, and each is open only while the units behind it have work.
      - an engine runs or starts, or a table access to it is open
    * - ``clk_hist``
      - history write, slot and count logic, link reads of the history
-     - a history write is offered or held, a table request is open, BIST
-       is active, or in the cycle after a register access
+     - a history write is offered or held, a link read of the history is
+       open, BIST is active, or in the cycle after a register access
    * - ``clk_bus``
      - register banks and read data registers
      - a register is written or read, and in the cycle after

@@ -202,9 +202,9 @@ module bpc_history
   assign port_a_enable[0] = write_now ? ~candidate_slot[0] : read_now & ~read_macro;
   assign port_a_enable[1] = write_now ? candidate_slot[0] : read_now & read_macro;
 
-  // Clock request. A write, a held write, a link access, BIST and the cycle
+  // Clock request. A write, a held write, a link read, BIST and the cycle
   // after a register access, in which the enables seen here may change.
-  assign history_clock_enable = history_write | pending | tbl_req | read_issued | read_returned | bist_active | reg_access_seen;
+  assign history_clock_enable = history_write | pending | link_read | read_issued | read_returned | bist_active | reg_access_seen;
 
   // Macros
   for (genvar m = 0; m < 2; m++) begin : g_macro
