@@ -497,13 +497,15 @@ root, and each is open only while the units behind it have work.
 
 The ungated branch feeds only what must run while idle: the LO
 accumulator, the bucket and turn counters, the DDS channels and the DAC
-registers, the link core side (decoder, FIFO pointers and synchronizers),
-the status bits of the configuration registers, the reset synchronizers
-and the MBIST input synchronizers. Beside the seven root gates it reaches
-three leaf gates. The MBIST sequencer is clocked only during a run, the
-response encoder only while it holds a response, and the words of the
-transmit FIFO only while a word is pushed. The words of the receive FIFO
-have the same kind of gate on ``link_clk``.
+registers, the link core side (the decoder's input register, the FIFO
+pointers and the synchronizers), the status bits of the configuration
+registers, the reset synchronizers and the MBIST input synchronizers.
+Beside the seven root gates it reaches four leaf gates. The packet
+sequencer of the decoder is clocked only while a word waits or a packet is
+open, the response encoder only while it holds a response, the words of
+the transmit FIFO only while a word is pushed, and the MBIST sequencer only
+during a run. The words of the receive FIFO have the same kind of gate on
+``link_clk``.
 
 Register banks have their own gates on their write enables. These hang
 below ``clk_bus``, and the gates of the stored products and of the active

@@ -236,6 +236,7 @@ module bpc_link (
   bpc_packet_decoder u_decoder (
     .clk            (clk),
     .rst_n          (core_side_rst_n),
+    .scan_en        (scan_en),
     .rx_empty       (rx_empty),
     .rx_word        (rx_word),
     .rx_pop         (rx_pop),

@@ -7,6 +7,7 @@
 module bpc_packet_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rx_empty,
   input  logic [16:0] rx_word,
   output logic        rx_pop,
@@ -61,6 +62,7 @@ module bpc_packet_decoder (
   localparam logic [3:0] STATE_SKIP          = 4'd10;
 
   logic [3:0]  state;
+  logic        sequence_clk;
 
   logic        word_valid;
   logic        word_last;
@@ -201,8 +203,18 @@ module bpc_packet_decoder (
   // Encoder clock request, from the state alone
   assign response_soon = (state == STATE_RESPOND) | (state == STATE_REG_CAPTURE) | (state == STATE_TABLE_READ);
 
+  // The sequencer is clocked while a word waits, while a packet is open and
+  // for the cycle that clears a malformed-header pulse. A header state with
+  // no word changes nothing.
+  bpc_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (word_valid | (state != STATE_HEADER) | malformed),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
   // request sequencing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_HEADER;
       opcode <= '0;
