@@ -23,6 +23,7 @@ module bpc_fir
   input  logic                   phase_loop_enable,
   input  logic                   mbist_hold,
   input  logic                   filter_request,
+  input  logic                   history_busy,
   input  logic [3:0]             filter_bunch,
   input  logic [5:0]             filter_slot,
   input  logic [6:0]             filter_count,
@@ -374,8 +375,9 @@ module bpc_fir
     end
   end
 
-  // Clock request. The active bank gate and the throughput counters hang on
-  // this clock, so a commit and a register write turn it on as well.
-  assign filter_clock_enable = detector_enable | phase_loop_enable | filter_request | run_active | waiting | fetch_valid | operand_valid | partial_valid | product_valid | accumulator_last | result_valid | gain_busy | commit | commit_pending | reg_write;
+  // Clock request, an OR of flops. A request can only come from a history
+  // write, offered or held. The active bank gate and the throughput counters
+  // hang on this clock, so a commit and a register write turn it on as well.
+  assign filter_clock_enable = detector_enable | phase_loop_enable | history_busy | run_active | waiting | fetch_valid | operand_valid | partial_valid | product_valid | accumulator_last | result_valid | gain_busy | commit | commit_pending | reg_write;
 
 endmodule

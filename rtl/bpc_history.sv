@@ -44,6 +44,7 @@ module bpc_history
   input  logic                    mbist_check,
   input  logic                    mbist_expect,
   output logic [1:0]              mbist_fail,
+  output logic                    write_held,
   output logic                    history_clock_enable
 );
 
@@ -201,6 +202,8 @@ module bpc_history
   assign port_a_data = {{(32-SAMPLE_WIDTH){candidate_sample[SAMPLE_WIDTH-1]}}, candidate_sample};
   assign port_a_enable[0] = write_now ? ~candidate_slot[0] : read_now & ~read_macro;
   assign port_a_enable[1] = write_now ? candidate_slot[0] : read_now & read_macro;
+
+  assign write_held = pending;
 
   // Clock request. A write, a held write, a link read, BIST and the cycle
   // after a register access, in which the enables seen here may change.

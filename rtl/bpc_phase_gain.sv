@@ -24,6 +24,8 @@ module bpc_phase_gain
   input  logic [15:0]             bunch_enable,
   input  logic                    phase_loop_enable,
   input  logic                    bist_active,
+  input  logic                    reg_access_seen,
+  input  logic                    schedule_changed,
   input  logic [15:0]             phase_gain,
   output logic [31:0]             phase_corr,
   output logic                    gain_busy
@@ -289,7 +291,11 @@ module bpc_phase_gain
     end
   end
 
-  assign gain_busy = result_valid | scale_valid | scaled_valid | settle_start | (settle_count != '0);
+  // The clock request leaves out the comparisons of settle_start, which
+  // would make it too slow for the root gate. Each of them can only turn true
+  // in a cycle that BIST, a register access just before, a change of G or a
+  // new product already covers.
+  assign gain_busy = result_valid | scale_valid | scaled_valid | (settle_count != '0) | bist_active | reg_access_seen | schedule_changed;
 
   // Register reads
   always_ff @(posedge clk_bus or negedge rst_n) begin

@@ -143,6 +143,7 @@ module kenitra_bpc
   logic bus_clock_enable;
   logic reg_access_seen;
   logic sum_clock_enable;
+  logic ramp_clock_seen;
   logic sum_wake;
   logic [1:0] sum_wake_seen;
   logic clk_det;
@@ -222,6 +223,16 @@ module kenitra_bpc
   end
 
   assign sum_clock_enable = |sum_wake_seen;
+
+  // A ramp value, the loop schedule among them, can change only after an edge
+  // of clk_ramp.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ramp_clock_seen <= 1'b0;
+    end else begin
+      ramp_clock_seen <= |ramp_clock_enable;
+    end
+  end
 
   bpc_clock_gate u_gate_sum (
     .clk         (clk),
@@ -462,6 +473,8 @@ module kenitra_bpc
   logic [3:0]              filter_bunch;
   logic [5:0]              filter_slot;
   logic [6:0]              filter_count;
+  logic                    write_held;
+  logic                    history_busy;
 
   bpc_history u_history (
     .clk                  (clk),
@@ -500,8 +513,11 @@ module kenitra_bpc
     .mbist_check          (mbist_check),
     .mbist_expect         (mbist_expect),
     .mbist_fail           (mbist_fail[7:6]),
+    .write_held           (write_held),
     .history_clock_enable (history_clock_enable)
   );
+
+  assign history_busy = history_write | write_held;
 
   // Filter engine
   logic                    result_valid;
@@ -526,6 +542,7 @@ module kenitra_bpc
     .phase_loop_enable   (phase_loop_enable),
     .mbist_hold          (mbist_hold),
     .filter_request      (filter_request),
+    .history_busy        (history_busy),
     .filter_bunch        (filter_bunch),
     .filter_slot         (filter_slot),
     .filter_count        (filter_count),
@@ -561,6 +578,8 @@ module kenitra_bpc
     .bunch_enable      (bunch_enable),
     .phase_loop_enable (phase_loop_enable),
     .bist_active       (bist_active),
+    .reg_access_seen   (reg_access_seen),
+    .schedule_changed  (ramp_clock_seen),
     .phase_gain        (sched_phase_gain),
     .phase_corr        (phase_corr),
     .gain_busy         (gain_busy)
