@@ -475,8 +475,10 @@ root, and each is open only while the units behind it have work.
    * - ``clk_filt``
      - FIR engine, active coefficient bank, throughput counters, gain
        multiply, stored products, product sum and loop gain
-     - the detector or the phase loop is enabled, a filter run or a gain
-       update is in flight, a commit is pending, or a register is written
+     - the detector or the phase loop is enabled, a history write is
+       offered or held, a filter run or a gain update is in flight, BIST is
+       active, a commit is pending, a register is written or was accessed
+       in the cycle before, or ``clk_ramp`` was open in the cycle before
    * - ``clk_rad``
      - radial loop
      - the radial loop is enabled
@@ -521,8 +523,13 @@ one of these gates was open, and the sum's two register stages need two
 more edges to pass it on. Its enable is therefore the OR of those enables
 and of the register write strobe, delayed by one and by two cycles in
 flops. The gate at the root sees an early clock and leaves its enable
-little time, so the enables of ``clk_hist``, ``clk_bus`` and ``clk_sum``
-are short ORs of flops.
+little time, so every root enable is an OR of flops, with at most a decode
+of the table target in front (``clk_ramp`` and ``clk_hist``). The gain
+unit settles its product sum after a change of the active set or of the
+scheduled gain, which it finds by comparing registers. Those comparisons
+stay out of the ``clk_filt`` enable, which instead takes the flops that
+mark the only cycles in which they can turn true: a register access, BIST,
+a new product and an open ``clk_ramp``.
 
 The macros take their clock from a shorter branch than the flops, so their
 clock arrives early. That early clock adds directly to the 1.5 ns read
