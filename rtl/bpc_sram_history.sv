@@ -1,6 +1,6 @@
 // Phase history memory, 512 x 32 two-port macro with both BIST ports.
-// The read compare is split over two register stages because the macro's
-// clock-to-output leaves under 2 ns at the slow corner for a 32-bit reduce.
+// The macro's clock-to-output leaves little over 1 ns at the slow corner, so
+// BIST read data is registered raw and compared in the next cycle.
 module bpc_sram_history (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,19 +27,20 @@ module bpc_sram_history (
   output logic        mbist_fail
 );
 
-  logic       a_functional_men;
-  logic       a_functional_ren;
-  logic       b_functional_men;
-  logic       b_functional_ren;
-  logic       bist_enable;
-  logic       a_bist_men;
-  logic       b_bist_men;
-  logic       a_bist_read;
-  logic       b_bist_read;
-  logic [3:0] a_group_mismatch;
-  logic [3:0] b_group_mismatch;
-  logic [3:0] a_group_fail;
-  logic [3:0] b_group_fail;
+  logic        a_functional_men;
+  logic        a_functional_ren;
+  logic        b_functional_men;
+  logic        b_functional_ren;
+  logic        bist_enable;
+  logic        a_bist_men;
+  logic        b_bist_men;
+  logic        a_bist_read;
+  logic        b_bist_read;
+  logic        a_check;
+  logic        b_check;
+  logic        expect_held;
+  logic [31:0] a_data;
+  logic [31:0] b_data;
 
   // functional ports
   assign a_functional_men = a_men & ~mbist_hold;
@@ -51,30 +52,28 @@ module bpc_sram_history (
   assign a_bist_men = mbist_men & ~mbist_port_b;
   assign b_bist_men = mbist_men & mbist_port_b;
 
-  // byte-wide compare groups
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      a_group_mismatch[g] = |(a_dout[8*g +: 8] ^ {8{mbist_expect}});
-      b_group_mismatch[g] = |(b_dout[8*g +: 8] ^ {8{mbist_expect}});
-    end
-  end
-
-  // BIST enable and two-stage read compare
+  // BIST enable and read compare
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable <= 1'b0;
       a_bist_read <= 1'b0;
       b_bist_read <= 1'b0;
-      a_group_fail <= '0;
-      b_group_fail <= '0;
+      a_check <= 1'b0;
+      b_check <= 1'b0;
+      expect_held <= 1'b0;
+      a_data <= '0;
+      b_data <= '0;
       mbist_fail <= 1'b0;
     end else begin
       bist_enable <= mbist_enable;
       a_bist_read <= a_bist_men & mbist_ren;
       b_bist_read <= b_bist_men & mbist_ren;
-      a_group_fail <= a_group_mismatch & {4{mbist_check & a_bist_read}};
-      b_group_fail <= b_group_mismatch & {4{mbist_check & b_bist_read}};
-      mbist_fail <= |{a_group_fail, b_group_fail};
+      a_check <= mbist_check & a_bist_read;
+      b_check <= mbist_check & b_bist_read;
+      expect_held <= mbist_expect;
+      a_data <= a_dout;
+      b_data <= b_dout;
+      mbist_fail <= (a_check & (|(a_data ^ {32{expect_held}}))) | (b_check & (|(b_data ^ {32{expect_held}})));
     end
   end
 

@@ -25,7 +25,8 @@ module bpc_sram_ramp (
   logic bist_enable;
   logic bist_men;
   logic bist_read;
-  logic mismatch;
+  logic check;
+  logic [31:0] pair_mismatch;
 
   // functional port
   assign functional_men = men & ~mbist_hold;
@@ -35,18 +36,24 @@ module bpc_sram_ramp (
   // and the port B pass tests only the two-port macros.
   assign bist_men = mbist_men & ~mbist_addr[8] & ~mbist_port_b;
 
-  // BIST enable and read compare
-  assign mismatch = |(dout ^ {64{mbist_expect}});
-
+  // BIST enable and read compare. The macro's clock-to-output leaves about
+  // 1 ns at the slow corner, so only a two-bit compare is registered behind
+  // it and the reduce follows a cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable <= 1'b0;
       bist_read <= 1'b0;
+      check <= 1'b0;
+      pair_mismatch <= '0;
       mbist_fail <= 1'b0;
     end else begin
       bist_enable <= mbist_enable;
       bist_read <= bist_men & mbist_ren;
-      mbist_fail <= mbist_check & bist_read & mismatch;
+      check <= mbist_check & bist_read;
+      for (int p = 0; p < 32; p++) begin
+        pair_mismatch[p] <= |(dout[2*p +: 2] ^ {2{mbist_expect}});
+      end
+      mbist_fail <= check & (|pair_mismatch);
     end
   end
 
