@@ -35,7 +35,7 @@ module bpc_fir
   output logic [FILTER_WIDTH-1:0] result_value,
   output logic                   filter_overrun,
   input  logic                   gain_busy,
-  output logic                   filter_clock_enable
+  output logic                   filter_clock_request
 );
 
   localparam int CW = COEFFICIENT_WIDTH;
@@ -374,6 +374,6 @@ module bpc_fir
   end
 
   // Clock request
-  assign filter_clock_enable = detector_enable | phase_loop_enable | filter_request | run_active | waiting | fetch_valid | operand_valid | partial_valid | product_valid | accumulator_last | result_valid | gain_busy;
+  assign filter_clock_request = detector_enable | phase_loop_enable | filter_request | run_active | waiting | fetch_valid | operand_valid | partial_valid | product_valid | accumulator_last | result_valid | gain_busy;
 
 endmodule

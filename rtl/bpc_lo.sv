@@ -50,6 +50,7 @@ module bpc_lo
   logic        window_ok;
   logic        window_ok_now;
   logic [4:0]  drain_count;
+  logic        draining;
 
   // Phase accumulator
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,13 +117,17 @@ module bpc_lo
   end
 
   // Detector clock request and drain
-  assign detector_clock_enable = detector_enable | (drain_count != '0);
+  // The drain flag is a flop that mirrors drain_count != 0, so the root
+  // gate's enable is a single gate from flops.
+  assign detector_clock_enable = detector_enable | draining;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_count <= '0;
+      draining <= 1'b0;
       detector_edge <= 1'b0;
     end else begin
+      draining <= detector_enable | (drain_count > 5'd1);
       detector_edge <= detector_clock_enable;
       if (detector_enable) begin
         drain_count <= 5'(DRAIN_CYCLES);

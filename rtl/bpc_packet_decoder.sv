@@ -29,6 +29,7 @@ module bpc_packet_decoder (
   input  logic [63:0] tbl_rdata,
   output logic [5:0]  ramp_start,
   output logic [5:0]  ramp_stop,
+  output logic        ramp_event,
   output logic        commit,
   input  logic        commit_pending,
   input  logic        bist_active,
@@ -217,6 +218,7 @@ module bpc_packet_decoder (
       tbl_req <= 1'b0;
       ramp_start <= '0;
       ramp_stop <= '0;
+      ramp_event <= 1'b0;
       commit <= 1'b0;
       malformed <= 1'b0;
     end else begin
@@ -224,6 +226,7 @@ module bpc_packet_decoder (
       reg_read <= 1'b0;
       ramp_start <= '0;
       ramp_stop <= '0;
+      ramp_event <= 1'b0;
       commit <= 1'b0;
       malformed <= 1'b0;
 
@@ -245,6 +248,7 @@ module bpc_packet_decoder (
             end else if (head_opcode == OP_EVENT) begin
               ramp_start <= (head_target == 4'd0) ? word_data[5:0] : 6'd0;
               ramp_stop <= (head_target == 4'd1) ? word_data[5:0] : 6'd0;
+              ramp_event <= head_target == 4'd0;
               commit <= head_target == 4'd2;
               status <= word_last ? STATUS_OK : STATUS_LONG;
               state <= STATE_RESPOND;

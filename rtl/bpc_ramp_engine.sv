@@ -38,7 +38,7 @@ module bpc_ramp_engine #(
 
   output logic [47:0] value,
   output logic        running,
-  output logic        ramp_clock_enable
+  output logic        ramp_clock_request
 );
 
   localparam bit SCHEDULE = (INDEX == 5);
@@ -282,8 +282,8 @@ module bpc_ramp_engine #(
 
   assign tbl_rdata = entry & {64{tbl_ack}};
 
-  // The engine is held by stopping its clock, since mbist_hold reaches every
-  // engine at once through the shared root gate.
-  assign ramp_clock_enable = ~mbist_hold & (running | ramp_start | link_request | link_wanted | link_issued | tbl_ack);
+  // Clock request. The top holds every engine during BIST by keeping the
+  // shared root gate shut while mbist_hold is high.
+  assign ramp_clock_request = running | ramp_start | link_request | link_wanted | link_issued | tbl_ack;
 
 endmodule

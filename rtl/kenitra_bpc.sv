@@ -88,6 +88,7 @@ module kenitra_bpc
   // Events
   logic [5:0] ramp_start;
   logic [5:0] ramp_stop;
+  logic       ramp_event;
   logic       commit;
 
   // Configuration
@@ -136,9 +137,13 @@ module kenitra_bpc
 
   // Root-level clock gates
   logic detector_clock_enable;
+  logic filter_clock_request;
   logic filter_clock_enable;
+  logic filter_awake;
   logic radial_clock_enable;
-  logic [5:0] ramp_clock_enable;
+  logic [5:0] ramp_clock_request;
+  logic ramp_clock_enable;
+  logic ramp_awake;
   logic clk_det;
   logic clk_filt;
   logic clk_rad;
@@ -167,7 +172,7 @@ module kenitra_bpc
 
   bpc_clock_gate u_gate_ramp (
     .clk         (clk),
-    .enable      (|ramp_clock_enable),
+    .enable      (ramp_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_ramp)
   );
@@ -201,6 +206,7 @@ module kenitra_bpc
     .tbl_rdata      (tbl_rdata),
     .ramp_start     (ramp_start),
     .ramp_stop      (ramp_stop),
+    .ramp_event     (ramp_event),
     .commit         (commit),
     .commit_pending (commit_pending),
     .bist_active    (bist_active),
@@ -277,7 +283,7 @@ module kenitra_bpc
       .mbist_fail        (mbist_fail[index]),
       .value             (ramp_value[index]),
       .running           (ramp_running[index]),
-      .ramp_clock_enable (ramp_clock_enable[index])
+      .ramp_clock_request (ramp_clock_request[index])
     );
   end
 
@@ -475,7 +481,7 @@ module kenitra_bpc
     .result_value        (result_value),
     .filter_overrun      (filter_overrun),
     .gain_busy           (gain_busy),
-    .filter_clock_enable (filter_clock_enable)
+    .filter_clock_request (filter_clock_request)
   );
 
   // Per-bunch gain and sum
@@ -557,5 +563,25 @@ module kenitra_bpc
     .bist_active  (bist_active),
     .mbist_status (mbist_status)
   );
+
+  // The root gates get their clock about 2 ns ahead of the registers, so
+  // every enable is one or two gates from flops. A block that asked for its
+  // clock in the last cycle gets it again, and the other terms cover work
+  // that can start without such a request: a history write follows a
+  // detector clock, a change of the active bunches follows a register write,
+  // a change of G follows a clock request of the schedule engine, and the
+  // stored products clear on a rise of the phase loop enable or of BIST.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      filter_awake <= 1'b0;
+      ramp_awake <= 1'b0;
+    end else begin
+      filter_awake <= filter_clock_request | detector_clock_enable | reg_write | ramp_clock_request[5];
+      ramp_awake <= |ramp_clock_request;
+    end
+  end
+
+  assign filter_clock_enable = filter_awake | detector_enable | phase_loop_enable | mbist_hold;
+  assign ramp_clock_enable = ~mbist_hold & (ramp_awake | ramp_event | tbl_req);
 
 endmodule
