@@ -447,7 +447,11 @@ pins and clocks on the south. The sketch is not to scale.
 - The LO, mixers and integrators sit along the west edge beside the ADC
   pins, with the vector CORDIC and decimator east of them.
 - The two history macros sit side by side in the middle of the core, pins
-  facing down, with the FIR lanes and gain logic below them.
+  facing down, with the FIR lanes and gain logic below them. The row sits
+  125 um below the core's middle and its macros stand 140 um apart, because
+  the west-east traffic passes between the row and the lowest ramp tables
+  and the south-north traffic between the two macros. At the first
+  spacing, 227 um and 60 um, both strips overflowed in global routing.
 - The four sine macros stand in a column near the east edge, each with its
   DDS output stage between it and that channel's DAC pins.
 

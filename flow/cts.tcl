@@ -1,8 +1,8 @@
 # Clock trees of kenitra_bpc below the trunks and root gates
-
-# The tree builder characterizes its buffers at one corner, and with two loaded
-# it takes a dummy load from the second library, which has no master (CTS-0118).
 source $::env(FLOW_DIR)/backend.tcl
+
+# The tree builder is given the slow corner alone: with two loaded it takes a
+# dummy load from the second library, which has no master (CTS-0118).
 load_stage $::env(STAGE_IN) slow
 read_sdc $::env(SDC)
 set block [ord::get_db_block]

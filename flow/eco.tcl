@@ -20,9 +20,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs on the extracted parasitics
+# The incremental global route reroutes every change, so the electrical
+# repair, done after the tree, is not repeated here.
 remove_fillers
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_mode shift
@@ -79,11 +80,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/7_1_eco.co
 
 # Routes of the touched nets, antennas, fill
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $::env(REPORTS)/7_1_eco.drc.rpt \
+detailed_route -output_drc $::env(REPORTS)/7_1_eco.drc.rpt -top_routing_layer Metal5 \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -output_drc $::env(REPORTS)/7_1_eco.drc.rpt \
+    detailed_route -output_drc $::env(REPORTS)/7_1_eco.drc.rpt -top_routing_layer Metal5 \
         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS)/7_1_eco.antenna.txt

@@ -189,7 +189,7 @@ history_master = history[0].getMaster()
 history_width, history_height = footprint(history_master, facing(history_master, "south"))
 gap = to_dbu(float(env["HISTORY_GAP"]))
 x = (core[0] + core[2]) // 2 - history_width - gap // 2
-y = (core[1] + core[3]) // 2 - history_height // 2
+y = (core[1] + core[3]) // 2 - history_height // 2 - to_dbu(float(env["HISTORY_DROP"]))
 history_boxes = {bank: place(history[bank], x + bank * (history_width + gap), y, "south") for bank in (0, 1)}
 if max(box.yMax() for box in history_boxes.values()) > ramp_floor:
     sys.exit("floorplan: the history macros reach into the channel under the ramp tables")

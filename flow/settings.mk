@@ -35,14 +35,19 @@ ASPECT_RATIO      := 1.5
 CORE_MARGIN       := 15.12
 RAMP_CHANNEL      := 90
 RAMP_UNDER        := 40
-HISTORY_GAP       := 60
+# The history row sits below the core's middle, and its two macros stand
+# apart, because the west-east traffic passes between the row and the lowest
+# ramp tables and the south-north traffic between the two macros. At 227 um
+# and 60 um those strips overflowed in the first global route after the tree.
+HISTORY_GAP       := 140
+HISTORY_DROP      := 125
 SINE_EAST_GAP     := 110
 SINE_GAP          := 12
 MACRO_HALO        := 10
 ROUTING_TILE      := 7.2
 CHANNEL_DENSITY   := 30
 FLOORPLAN_VARS    := LOGIC_AREA_UM2 UTILIZATION ASPECT_RATIO CORE_MARGIN RAMP_CHANNEL RAMP_UNDER \
-                     HISTORY_GAP SINE_EAST_GAP SINE_GAP MACRO_HALO ROUTING_TILE CHANNEL_DENSITY DONT_USE TIE_HI TIE_LO
+                     HISTORY_GAP HISTORY_DROP SINE_EAST_GAP SINE_GAP MACRO_HALO ROUTING_TILE CHANNEL_DENSITY DONT_USE TIE_HI TIE_LO
 
 # Power grid
 RAIL_WIDTH        := 0.44
