@@ -88,6 +88,7 @@ module kenitra_bpc
   // Events
   logic [5:0] ramp_start;
   logic [5:0] ramp_stop;
+  logic       ramp_event;
   logic       commit;
 
   // Configuration
@@ -136,9 +137,13 @@ module kenitra_bpc
 
   // Root-level clock gates
   logic detector_clock_enable;
+  logic filter_clock_request;
   logic filter_clock_enable;
+  logic schedule_seen;
   logic radial_clock_enable;
-  logic [5:0] ramp_clock_enable;
+  logic [5:0] ramp_clock_request;
+  logic ramp_clock_enable;
+  logic ramp_awake;
   logic history_clock_enable;
   logic bus_clock_enable;
   logic reg_access_seen;
@@ -177,7 +182,7 @@ module kenitra_bpc
 
   bpc_clock_gate u_gate_ramp (
     .clk         (clk),
-    .enable      (|ramp_clock_enable),
+    .enable      (ramp_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_ramp)
   );
@@ -212,7 +217,7 @@ module kenitra_bpc
   // The frequency sum is two register stages deep, so it is clocked for two
   // cycles after any clock of its inputs (filter, radial loop, ramps and a
   // register write) was on.
-  assign sum_wake = filter_clock_enable | radial_clock_enable | (|ramp_clock_enable) | reg_write;
+  assign sum_wake = filter_clock_enable | radial_clock_enable | (|ramp_clock_request) | reg_write;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -230,7 +235,7 @@ module kenitra_bpc
     if (!core_rst_n) begin
       ramp_clock_seen <= 1'b0;
     end else begin
-      ramp_clock_seen <= |ramp_clock_enable;
+      ramp_clock_seen <= |ramp_clock_request;
     end
   end
 
@@ -271,6 +276,7 @@ module kenitra_bpc
     .tbl_rdata      (tbl_rdata),
     .ramp_start     (ramp_start),
     .ramp_stop      (ramp_stop),
+    .ramp_event     (ramp_event),
     .commit         (commit),
     .commit_pending (commit_pending),
     .bist_active    (bist_active),
@@ -348,7 +354,7 @@ module kenitra_bpc
       .mbist_fail        (mbist_fail[index]),
       .value             (ramp_value[index]),
       .running           (ramp_running[index]),
-      .ramp_clock_enable (ramp_clock_enable[index])
+      .ramp_clock_request (ramp_clock_request[index])
     );
   end
 
@@ -556,7 +562,7 @@ module kenitra_bpc
     .result_value        (result_value),
     .filter_overrun      (filter_overrun),
     .gain_busy           (gain_busy),
-    .filter_clock_enable (filter_clock_enable)
+    .filter_clock_enable (filter_clock_request)
   );
 
   // Per-bunch gain and sum
@@ -642,5 +648,22 @@ module kenitra_bpc
     .bist_active  (bist_active),
     .mbist_status (mbist_status)
   );
+
+  // The root gates get their clock about 2 ns ahead of the registers, so
+  // every enable is one or two gates from flops. The filter also wakes for a
+  // change of G, which follows a clock request of the schedule engine, and
+  // for the clear of the stored products at the start of BIST.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      schedule_seen <= 1'b0;
+      ramp_awake <= 1'b0;
+    end else begin
+      schedule_seen <= ramp_clock_request[5];
+      ramp_awake <= |ramp_clock_request;
+    end
+  end
+
+  assign filter_clock_enable = filter_clock_request | schedule_seen | mbist_hold;
+  assign ramp_clock_enable = ~mbist_hold & (ramp_awake | ramp_event | tbl_req);
 
 endmodule
