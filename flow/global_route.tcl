@@ -24,8 +24,9 @@ report_slack 6_1_grt_routed
 # setup tables turn into several nanoseconds. The repairs run outside the
 # incremental mode, which reroutes after every change and had not finished
 # one pass in 20 minutes; only the legalization is routed incrementally.
+# Setup is left to the ECO on extracted parasitics, since its repair on
+# these estimates had not finished its first pass in 45 minutes.
 repair_nets
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_mode shift
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
