@@ -247,6 +247,16 @@ $(BUILD)/4_1_scan.odb: $(BUILD)/scan.hash
 
 $(BUILD)/scan_chains.json: $(BUILD)/4_1_scan.odb
 
+# Placed timing of the stitched design in each mode
+.PHONY: place-modes
+place-modes: $(BUILD)/4_1_scan.odb
+	@rm -f $(REPORTS)/place_modes.txt
+	for mode in func shift mbist; do \
+	    STAGE_IN=$(BUILD)/4_1_scan.odb MODE=$$mode SDC=constraints/$$mode.sdc $(OPENROAD) flow/place_modes.tcl \
+	        | grep '^place_modes:' | tee -a $(REPORTS)/place_modes.txt; \
+	done
+	test $$(wc -l < $(REPORTS)/place_modes.txt) -eq 3
+
 # Clock trunks, root gates and macro branch, then the trees and their repair
 $(BUILD)/5_0_clock_trunk.odb: $(BUILD)/clock.hash
 	STAGE_IN=$(BUILD)/4_1_scan.odb STAGE_OUT=$@ CLOCK_NETS=$(BUILD)/clock_nets.txt CLOCK_ROOTS=$(BUILD)/clock_roots.txt \

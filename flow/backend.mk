@@ -28,8 +28,13 @@ CTS_BUFFER_DISTANCE     := 200
 CTS_VARS                := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE PLACE_DISPLACEMENT
 
 # Timing repair
+# Wires are buffered every 400 um and slews held 20% inside their limits:
+# the placement estimate misses the detours into the ramp-table channels,
+# where routed wires from unbuffered drivers reached several nanoseconds.
 HOLD_MARGIN      := 0.04
-REPAIR_VARS      := SETUP_MARGIN HOLD_MARGIN PLACE_DISPLACEMENT
+MAX_WIRE_LENGTH  := 400
+SLEW_MARGIN      := 20
+REPAIR_VARS      := SETUP_MARGIN HOLD_MARGIN PLACE_DISPLACEMENT MAX_WIRE_LENGTH SLEW_MARGIN
 
 # Routing
 ANTENNA_MARGIN   := 10

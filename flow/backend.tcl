@@ -37,7 +37,7 @@ proc set_mode {mode} {
 # which reach every scan flop.
 proc repair_nets {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
+    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN)
     set_mode func
 }
 

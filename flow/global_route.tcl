@@ -15,28 +15,12 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENT) {
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS)/6_1_grt.congestion.rpt -allow_congestion -verbose
-estimate_parasitics -global_routing
-report_slack 6_1_grt_routed
 
-# Repairs on the routed estimates
-# The placement estimate missed the detours into the ramp-table channels:
-# buffers left driving long routes to macro pins gave slews that the macros'
-# setup tables turn into several nanoseconds. The repairs run outside the
-# incremental mode, which reroutes after every change and had not finished
-# one pass in 20 minutes; only the legalization is routed incrementally.
-# Setup is left to the ECO on extracted parasitics, since its repair on
-# these estimates had not finished its first pass in 45 minutes.
-repair_nets
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_mode shift
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_mode func
-global_route -start_incremental
-detailed_placement -max_displacement $::env(PLACE_DISPLACEMENT)
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_grt_repaired.congestion.rpt
-check_placement
-global_connect
-
+# Timing is repaired in the ECO on extracted parasitics. On these estimates
+# the resizer took 18 minutes for the electrical repair alone and had not
+# finished a first pass of setup or hold after 45 and 15 minutes, while the
+# long wires into the ramp-table channels, whose routes it would have
+# buffered, are now cut into 400 um pieces after the tree.
 estimate_parasitics -global_routing
 report_slack 6_1_grt
 report_clocks 6_1_grt
