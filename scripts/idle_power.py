@@ -4,10 +4,12 @@
 Usage: idle_power.py [options] [WORK_DIR]
 
 Both runs of the testbench are simulated on the final netlist with Verilator,
-which writes a SAIF trace of the design's nets over the whole run. OpenSTA then
-gives each run's power at the typical corner from those nets' activity, the
-extracted parasitics and the SDC's port drivers and loads. Standard-cell power
-is the total less the SRAM macros.
+which writes a SAIF trace of the design's nets over the whole run. Both runs
+must end with BENCH PASS, since a trace of a broken run says nothing about
+power. OpenSTA then gives each run's power at the typical corner from those
+nets' activity, the extracted parasitics and the SDC's port drivers and loads.
+Standard-cell power is the total less the SRAM macros. With --spef none the
+wires carry no parasitics, which gives an estimate for a netlist before routing.
 """
 import argparse
 import concurrent.futures
@@ -30,8 +32,9 @@ THREADS = 4
 CORNER = "typ_1p20V_25C"
 
 
-def fail(message):
-    print(f"FAIL  {message}")
+def fail(*messages):
+    for message in messages:
+        print(f"FAIL  {message}")
     print("idle power: FAIL")
     sys.exit(1)
 
@@ -209,6 +212,19 @@ def power(folder, name, netlist, spef, sdc):
     return figures
 
 
+def write_no_wires(path, port):
+    """Parasitics in which every wire is bare.
+
+    The timer's reader takes no file without a net, so the one net given is
+    the clock port's, with no capacitance.
+    """
+    with open(path, "w") as out:
+        out.write(f'*SPEF "IEEE 1481-1998"\n*DESIGN "{TOP}"\n*DATE ""\n*VENDOR ""\n*PROGRAM ""\n*VERSION ""\n'
+                  '*DESIGN_FLOW ""\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER [ ]\n'
+                  f"*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n*R_NET {port} 0\n*END\n")
+    return path
+
+
 def signoff_virus(path):
     """Sign-off's own power figures for its workload, in mW, where its report holds them."""
     if not os.path.isfile(path):
@@ -226,7 +242,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--netlist", default=f"build/{TOP}/6_final.v")
-    parser.add_argument("--spef", default=f"build/signoff/{TOP}/parasitics/{CORNER}.spef")
+    parser.add_argument("--spef", default=f"build/signoff/{TOP}/parasitics/{CORNER}.spef",
+                        help="parasitics, or none for a netlist without wires")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--signoff", default=f"build/signoff/{TOP}/report.json")
     parser.add_argument("--idle", default="+test=idle", help="plusargs of the idle run")
@@ -236,13 +253,17 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     # Inputs
-    spef = args.spef if os.path.isfile(args.spef) else next(iter(sorted(glob.glob(
-        os.path.join(os.path.dirname(args.spef), "*typ*.spef")))), args.spef)
+    design = json.load(open(args.design)) if os.path.isfile(args.design) else {}
+    clocks = design.get("clocks") or [{}]
+    if args.spef in ("", "none"):
+        spef = write_no_wires(os.path.join(args.work, "no_wires.spef"), clocks[0].get("port", "clk"))
+    elif os.path.isfile(args.spef):
+        spef = args.spef
+    else:
+        spef = next(iter(sorted(glob.glob(os.path.join(os.path.dirname(args.spef), "*typ*.spef")))), args.spef)
     for what, path in (("netlist", args.netlist), ("parasitics", spef), ("SDC", args.sdc), ("design", args.design)):
         if not os.path.isfile(path):
             fail(f"{what} missing: {path}")
-    design = json.load(open(args.design))
-    clocks = design.get("clocks") or [{}]
     period = f"+period_ns={clocks[0].get('period_ns', 8.333)}"
 
     # One run at a time in a work folder
@@ -257,6 +278,10 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         futures = {folder: pool.submit(simulate, binary, stamp, plusargs, folder) for folder, plusargs in unique.items()}
         traces = {name: futures[folders[name]].result() for name in runs}
+    broken = [f"the {name} run did not end with BENCH PASS, see {folders[name]}/run.log"
+              for name in runs if not traces[name][1]]
+    if broken:
+        fail(*broken)
 
     # Power of each run
     figures = {}
@@ -267,14 +292,11 @@ def main():
             print(f"note: {nets - figures[name]['nets_found']} of the {nets} traced nets of the {name} run "
                   "are not in the netlist")
     failed = []
-    print(f"{'run':<8}{'plusargs':<33}{'bench':<7}{'total mW':>10}{'macros mW':>11}{'cells mW':>10}{'annotated':>11}")
+    print(f"{'run':<8}{'plusargs':<34}{'total mW':>10}{'macros mW':>11}{'cells mW':>10}{'annotated':>11}")
     for name, plusargs in runs.items():
         found = figures[name]
-        bench = "PASS" if traces[name][1] else "FAIL"
-        print(f"{name:<8}{' '.join(plusargs):<33}{bench:<7}{found['total'] * 1e3:>10.3f}{found['macros'] * 1e3:>11.3f}"
+        print(f"{name:<8}{' '.join(plusargs):<34}{found['total'] * 1e3:>10.3f}{found['macros'] * 1e3:>11.3f}"
               f"{found['cells'] * 1e3:>10.3f}{found['annotated_pct']:>10.1f}%")
-        if not traces[name][1]:
-            failed.append(f"the {name} run did not end with BENCH PASS, see {folders[name]}/run.log")
         if found["annotated_pct"] < ANNOTATED_PCT:
             failed.append(f"the {name} trace annotates {found['annotated_pct']:.1f}% of pins, under {ANNOTATED_PCT:g}%")
     print("standard-cell power by group, mW (idle / virus):",
@@ -284,7 +306,7 @@ def main():
           f"{figures['idle']['clocked'][0]} / {figures['virus']['clocked'][0]} of {figures['virus']['clocked'][1]}")
     reference = signoff_virus(args.signoff)
     if reference:
-        print(f"{'signoff':<8}{'its workload':<33}{'':<7}{reference['total']:>10.3f}{reference['macros']:>11.3f}"
+        print(f"{'signoff':<8}{'its workload':<34}{reference['total']:>10.3f}{reference['macros']:>11.3f}"
               f"{reference['cells']:>10.3f}  (from {args.signoff}, for comparison)")
     else:
         print(f"note: {args.signoff} holds no power figures yet, so sign-off's virus power is not compared")

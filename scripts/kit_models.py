@@ -18,22 +18,75 @@ def sram_models():
                os.path.join(folder, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")])
 
 
-def cell_models(work=None):
-    """The standard-cell models, and their primitives.
+# Behaviour of each of the kit's primitives, named by the primitive's own ports
+BEHAVIOUR = {
+    "ihp_dff_r": "always @(posedge {clk} or posedge {r})\n"
+                 "\t\tif ({r}) {q} <= 1'b0;\n"
+                 "\t\telse {q} <= {d};",
+    # Set wins, and a reset still held when set is released clears the flop
+    "ihp_dff_sr_1": "wire {q}_reset = {r} & !{s};\n"
+                    "\talways @(posedge {clk} or posedge {s} or posedge {q}_reset)\n"
+                    "\t\tif ({s}) {q} <= 1'b1;\n"
+                    "\t\telse if ({q}_reset) {q} <= 1'b0;\n"
+                    "\t\telse {q} <= {d};",
+    "ihp_latch": "always_latch\n"
+                 "\t\tif ({clk}) {q} <= {d};",
+    "ihp_latch_r": "always_latch\n"
+                   "\t\tif ({r}) {q} <= 1'b0;\n"
+                   "\t\telse if ({clk}) {q} <= {d};",
+    "ihp_mux2": "assign {z} = {s} ? {b} : {a};",
+    "ihp_mux4": "assign {z} = {s1} ? ({s0} ? {d} : {c}) : ({s0} ? {b} : {a});",
+}
 
-    The kit's flops read their pins through the delayed_* nets that each
-    $setuphold drives. Verilator ignores timing checks, so those nets would
-    float. Given a work folder, a copy there names the pins directly.
+
+def cell_models(work):
+    """The kit's standard-cell models, with every cell built on one of the kit's primitives rewritten as behaviour.
+
+    The kit's flops and latches are primitives fed through the delayed_* nets
+    of their timing checks. Verilator ignores the checks, so those nets would
+    float, and even with the pins named directly the testbench fails on a
+    netlist built from those primitives. Each such cell keeps the kit's ports
+    and gates, and its primitive becomes the always block or assignment
+    above, so no primitive file is needed. Nonblocking assignments keep a
+    flop's new value from reaching a flop whose edge comes later in the same
+    time step through the clock buffers.
     """
     folder = os.path.join(kit(), "sg13g2_stdcell", "verilog")
-    cells = os.path.join(folder, "sg13g2_stdcell.v")
-    if work is not None:
-        text = open(cells).read().replace("delayed_", "")
-        cells = os.path.join(work, "sg13g2_stdcell_undelayed.v")
-        if not os.path.isfile(cells) or open(cells).read() != text:
-            with open(cells, "w") as out:
-                out.write(text)
-    return [cells, os.path.join(folder, "sg13g2_udp.v")]
+    primitives = {name: [port.strip() for port in ports.split(",")] for name, ports in re.findall(
+        r"^primitive\s+(\w+)\s*\(([^)]*)\);", open(os.path.join(folder, "sg13g2_udp.v")).read(), re.M)}
+
+    def rewrite(module):
+        used = re.findall(r"^\s*(ihp_\w+)\s*\(", module[0], re.M)
+        if not used:
+            return module[0].replace("delayed_", "")
+        unknown = [name for name in used if name not in BEHAVIOUR]
+        if unknown:
+            raise ValueError(f"no behaviour for the kit's primitive {unknown[0]}")
+        text = re.sub(r"\n\s*specify\b.*?\bendspecify", "", module[0], flags=re.S)
+        text = re.sub(r"\n\s*(reg notifier;|wire delayed_[^;]*;|// Timing)", "", text).replace("delayed_", "")
+        held = []
+
+        def behaviour(instance):
+            ports = dict(zip(primitives[instance[2]], [word.strip() for word in instance[3].split(",")]))
+            if "always" in BEHAVIOUR[instance[2]]:
+                held.append(ports["q"])
+            return instance[1] + BEHAVIOUR[instance[2]].format(**ports)
+
+        text = re.sub(r"^(\s*)(ihp_\w+)\s*\(([^;]*)\);", behaviour, text, flags=re.M)
+        for name in held:
+            text = re.sub(r"(\bwire\b[^;]*?)\b" + name + r"\b\s*,?\s*", r"\1", text, count=1)
+            text = re.sub(r"\bwire\s*,?\s*;", "", text)
+            text = re.sub(r",\s*;", ";", text)
+            text = text.replace("// Function", f"// Function\n\treg {name};", 1)
+        return text
+
+    text = re.sub(r"^module\b.*?^endmodule", rewrite, open(os.path.join(folder, "sg13g2_stdcell.v")).read(),
+                  flags=re.M | re.S)
+    cells = os.path.join(work, "sg13g2_stdcell_behavioural.v")
+    if not os.path.isfile(cells) or open(cells).read() != text:
+        with open(cells, "w") as out:
+            out.write(text)
+    return [cells]
 
 
 def netlist_for_verilator(path, work):

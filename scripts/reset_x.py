@@ -53,7 +53,7 @@ def main():
     image = os.path.join(args.work, "reset_x.vvp")
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", *defines, *includes, "-s", "reset_x_tb", "-o", image,
                os.path.join(HERE, "reset_x_tb.sv"), *files,
-               *kit_models.cell_models(), *kit_models.sram_models()]
+               *kit_models.cell_models(args.work), *kit_models.sram_models()]
     compile_run = subprocess.run(command, capture_output=True, text=True)
     messages = (compile_run.stdout + compile_run.stderr).splitlines()
     open(os.path.join(args.work, "compile.log"), "w").write("\n".join([" ".join(command)] + messages) + "\n")
