@@ -20,10 +20,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs on the extracted parasitics
-# The incremental global route reroutes every change, so the electrical
-# repair, done after the tree, is not repeated here.
+# Routed around the macros, some nets carry several times the wire that
+# placement estimated, so slew and capacitance are repaired again here,
+# without the wire-length limit, which would rebuffer every long net.
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_mode func
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_mode shift
@@ -80,11 +84,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/7_1_eco.co
 
 # Routes of the touched nets, antennas, fill
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $::env(REPORTS)/7_1_eco.drc.rpt -top_routing_layer Metal5 \
+detailed_route -output_drc $::env(REPORTS)/7_1_eco.drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -output_drc $::env(REPORTS)/7_1_eco.drc.rpt -top_routing_layer Metal5 \
+    detailed_route -output_drc $::env(REPORTS)/7_1_eco.drc.rpt \
         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS)/7_1_eco.antenna.txt

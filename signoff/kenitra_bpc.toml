@@ -5,10 +5,14 @@ design = "design.json"
 # flat level of about 32,000 cells and 12 macros
 patience = 4
 
+# The released database is the ECO's; -D stage=6_final judges the routed one
+[vars]
+stage = "7_eco"
+
 [files]
 synth = "build/kenitra_bpc/1_synth.v"
-odb = "build/kenitra_bpc/7_eco.odb"
-gds = "build/kenitra_bpc/7_eco.gds"
+odb = "build/kenitra_bpc/$stage.odb"
+gds = "build/kenitra_bpc/$stage.gds"
 
 # Modes
 [[mode]]
