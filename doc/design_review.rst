@@ -100,7 +100,9 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - BIST_EN from a ``clk`` flop in each wrapper, BIST_CLK on the CLK
        net, MEN and BIST_MEN low around every change, aborts synchronized.
      - assertion at every wrapper on the final netlist, ``+test=mbist``
-       with the DDS running and aborts in mid-March
+       with the DDS running and aborts in mid-March. The assertion
+       ``bist_en_quiet`` in the testbench's SRAM models checks every port of
+       every macro on the RTL and on both netlists.
    * - R10
      - With the radial loop on and no beam the divider returned all ones,
        or noise over plus or minus one, and the integrator reached its rail

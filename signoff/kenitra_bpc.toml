@@ -30,12 +30,15 @@ sdc = ["constraints/mbist.sdc"]
 # Ramp tables, phase history and quarter-wave sine
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/bpc_sram_check_pkg.sv", "tb/models/bpc_sram_model.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/bpc_sram_check_pkg.sv", "tb/models/bpc_sram_model.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/models/bpc_sram_check_pkg.sv", "tb/models/bpc_sram_model.sv", "tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv"]
 
 # Functional port budgets in scan shift
 # The scan flops behind these ports still have their functional data pins timed

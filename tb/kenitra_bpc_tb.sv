@@ -107,6 +107,10 @@ module kenitra_bpc_tb;
     .dac3_data (dac3_data)
   );
 
+  // The SRAM models judge no BIST_EN change under a core reset
+  always @(rst_n)
+    bpc_sram_check_pkg::core_reset = rst_n !== 1'b1;
+
   // Clocks
 
   real period_ns;
