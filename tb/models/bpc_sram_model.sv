@@ -23,12 +23,13 @@ module bpc_sram_model #(
     wire [ADDR_BITS-1:0] port_address = bist_mode[p] ? bist_address[p] : address[p];
     wire [DATA_BITS-1:0] port_data = bist_mode[p] ? bist_data[p] : data[p];
     wire [DATA_BITS-1:0] port_mask = bist_mode[p] ? bist_mask[p] : mask[p];
-    wire [DATA_BITS-1:0] merged = (words[port_address] & ~port_mask) | (port_data & port_mask);
 
     // Write-through returns the merged word. The ports have no collision
     // handling, so a read of a word that the other port writes on the same
     // edge returns the old word.
-    always @(posedge port_clock) begin
+    always @(posedge port_clock) begin : access
+      reg [DATA_BITS-1:0] merged;
+      merged = (words[port_address] & ~port_mask) | (port_data & port_mask);
       if (port_memory_enable & port_write) begin
         words[port_address] <= merged;
         if (port_read)
