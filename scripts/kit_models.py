@@ -10,12 +10,18 @@ def kit():
     return os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 
 
-def sram_models():
-    """The macros' models, which take -DFUNCTIONAL, and the behavioural cores that they use."""
-    folder = os.path.join(kit(), "sg13g2_sram", "verilog")
-    return ([os.path.join(folder, f"{macro}.v") for macro in MACROS]
-            + [os.path.join(folder, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
-               os.path.join(folder, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")])
+def sram_models(config="signoff/kenitra_bpc.toml"):
+    """The macros' simulation models, as the sign-off configuration lists them for the testbench."""
+    import tomllib
+    with open(config, "rb") as source:
+        entries = tomllib.load(source).get("macro", [])
+    models = []
+    for entry in entries:
+        models += [path for path in entry.get("model", []) if path not in models]
+    missing = [path for path in models if not os.path.isfile(path)]
+    if not models or missing:
+        raise FileNotFoundError(f"SRAM models missing from {config}: {' '.join(missing) or 'none listed'}")
+    return models
 
 
 # Behaviour of each of the kit's primitives, named by the primitive's own ports
