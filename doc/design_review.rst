@@ -102,7 +102,10 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - assertion at every wrapper on the final netlist, ``+test=mbist``
        with the DDS running and aborts in mid-March. The assertion
        ``bist_en_quiet`` in the testbench's SRAM models checks every port of
-       every macro on the RTL and on both netlists.
+       every macro on the RTL and on both netlists. It is not judged while
+       ``rst_n`` is low: a core reset in mid-March clears BIST_EN at once,
+       one edge after a BIST access, so the macros' contents are undefined
+       after such a reset. This case remains open.
    * - R10
      - With the radial loop on and no beam the divider returned all ones,
        or noise over plus or minus one, and the integrator reached its rail

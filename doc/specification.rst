@@ -26,7 +26,23 @@ report then showed the worst setup paths to be pipelining in the phase
 gain, the radial PI, the ramp engines and the frequency sum, so those units
 were re-pipelined (the phase loop grew from 61 to 64 cycles and the radial
 loop from 40 to 42), and the freeze moved to commit da22b45. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. These came after the freeze:
+
+========  ==========================================================  ==============================
+commit    change                                                      reason
+========  ==========================================================  ==============================
+ae90ae2   BIST read data registered behind each macro before the      placement, setup -0.53 ns at
+          compare                                                     the history BIST compares
+0ce923e   root gate enables driven from flops                         tree repair, setup -0.92 ns at
+                                                                      the filter gate's enable
+bde1c42   three more root gates (register bus, history, frequency     idle power 41% of the virus
+to        sum), bank gates under the bus gate, idle link FIFOs,       on the tree-built netlist
+9b79a81   MBIST sequencer and response encoder gated                  (own script)
+ed1fe88   merge of both, filter gate also woken by the schedule       merge of the two changes
+          engine and BIST
+========  ==========================================================  ==============================
+
+None of them moves a latency of the Latencies table.
 
 Clocks, resets and modes
 ========================
@@ -579,8 +595,15 @@ run ``+test=idle`` keeps the DDS channels running at a held frequency and
 noise on the ADC pins. Every root gate is then closed, apart from single
 cycles around the testbench's occasional register reads, and the ADC noise
 stops at the gated input registers. Only the ungated branch of Clock
-structure keeps its clock, which is about 700 of the 10,980 flops. The
+structure should then keep its clock, about 800 of the 11,323 flops. The
 limit is checked on the final netlist with extracted parasitics.
+
+The netlist after the tree still clocked 2,103 flops in idle, because the
+ramp engines' root gate opens for every table request on the link, and the
+testbench loads the sine tables during the idle run. Of those flops, 1,124
+are in the ramp engines and 133 are the history wrappers' BIST read
+registers, which take every functional read. The own check measured 26.6%
+there, without wires.
 
 The LO accumulator and the bucket and turn counters stay on the ungated
 clock. The beam keeps following the DDS channels while the detector is off,

@@ -9,45 +9,59 @@ PI loop on (L-R)/(L+R), and adds both corrections to ramp-interpolated
 frequencies that drive four DDS channels and the LO. A 16-bit packet link
 configures it, a TAP runs memory BIST, and the block holds 12 SRAM macros.
 
-![Placed block](doc/images/placement.png)
+![Routed block](doc/images/layout.png)
 
-The RTL is frozen at commit da22b45. The block is not signed off. The table gives each target of the
+The layout above is the routed database (`6_final`) of the RTL at the head
+of this branch, which carries changes made after the freeze at da22b45 for
+timing and idle power, each with its report (specification, RTL freeze).
+The block is not signed off. The table gives each target of the
 specification against the latest measured figure and the run that made it;
 the records are in [runs/](runs/), the open items in
 [signoff/pending](signoff/pending).
 
 | target (specification) | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.333 ns, WNS >= 0 | -0.53 ns placed, TNS -5.15 ns (before re-pipelining: -1.32 ns placed, -1.60 ns after the tree) | placement run 5 and runs at 27d223d |
-| hold, slow and fast | >= 0 | +0.059 / +0.036 ns after the tree and repair (frozen RTL of 310bdb0) | `5_2_cts_repair` at 27d223d |
-| loop delay | <= 80 cycles | 64 cycles (`bench_loop_delay_cycles`) | `signoff --only bench` |
-| filter update of 16 bunches | <= 512 cycles | 512 cycles (`bench_filter_update_cycles`) | `signoff --only bench` |
-| size | about 32,000 cells (ceiling 64,000) | 73,846 cells, 10,980 flops, `CORDIC_STAGES` = 6 | synthesis, run 5 |
-| utilization | 53% | 52% placed, 54% after the tree and repair | run 5; `5_2_cts_repair` |
+| core clock, slow corner, setup | 8.333 ns, WNS >= 0 | -8.71 ns, 295 endpoints, on the routed database before the ECO (long routes behind small drivers); the ECO's own estimate after its repairs -0.92 ns, TNS -2.3 ns; placed -0.05 ns | sign-off of `6_final`; `7_1_eco` log; `4_place` |
+| hold, slow and fast | >= 0 | -0.258 / -0.272 ns on `6_final`; +0.067 / +0.040 ns in the ECO's estimate | sign-off of `6_final`; `7_1_eco` log |
+| placed setup by mode (slow, stitched) | aim -0.42 ns | func -0.15 ns, shift +2.69 ns, mbist -0.15 ns | `make place-modes` |
+| loop delay | <= 80 cycles | 64 cycles (`bench_loop_delay_cycles`) | sign-off, bench |
+| filter update of 16 bunches | <= 512 cycles | 512 cycles (`bench_filter_update_cycles`) | sign-off, bench |
+| size | about 32,000 cells (ceiling 64,000) | 75,264 cells after synthesis without ABC's buffers, 11,323 flops, `CORDIC_STAGES` = 6; 97,213 cells after routing; sign-off's size check passes | synthesis; `6_final` |
+| utilization | 53% | 52% placed, 56.2% routed (cells and macros over the core) | `4_place`; `6_final` |
 | outline | 1.5:1 | die 2711.52 x 1818.18 um, core 2681.76 x 1787.94 um | floorplan |
-| bench coverage | 90% lines and branches | 97.8% / 95.5% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| constraints, early | pass | lock, sdc, constrained, exceptions pass | `signoff --early 4_1_scan.odb` |
-| CI (`make ci`) | about 20 minutes | 6 passed, 0 failed in 19 minutes on f4f847e | `.ci/run` in a fresh clone |
-| static IR at virus power | <= 1.6% per rail | not yet run | |
-| idle standard-cell power | <= 15% of virus | 39.4% (estimate: netlist after the tree, placement parasitics, own script) | `make idle-power` on `5_1_cts` |
-| DRC, LVS | clean | not yet run | |
+| routing | clean | 0 router violations, 0 antenna violations; 5.49 m of wire, 696,000 vias | `6_2_route`; sign-off routing and antenna |
+| bench coverage | 90% lines and branches | 98.1% / 95.6% | sign-off, coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off, mutants |
+| gate simulation, equivalence, crossings, structure | pass | pass (bench on both netlists, final netlist equal to the synthesized one) | sign-off of `6_final` |
+| static IR at virus power | <= 1.6% per rail | VDD 2.70%, VSS 2.38%, both at the east edge | sign-off of `6_final` |
+| idle standard-cell power | <= 15% of virus | being measured on the final netlist; 26.6% on the netlist after the tree without wires (own script) | `make idle-power` |
+| scan shift, reset X | pass | 9 of 9 chains intact on the final netlist; no control output unknown after any reset | `make scan-shift`, `make reset-x` |
+| DRC, LVS | clean | LVS clean; DRC still running at the time of writing | sign-off of `6_final` |
 
 ## Open work
 
-- Detailed routing, the GDS and the full sign-off run are not reached. The
-  global route of the tree-built design (before the RTL freeze) left 1,091
-  overflows and -8.75 ns on global-route parasitics
-  ([runs/route_attempt.rst](runs/route_attempt.rst)); the next pass starts
-  from its congestion map.
-- Placed setup misses the -0.42 ns aim by 0.11 ns at two BIST compares
-  behind the history macros, which need a register stage in the wrappers.
-- The block has 73,846 cells against the planned 32,000; `CORDIC_STAGES`
+- Timing is not closed. On the routed database, nets that run around the
+  history row or into the ramp-table channels carry 0.3 to 0.6 pF behind
+  single-strength drivers (slews up to 9.5 ns), which placement never saw,
+  and a ramp table's output pins drive up to 319 fF against their 64 fF
+  limit. The ECO stage repairs them on extracted parasitics (its estimate
+  -0.92 ns setup, hold met); its database was not signed off in this pass.
+  Buffers at every macro output and a tree for every gated clock are the
+  next flow changes.
+- The two link FIFO word gates added for idle power got no clock tree
+  (fanout 32 against 8, clock slew 445 ps against 150 ps).
+- Static IR drop is 2.70% on VDD and 2.38% on VSS against 1.6%, at the
+  east edge by the sine column's clock buffers, not at the west edge that
+  the plan expected.
+- Idle standard-cell power is above 15% of the virus run. A further change
+  on the branch `rtl_idle2` (ramp gate opened only by ramp-table requests,
+  BIST read registers gated) brings the estimate without a tree from
+  24.3% to 17.5%; it is not in the routed database.
+- The block has 75,264 cells against the planned 32,000; `CORDIC_STAGES`
   is already at its smallest accepted value.
-- Idle standard-cell power is estimated at 39.4% of the power virus
-  against 15%: in idle the DDS channels, the frequency sum, the history
-  bookkeeping, the link FIFOs and the ungated part of the clock tree still
-  run.
+- The BIST_EN assertion is not judged while `rst_n` is low: a core reset
+  in mid-March switches BIST_EN one edge after an access
+  (doc/design_review.rst, R9).
 
 ## Using the repository
 
