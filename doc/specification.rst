@@ -602,8 +602,8 @@ The netlist after the tree still clocked 2,103 flops in idle, because the
 ramp engines' root gate opens for every table request on the link, and the
 testbench loads the sine tables during the idle run. Of those flops, 1,124
 are in the ramp engines and 133 are the history wrappers' BIST read
-registers, which take every functional read. The own check measured 26.6%
-there, without wires.
+registers, which take every functional read. The own check measured 27.5%
+on the final netlist with extracted parasitics.
 
 The LO accumulator and the bucket and turn counters stay on the ungated
 clock. The beam keeps following the DDS channels while the detector is off,

@@ -142,7 +142,12 @@ more straps and vias rather than a local fix at the west edge.
 The project's own checks on the final netlist: scan shift passes through
 all nine chains, the reset X check passes, and the clock report gives an
 insertion delay of 1.90 to 3.71 ns for the ``clk`` registers at slow
-(1.06 to 2.13 ns for the macros) and a utilization of 56.2%.
+(1.06 to 2.13 ns for the macros) and a utilization of 56.2%. The idle check
+measured 27.5% of the virus run's standard-cell power (idle 21.50 mW,
+virus 78.07 mW, with the extracted parasitics of the final netlist): the
+clock network is 11.94 mW of the idle figure, and 2,103 flops stay clocked,
+1,124 of them in the ramp engines, whose gate opens for every table request
+on the link while the testbench loads the sine tables.
 
 ECO on the routed database
 --------------------------

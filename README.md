@@ -34,7 +34,7 @@ the records are in [runs/](runs/), the open items in
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off, mutants |
 | gate simulation, equivalence, crossings, structure | pass | pass (bench on both netlists, final netlist equal to the synthesized one) | sign-off of `6_final` |
 | static IR at virus power | <= 1.6% per rail | VDD 2.70%, VSS 2.38%, both at the east edge | sign-off of `6_final` |
-| idle standard-cell power | <= 15% of virus | being measured on the final netlist; 26.6% on the netlist after the tree without wires (own script) | `make idle-power` |
+| idle standard-cell power | <= 15% of virus | 27.5% on the final netlist with extracted parasitics (idle 21.5 mW, virus 78.1 mW of standard-cell power; 2,103 flops still clocked in idle) | `make idle-power` |
 | scan shift, reset X | pass | 9 of 9 chains intact on the final netlist; no control output unknown after any reset | `make scan-shift`, `make reset-x` |
 | DRC, LVS | clean | LVS clean; DRC still running at the time of writing | sign-off of `6_final` |
 
