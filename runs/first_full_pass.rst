@@ -120,11 +120,13 @@ clocks         clock-pin slew 445 ps at 7 registers (limit 150 ps)
 ir             VDD 2.70%, VSS 2.38% (limit 1.6%)
 =============  ==============================================================
 
-Everything else that ran passed: bench, coverage (98.1% lines, 95.6%
-branches), mutants (28 of 30, 20 of 20), gate simulation on both netlists,
+Everything else passed: bench, coverage (98.1% lines, 95.6% branches),
+mutants (28 of 30, 20 of 20), gate simulation on both netlists,
 equivalence, the RTL comparison, structure, crossings, placement, macros,
-grid, routing, antenna, parasitics, corners, power, sdc, constrained,
-exceptions and LVS.
+grid, routing, antenna, parasitics, corners, power (88.0 mW at the virus
+workload), sdc, constrained, exceptions, LVS and DRC (the kit's decks, in
+almost two hours; metal density was not checked, since the flow adds no
+metal fill). The run wrote runs/signoff.csv with ``--record``.
 
 The setup misses are wire, not logic. The worst path runs from the
 detector's edge flag through a nor4_1 that drives 0.35 pF around the
@@ -158,4 +160,28 @@ eight minutes: 84 buffers in 253 nets for slew and capacitance, 98 cells
 upsized, 64 pin swaps and 470 hold buffers, which left its own estimate at
 setup -0.92 ns (TNS -2.3 ns) and hold +0.067 / +0.040 ns. The incremental
 detailed route then cleared all violations, and the antenna check found 17
-nets for another round. The ECO database was not signed off in this pass.
+nets, which three antenna rounds brought to none.
+
+``signoff run --only timing,layout`` on the released database (``7_eco``)
+then gave:
+
+==================  =====================  ===================================
+check               6_final                7_eco
+==================  =====================  ===================================
+setup, slow         -8.71 ns, 295 ends     -0.957 ns, 56 ends, TNS -11.6 ns
+hold                -0.258 / -0.272 ns     met in every mode and corner
+slew misses, slow   318                    277 (ramp A_DIN 4.49 ns / 0.595 ns)
+capacitance, slow   99                     91 (ramp A_DOUT 318 fF / 64 fF)
+clock-pin slew      445 ps at 7 pins       423 ps at 7 pins
+IR VDD / VSS        2.70% / 2.38%          2.70% / 2.38%
+==================  =====================  ===================================
+
+Placement, antenna, grid, parasitics, corners, power, routing, macros,
+sdc, constrained and exceptions pass on it. The remaining setup misses all
+end at the history macros' A_MEN and at ramp-table inputs, whose wires the
+ECO's repair, working from Steiner estimates, did not cut short enough.
+
+The routed area gives a new outline. Cells of 1.651 mm2 and macros of
+1.042 mm2 at 53% need a core of 5.08 mm2, 2761 x 1840 um at 1.5:1, against
+the present 2682 x 1788 um, where the routed utilization is 56.2%. The
+floorplan has not been moved to it.

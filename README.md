@@ -11,8 +11,8 @@ configures it, a TAP runs memory BIST, and the block holds 12 SRAM macros.
 
 ![Routed block](doc/images/layout.png)
 
-The layout above is the routed database (`6_final`) of the RTL at the head
-of this branch, which carries changes made after the freeze at da22b45 for
+The layout above is the routed database (`6_final`) of the RTL at this
+commit, which carries changes made after the freeze at da22b45 for
 timing and idle power, each with its report (specification, RTL freeze).
 The block is not signed off. The table gives each target of the
 specification against the latest measured figure and the run that made it;
@@ -21,8 +21,8 @@ the records are in [runs/](runs/), the open items in
 
 | target (specification) | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.333 ns, WNS >= 0 | -8.71 ns, 295 endpoints, on the routed database before the ECO (long routes behind small drivers); the ECO's own estimate after its repairs -0.92 ns, TNS -2.3 ns; placed -0.05 ns | sign-off of `6_final`; `7_1_eco` log; `4_place` |
-| hold, slow and fast | >= 0 | -0.258 / -0.272 ns on `6_final`; +0.067 / +0.040 ns in the ECO's estimate | sign-off of `6_final`; `7_1_eco` log |
+| core clock, slow corner, setup | 8.333 ns, WNS >= 0 | -0.957 ns, 56 endpoints, TNS -11.6 ns in func and mbist on the released database after the ECO; -8.71 ns before it (long routes behind small drivers); placed -0.05 ns | sign-off of `7_eco` (timing, layout); full sign-off of `6_final`; `4_place` |
+| hold, slow and fast | >= 0 | met in every mode and corner after the ECO; -0.258 / -0.272 ns before it | sign-off of `7_eco`; sign-off of `6_final` |
 | placed setup by mode (slow, stitched) | aim -0.42 ns | func -0.15 ns, shift +2.69 ns, mbist -0.15 ns | `make place-modes` |
 | loop delay | <= 80 cycles | 64 cycles (`bench_loop_delay_cycles`) | sign-off, bench |
 | filter update of 16 bunches | <= 512 cycles | 512 cycles (`bench_filter_update_cycles`) | sign-off, bench |
@@ -32,22 +32,27 @@ the records are in [runs/](runs/), the open items in
 | routing | clean | 0 router violations, 0 antenna violations; 5.49 m of wire, 696,000 vias | `6_2_route`; sign-off routing and antenna |
 | bench coverage | 90% lines and branches | 98.1% / 95.6% | sign-off, coverage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off, mutants |
-| gate simulation, equivalence, crossings, structure | pass | pass (bench on both netlists, final netlist equal to the synthesized one) | sign-off of `6_final` |
-| static IR at virus power | <= 1.6% per rail | VDD 2.70%, VSS 2.38%, both at the east edge | sign-off of `6_final` |
+| gate simulation, equivalence, crossings, structure | pass | pass (bench on both netlists, final netlist equal to the synthesized one and to the RTL) | full sign-off of `6_final` |
+| electrical, clock slew | Liberty and SDC limits | 277 slew and 91 capacitance misses at slow (ramp table A_DIN 4.49 ns against 0.595 ns, A_DOUT 318 fF against 64 fF), fanout 32 at two gated clocks, clock-pin slew 423 ps at 7 registers | sign-off of `7_eco` |
+| static IR at virus power | <= 1.6% per rail | VDD 2.70%, VSS 2.38%, both at the east edge ([VDD](doc/images/ir_before_VDD.png), [VSS](doc/images/ir_before_VSS.png)) | sign-off of `6_final` and `7_eco` |
 | idle standard-cell power | <= 15% of virus | 27.5% on the final netlist with extracted parasitics (idle 21.5 mW, virus 78.1 mW of standard-cell power; 2,103 flops still clocked in idle) | `make idle-power` |
 | scan shift, reset X | pass | 9 of 9 chains intact on the final netlist; no control output unknown after any reset | `make scan-shift`, `make reset-x` |
-| DRC, LVS | clean | LVS clean; DRC still running at the time of writing | sign-off of `6_final` |
+| DRC, LVS | clean | both clean (the kit's decks; metal density not checked, since the flow adds no metal fill) | full sign-off of `6_final` |
 
 ## Open work
 
 - Timing is not closed. On the routed database, nets that run around the
-  history row or into the ramp-table channels carry 0.3 to 0.6 pF behind
-  single-strength drivers (slews up to 9.5 ns), which placement never saw,
-  and a ramp table's output pins drive up to 319 fF against their 64 fF
-  limit. The ECO stage repairs them on extracted parasitics (its estimate
-  -0.92 ns setup, hold met); its database was not signed off in this pass.
-  Buffers at every macro output and a tree for every gated clock are the
-  next flow changes.
+  history row or into the ramp-table channels carried 0.3 to 0.6 pF behind
+  single-strength drivers (slews up to 9.5 ns), which placement never saw.
+  The ECO repaired most of them on extracted parasitics (setup from -8.71
+  to -0.96 ns, hold met), but the ramp tables' A_DIN pins (slew limit
+  0.595 ns) and A_DOUT pins (64 fF) still see long wires. Buffers at every
+  macro pin and a tree for every gated clock are the next flow changes.
+- The full sign-off run ended FAIL because the pending list still named
+  checks that now pass; the list now holds only what fails. The released
+  database `7_eco` had the timing and layout checks only, and
+  `runs/signoff.csv` (written by `signoff run --record`) holds the figures
+  of the full run on `6_final`.
 - The two link FIFO word gates added for idle power got no clock tree
   (fanout 32 against 8, clock slew 445 ps against 150 ps).
 - Static IR drop is 2.70% on VDD and 2.38% on VSS against 1.6%, at the
