@@ -488,7 +488,8 @@ root, and each is open only while the units behind it have work.
      - the radial loop is enabled
    * - ``clk_ramp``
      - ramp engines
-     - an engine runs or starts, or a table access to it is open
+     - an engine runs or starts, or a link access to a ramp table (targets
+       0 to 5) is open
    * - ``clk_hist``
      - history write, slot and count logic, link reads of the history
      - a history write is offered or held, a link read of the history is
@@ -506,12 +507,15 @@ accumulator, the bucket and turn counters, the DDS channels and the DAC
 registers, the link core side (the decoder's input register, the FIFO
 pointers and the synchronizers), the status bits of the configuration
 registers, the reset synchronizers and the MBIST input synchronizers.
-Beside the seven root gates it reaches four leaf gates. The packet
+Beside the seven root gates it reaches the leaf gates below. The packet
 sequencer of the decoder is clocked only while a word waits or a packet is
 open, the response encoder only while it holds a response, the words of
 the transmit FIFO only while a word is pushed, and the MBIST sequencer only
 during a run. The words of the receive FIFO have the same kind of gate on
-``link_clk``.
+``link_clk``. Each memory wrapper registers its BIST read data (the raw
+words in the history wrappers, the two-bit compares in the others) behind
+a gate of its own, which opens only in the cycle after a BIST read of that
+port. Functional reads never clock these registers.
 
 Register banks have their own gates on their write enables. These hang
 below ``clk_bus``, and the gates of the stored products and of the active
@@ -528,12 +532,14 @@ more edges to pass it on. Its enable is therefore the OR of those enables
 and of the register write strobe, delayed by one and by two cycles in
 flops. The gate at the root sees an early clock and leaves its enable
 little time, so every root enable is an OR of flops, with at most a decode
-of the table target in front (``clk_ramp`` and ``clk_hist``). The gain
-unit settles its product sum after a change of the active set or of the
-scheduled gain, which it finds by comparing registers. Those comparisons
-stay out of the ``clk_filt`` enable, which instead takes the flops that
-mark the only cycles in which they can turn true: a register access, BIST,
-a new product and an open ``clk_ramp``.
+of the table target in front (``clk_hist``). The decoder keeps a separate
+request flop for the ramp tables, set with the table request when the
+target is 0 to 5, so that sine and history accesses leave ``clk_ramp``
+shut. The gain unit settles its product sum after a change of the active
+set or of the scheduled gain, which it finds by comparing registers. Those
+comparisons stay out of the ``clk_filt`` enable, which instead takes the
+flops that mark the only cycles in which they can turn true: a register
+access, BIST, a new product and an open ``clk_ramp``.
 
 The macros take their clock from a shorter branch than the flops, so their
 clock arrives early. That early clock adds directly to the 1.5 ns read

@@ -8,6 +8,7 @@ module bpc_dds #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        run,
   input  logic [47:0] freq,
@@ -80,6 +81,7 @@ module bpc_dds #(
   bpc_sram_sine sine_memory (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .men          (memory_enable),
     .wen          (memory_write),
     .addr         (memory_address),

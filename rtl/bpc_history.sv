@@ -11,6 +11,7 @@ module bpc_history
   input  logic                    clk,
   input  logic                    clk_hist,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    history_write,
   input  logic [3:0]              history_bunch,
   input  logic [SAMPLE_WIDTH-1:0] history_sample,
@@ -214,6 +215,7 @@ module bpc_history
     bpc_sram_history u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .a_men(port_a_enable[m]),
       .a_wen(port_a_write),
       .a_addr(port_a_address),

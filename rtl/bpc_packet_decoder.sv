@@ -23,6 +23,7 @@ module bpc_packet_decoder (
   output logic [31:0] reg_wdata,
   input  logic [31:0] reg_rdata,
   output logic        tbl_req,
+  output logic        ramp_tbl_req,
   output logic        tbl_write,
   output logic [3:0]  tbl_target,
   output logic [9:0]  tbl_addr,
@@ -90,6 +91,7 @@ module bpc_packet_decoder (
   logic        head_refuse;
 
   logic        table_op;
+  logic        ramp_table;
   logic [16:0] address_end;
   logic        out_of_range;
   logic        coefficient_overlap;
@@ -159,6 +161,8 @@ module bpc_packet_decoder (
   // coefficient range 0x40 to 0x7F, given an in-range start below 0x100
   assign coefficient_overlap = ~word_data[7] & (address_end[7] | address_end[6]);
   assign address_refuse = refuse | ((opcode == OP_REG_WRITE) & commit_pending & coefficient_overlap);
+
+  assign ramp_table = target <= 4'd5;
 
   // table entry assembly, most significant word first
   always_comb begin
@@ -232,6 +236,7 @@ module bpc_packet_decoder (
       reg_write <= 1'b0;
       reg_read <= 1'b0;
       tbl_req <= 1'b0;
+      ramp_tbl_req <= 1'b0;
       ramp_start <= '0;
       ramp_stop <= '0;
       ramp_event <= 1'b0;
@@ -329,6 +334,7 @@ module bpc_packet_decoder (
               word_index <= '0;
               entry_last <= word_last;
               tbl_req <= 1'b1;
+              ramp_tbl_req <= ramp_table;
               state <= STATE_TABLE_WRITE;
             end else if (word_last) begin
               status <= STATUS_SHORT;
@@ -341,6 +347,7 @@ module bpc_packet_decoder (
         STATE_TABLE_WRITE: begin
           if (tbl_ack) begin
             tbl_req <= 1'b0;
+            ramp_tbl_req <= 1'b0;
             address <= address + 10'd1;
             remaining <= remaining - 8'd1;
             skip_after <= 1'b0;
@@ -377,9 +384,11 @@ module bpc_packet_decoder (
         STATE_TABLE_READ: begin
           if (~tbl_req & response_ready) begin
             tbl_req <= 1'b1;
+            ramp_tbl_req <= ramp_table;
           end
           if (tbl_ack) begin
             tbl_req <= 1'b0;
+            ramp_tbl_req <= 1'b0;
             address <= address + 10'd1;
             remaining <= remaining - 8'd1;
             if (remaining == 8'd0) begin

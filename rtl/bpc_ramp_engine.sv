@@ -83,6 +83,7 @@ module bpc_ramp_engine #(
   bpc_sram_ramp table_memory (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .men          (memory_enable),
     .wen          (memory_write),
     .addr         (memory_address),

@@ -4,6 +4,7 @@
 module bpc_sram_history (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        a_men,
   input  logic        a_wen,
   input  logic [8:0]  a_addr,
@@ -41,6 +42,8 @@ module bpc_sram_history (
   logic        expect_held;
   logic [31:0] a_data;
   logic [31:0] b_data;
+  logic        a_data_clk;
+  logic        b_data_clk;
 
   // functional ports
   assign a_functional_men = a_men & ~mbist_hold;
@@ -61,8 +64,6 @@ module bpc_sram_history (
       a_check <= 1'b0;
       b_check <= 1'b0;
       expect_held <= 1'b0;
-      a_data <= '0;
-      b_data <= '0;
       mbist_fail <= 1'b0;
     end else begin
       bist_enable <= mbist_enable;
@@ -71,9 +72,40 @@ module bpc_sram_history (
       a_check <= mbist_check & a_bist_read;
       b_check <= mbist_check & b_bist_read;
       expect_held <= mbist_expect;
-      a_data <= a_dout;
-      b_data <= b_dout;
       mbist_fail <= (a_check & (|(a_data ^ {32{expect_held}}))) | (b_check & (|(b_data ^ {32{expect_held}})));
+    end
+  end
+
+  // Read data is captured only in the cycle after a BIST read of its port,
+  // which is the only time the compare uses it. Functional reads leave these
+  // registers unclocked.
+  bpc_clock_gate a_data_gate (
+    .clk         (clk),
+    .enable      (a_bist_read),
+    .test_enable (scan_en),
+    .gated_clk   (a_data_clk)
+  );
+
+  bpc_clock_gate b_data_gate (
+    .clk         (clk),
+    .enable      (b_bist_read),
+    .test_enable (scan_en),
+    .gated_clk   (b_data_clk)
+  );
+
+  always_ff @(posedge a_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_data <= '0;
+    end else begin
+      a_data <= a_dout;
+    end
+  end
+
+  always_ff @(posedge b_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_data <= '0;
+    end else begin
+      b_data <= b_dout;
     end
   end
 

@@ -2,6 +2,7 @@
 module bpc_sram_sine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic [8:0]  addr,
@@ -27,6 +28,7 @@ module bpc_sram_sine (
   logic bist_read;
   logic check;
   logic [7:0] pair_mismatch;
+  logic compare_clk;
 
   // functional port
   assign functional_men = men & ~mbist_hold;
@@ -43,16 +45,31 @@ module bpc_sram_sine (
       bist_enable <= 1'b0;
       bist_read <= 1'b0;
       check <= 1'b0;
-      pair_mismatch <= '0;
       mbist_fail <= 1'b0;
     end else begin
       bist_enable <= mbist_enable;
       bist_read <= bist_men & mbist_ren;
       check <= mbist_check & bist_read;
+      mbist_fail <= check & (|pair_mismatch);
+    end
+  end
+
+  // The pair compare is clocked only in the cycle after a BIST read, which
+  // is the only time check can follow it, so functional reads leave it idle.
+  bpc_clock_gate compare_gate (
+    .clk         (clk),
+    .enable      (bist_read),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_mismatch <= '0;
+    end else begin
       for (int p = 0; p < 8; p++) begin
         pair_mismatch[p] <= |(dout[2*p +: 2] ^ {2{mbist_expect}});
       end
-      mbist_fail <= check & (|pair_mismatch);
     end
   end
 

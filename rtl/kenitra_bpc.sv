@@ -66,6 +66,7 @@ module kenitra_bpc
 
   // Table bus
   logic        tbl_req;
+  logic        ramp_tbl_req;
   logic        tbl_write;
   logic [3:0]  tbl_target;
   logic [9:0]  tbl_addr;
@@ -268,6 +269,7 @@ module kenitra_bpc
     .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
     .tbl_req        (tbl_req),
+    .ramp_tbl_req   (ramp_tbl_req),
     .tbl_write      (tbl_write),
     .tbl_target     (tbl_target),
     .tbl_addr       (tbl_addr),
@@ -405,6 +407,7 @@ module kenitra_bpc
     ) u_dds (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .run          (dds_run[index]),
       .freq         (dds_freq[index]),
       .tbl_req      (tbl_req),
@@ -486,6 +489,7 @@ module kenitra_bpc
     .clk                  (clk),
     .clk_hist             (clk_hist),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .history_write        (history_write),
     .history_bunch        (history_bunch),
     .history_sample       (history_sample),
@@ -664,6 +668,6 @@ module kenitra_bpc
   end
 
   assign filter_clock_enable = filter_clock_request | schedule_seen | mbist_hold;
-  assign ramp_clock_enable = ~mbist_hold & (ramp_awake | ramp_event | tbl_req);
+  assign ramp_clock_enable = ~mbist_hold & (ramp_awake | ramp_event | ramp_tbl_req);
 
 endmodule
