@@ -42,7 +42,6 @@ module bpc_sram_history (
   logic        expect_held;
   logic [31:0] a_data;
   logic [31:0] b_data;
-  logic        control_clk;
   logic        a_data_clk;
   logic        b_data_clk;
 
@@ -56,17 +55,8 @@ module bpc_sram_history (
   assign a_bist_men = mbist_men & ~mbist_port_b;
   assign b_bist_men = mbist_men & mbist_port_b;
 
-  // BIST enable and read compare. These registers change only during a
-  // run, and mbist_hold rises before mbist_enable and falls only after the
-  // last compare has cleared, so they are clocked on mbist_hold.
-  bpc_clock_gate control_gate (
-    .clk         (clk),
-    .enable      (mbist_hold),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  // BIST enable and read compare
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable <= 1'b0;
       a_bist_read <= 1'b0;

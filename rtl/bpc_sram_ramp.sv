@@ -28,7 +28,6 @@ module bpc_sram_ramp (
   logic bist_read;
   logic check;
   logic [31:0] pair_mismatch;
-  logic control_clk;
   logic compare_clk;
 
   // functional port
@@ -41,17 +40,8 @@ module bpc_sram_ramp (
 
   // BIST enable and read compare. The macro's clock-to-output leaves about
   // 1 ns at the slow corner, so only a two-bit compare is registered behind
-  // it and the reduce follows a cycle later. These registers change only
-  // during a run, and mbist_hold rises before mbist_enable and falls only
-  // after the last compare has cleared, so they are clocked on mbist_hold.
-  bpc_clock_gate control_gate (
-    .clk         (clk),
-    .enable      (mbist_hold),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  // it and the reduce follows a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable <= 1'b0;
       bist_read <= 1'b0;
