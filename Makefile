@@ -46,7 +46,7 @@ floorplan_inputs := $(BUILD)/1_synth.v $(BUILD)/1_synth.scopes.json flow/floorpl
 floorplan_settings := $(KIT_VARS) $(FLOORPLAN_VARS)
 pdn_inputs       := $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/supply_taps.py
 pdn_settings     := $(PDN_VARS)
-place_inputs     := $(BUILD)/3_pdn.odb $(SDC) flow/place.tcl flow/common.tcl
+place_inputs     := $(BUILD)/3_pdn.odb $(SDC) flow/place.tcl flow/common.tcl flow/macro_buffers.tcl
 place_settings   := $(KIT_VARS) $(PLACE_VARS)
 grt_inputs       := $(BUILD)/4_place.odb $(SDC) flow/grt.tcl flow/common.tcl
 grt_settings     := $(KIT_VARS) $(GRT_VARS)
@@ -442,12 +442,16 @@ clock-report-fault:
 # ---------------------------------------------------------------------------
 # Whole sign-off (make signoff)
 # ---------------------------------------------------------------------------
-# From a clean checkout: the flow to the ECO'd GDS and the hand-off views,
-# then the sign-off command on every level (this flat block is the only one),
-# the project's own checks and their fault cases, and the IR map. The verdict
-# and every failing item are in build/signoff/$(DESIGN)/report.json.
+# From a clean checkout: the flow to the ECO'd GDS, then the sign-off command
+# on every level (this flat block is the only one) with its figures recorded
+# in runs/signoff.csv, the hand-off views, the project's own checks and their
+# fault cases, and the IR map. The verdict and every failing item are in
+# build/signoff/$(DESIGN)/report.json; the target fails when sign-off or any
+# own check does.
 
 .PHONY: signoff
-signoff: eco views
-	signoff run signoff/$(DESIGN).toml -j $(shell nproc) 2>&1 | tee $(BUILD)/signoff.log
-	$(MAKE) --no-print-directory -k checks check-faults irmap
+signoff: eco
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(shell nproc) --record 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory -k views checks check-faults irmap || status=1; \
+	exit $$status

@@ -39,13 +39,15 @@ REPAIR_VARS      := SETUP_MARGIN HOLD_MARGIN PLACE_DISPLACEMENT MAX_WIRE_LENGTH 
 # Routing
 ANTENNA_MARGIN   := 10
 ROUTE_ITERATIONS := 64
-ROUTE_THREADS    := 8
+# Detailed routing, the longest stage, takes 12 of the 15 cores; its result
+# repeats only at the same thread count.
+ROUTE_THREADS    := 12
 ROUTE_VARS       := ROUTE_LAYERS LAYER_ADJUSTMENT ANTENNA_MARGIN ROUTE_ITERATIONS
 
 # Sign-off pictures
 IR_SUPPLY        := 1.2
 IR_LIMIT         := 1.6
-IR_MAP           := before
+IR_MAP           := after
 
 export TYP_LIB MACRO_TYP_LIBS GDS_FILES LAYER_MAP LAYER_COLOURS RCX_RULES PLACE_DISPLACEMENT ROUTE_THREADS
 export $(CLOCK_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS)

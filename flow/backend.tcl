@@ -34,9 +34,11 @@ proc set_mode {mode} {
 
 # Slew, capacitance and fanout of every net. The resizer leaves a net held
 # constant alone, so the case analysis is lifted for the test controls,
-# which reach every scan flop.
+# which reach every scan flop. The cells' fanout limit of 8 is given to the
+# resizer, which otherwise left a repair buffer with 11 loads.
 proc repair_nets {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
+    set_max_fanout 8 [current_design]
     repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN)
     set_mode func
 }
@@ -86,4 +88,91 @@ proc report_clocks {stage} {
         }
     }
     close $file
+}
+
+# Fanout limit on every clock net
+# The builder's H-tree puts no buffer at a branching point closer than the
+# buffer distance, so a small tree's first buffer drove all 32 leaves of a
+# link FIFO's gated clock, and the hand-built root drives 9 loads. Loads of
+# a clock net beyond the cells' limit of 8 are split into groups by halving
+# the longer side of their box, and each group gets a buffer at its centre.
+proc clock_groups {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lappend xs [lindex $pin 1]
+        lappend ys [lindex $pin 2]
+    }
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [clock_groups [lrange $sorted $half end] $limit]]
+}
+
+# Nets of the clock networks: from the clock ports through buffers,
+# inverters and clock gates
+proc clock_network_nets {ports} {
+    set block [ord::get_db_block]
+    set found {}
+    set todo {}
+    foreach port $ports {
+        lappend todo [[$block findBTerm $port] getNet]
+    }
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                set next [[$inst findITerm GCLK] getNet]
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                set next [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+            } else {
+                continue
+            }
+            if {$next ne "NULL"} {
+                lappend todo $next
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc split_clock_fanout {limit ports} {
+    set split 0
+    foreach net [clock_network_nets $ports] {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [$iterm getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {[llength $loads] <= $limit} continue
+        foreach group [clock_groups $loads $limit] {
+            set names {}
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                set iterm [lindex $load 0]
+                lappend names [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                incr sum_x [lindex $load 1]
+                incr sum_y [lindex $load 2]
+            }
+            set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+                               [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $names -location $location \
+                -buffer_name clock_fanout_buffer -net_name clock_fanout
+            incr split
+        }
+        puts "clock fanout: [$net getName] had [llength $loads] loads"
+    }
+    puts "clock fanout: $split buffers"
 }

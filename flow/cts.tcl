@@ -128,6 +128,9 @@ foreach name $roots {
     }
 }
 
+# Fanout limit on every clock net
+split_clock_fanout $::env(CTS_CLUSTER_SIZE) {clk link_clk tck}
+
 detailed_placement -max_displacement $::env(PLACE_DISPLACEMENT)
 check_placement
 report_cts -out_file $::env(REPORTS)/5_1_cts.cts.txt

@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_fanout 8 [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_mode func
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering

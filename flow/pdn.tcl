@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TOP1_WIDTH) -pitch $::e
     -offset [expr {$::env(TOP1_PITCH) / 4}] -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TOP2_WIDTH) -pitch $::env(TOP2_PITCH) \
     -offset [expr {$::env(TOP2_PITCH) / 4}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(TOP1_STACK_COLUMNS)
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Upright macros

@@ -13,6 +13,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# Buffers at the SRAM pins
+source $::env(FLOW_DIR)/macro_buffers.tcl
+macro_buffers $::env(MACRO_INPUT_BUFFER) $::env(MACRO_OUTPUT_BUFFER) $::env(MACRO_BUFFER_CLEARANCE) \
+    $::env(REPORTS)/macro_buffers.txt
+
 # Electrical repair
 # The functional constraints tie scan enable and test mode to 0, which would
 # leave their nets, with a load on every flop, unbuffered. They are freed for

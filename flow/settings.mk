@@ -27,9 +27,9 @@ SYNTH_VARS    := CLOCK_PERIOD_PS SYNTH_ARGS DONT_USE TIE_HI TIE_LO
 
 # Floorplan
 # The logic area sizes the outline. The plan estimated 0.95 mm2 after the tree
-# and repair; the first full RTL placed at 1.40 mm2 after repair, so 1.50 mm2
-# stands here until RTL freeze, when the measured figure fixes the outline.
-LOGIC_AREA_UM2    := 1500000
+# and repair; the first routed database of the frozen RTL measured 1.651 mm2
+# of cells (with 1.042 mm2 of macros), so at 53% the core is 5.08 mm2.
+LOGIC_AREA_UM2    := 1651000
 UTILIZATION       := 0.53
 ASPECT_RATIO      := 1.5
 CORE_MARGIN       := 15.12
@@ -50,21 +50,31 @@ FLOORPLAN_VARS    := LOGIC_AREA_UM2 UTILIZATION ASPECT_RATIO CORE_MARGIN RAMP_CH
                      HISTORY_GAP HISTORY_DROP SINE_EAST_GAP SINE_GAP MACRO_HALO ROUTING_TILE CHANNEL_DENSITY DONT_USE TIE_HI TIE_LO
 
 # Power grid
+# With straps of 2.2 um the static drop at virus power was 2.7%, and 18 mV of
+# it lay within 20 um of a tap: each strap crossing held a single TopVia2 and
+# the five taps fed the core through single straps. Wider straps give each
+# crossing a 3 x 3 array. The stacks down to the rails keep at most
+# TOP1_STACK_COLUMNS cuts across, so they block no more routing tracks than before.
 RAIL_WIDTH        := 0.44
-TOP1_WIDTH        := 2.2
+TOP1_WIDTH        := 6.0
 TOP1_PITCH        := 75.6
-TOP2_WIDTH        := 2.2
+TOP1_STACK_COLUMNS := 5
+TOP2_WIDTH        := 8.0
 TOP2_PITCH        := 75.6
 MACRO_STRAP_WIDTH := 1.8
 MACRO_STRAP_PITCH := 24
 TAP_WIDTH         := 6
-PDN_VARS          := RAIL_WIDTH TOP1_WIDTH TOP1_PITCH TOP2_WIDTH TOP2_PITCH MACRO_STRAP_WIDTH \
+PDN_VARS          := RAIL_WIDTH TOP1_WIDTH TOP1_PITCH TOP1_STACK_COLUMNS TOP2_WIDTH TOP2_PITCH MACRO_STRAP_WIDTH \
                      MACRO_STRAP_PITCH TAP_WIDTH
 
 # Placement
 PLACE_DENSITY     := 0.62
 SETUP_MARGIN      := 0.0
-PLACE_VARS        := PLACE_DENSITY SETUP_MARGIN DONT_USE
+# Each driven SRAM pin gets a buffer of its own beside the macro edge
+MACRO_INPUT_BUFFER     := sg13g2_buf_2
+MACRO_OUTPUT_BUFFER    := sg13g2_buf_4
+MACRO_BUFFER_CLEARANCE := 12
+PLACE_VARS        := PLACE_DENSITY SETUP_MARGIN DONT_USE MACRO_INPUT_BUFFER MACRO_OUTPUT_BUFFER MACRO_BUFFER_CLEARANCE
 
 # Global route
 ROUTE_LAYERS      := Metal2-Metal5

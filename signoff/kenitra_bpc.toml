@@ -128,9 +128,9 @@ reason = "test_mode changes only between test sessions, with the clocks stopped,
 # Each rail is fed at its five pad taps on TopMetal2: the north and south edges
 # at a quarter and three quarters of the width, and the west edge at half the
 # height. The centres are those that flow/supply_taps.py places on the frozen
-# outline (2711.52 x 1818.18 um).
+# outline (2790.24 x 1867.32 um).
 [power]
 mode = "func"
 workload = "test=virus"
-sources.VDD = [["TopMetal2", 676.38, 1815.18], ["TopMetal2", 2037.18, 1815.18], ["TopMetal2", 676.38, 3.00], ["TopMetal2", 2037.18, 3.00], ["TopMetal2", 3.00, 903.42]]
-sources.VSS = [["TopMetal2", 714.18, 1815.18], ["TopMetal2", 1999.38, 1815.18], ["TopMetal2", 714.18, 3.00], ["TopMetal2", 1999.38, 3.00], ["TopMetal2", 3.00, 941.22]]
+sources.VDD = [["TopMetal2", 676.38, 1864.32], ["TopMetal2", 2112.78, 1864.32], ["TopMetal2", 676.38, 3.00], ["TopMetal2", 2112.78, 3.00], ["TopMetal2", 3.00, 903.42]]
+sources.VSS = [["TopMetal2", 714.18, 1864.32], ["TopMetal2", 2074.98, 1864.32], ["TopMetal2", 714.18, 3.00], ["TopMetal2", 2074.98, 3.00], ["TopMetal2", 3.00, 941.22]]
