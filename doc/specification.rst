@@ -411,6 +411,12 @@ repair are expected to bring them to 1.50 mm2. At 53% utilization the core
 is then (1.50 + 1.04) / 0.53 = 4.79 mm2, which at 1.5:1 is 2.68 x 1.79 mm.
 The standard cells fill about 40% of the area outside the macros.
 
+The first routed database of the frozen RTL measured 1.651 mm2 of cells
+(97,213 cells after the tree, repair and routing), which filled
+56.2% of that core. The outline now follows the measured figure. At 53%
+the core is (1.651 + 1.042) / 0.53 = 5.08 mm2, which at 1.5:1 gives a core
+of 2760.5 x 1837.1 um and a die of 2790.2 x 1867.3 um.
+
 The channels beside the ramp tables set the macro spacing. Each 256x64
 macro has 346 signal pins on its bottom edge, and 157 to 220 nets leave
 each of the two channels between the macros of a column. Those channels
@@ -573,7 +579,13 @@ Power grid and IR drop
 
 The grid uses Metal1 rails along the rows, TopMetal1 and TopMetal2 straps
 over the whole core, and Metal5 straps over the macros that cross their
-Metal4 supply pins. Each rail (VDD and VSS) is fed at five pad taps. There
+Metal4 supply pins. The TopMetal1 straps are 6 um wide and the TopMetal2
+straps 8 um, both on a 75.6 um pitch. The first routed pass had straps of
+2.2 um and dropped 2.7%, of which 18 mV was already lost within 20 um of a
+tap, because each strap crossing held a single TopVia2 cut and each tap fed
+the core through one narrow strap. At the new widths each crossing holds a
+4 x 3 array. The stacked vias from TopMetal1 down to the rails keep five
+cuts across, so they block no more routing tracks than before. Each rail (VDD and VSS) is fed at five pad taps. There
 are two on the north edge and two on the south edge, at one quarter and
 three quarters of the width, and one on the west edge at half the height.
 Supply pins stand only at these taps, and the sign-off configuration names

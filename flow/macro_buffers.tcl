@@ -8,7 +8,9 @@
 # output pin a buffer that drives the rest of its net, so that the pin side
 # of every such net stays a few microns long whatever the route does.
 # Clock pins stay with the clock tree, and pins tied to a constant stay tied.
-# The buffers are kept from repair's buffer removal by dont_touch.
+# Once legalized the buffers are made FIRM, which keeps repair from removing
+# them. dont_touch would do that too, but the resizer then stops with
+# RSZ-3006 when it buffers a net ahead of them.
 
 proc macro_buffers {input_cell output_cell clearance_um report} {
     set block [ord::get_db_block]
@@ -72,7 +74,6 @@ proc macro_buffers {input_cell output_cell clearance_um report} {
             }
             $buffer setLocation $bx $by
             $buffer setPlacementStatus PLACED
-            set_dont_touch [get_cells $name]
             dict incr added $kind
             incr count
         }
@@ -85,4 +86,12 @@ proc macro_buffers {input_cell output_cell clearance_um report} {
     close $channel
     puts "macro buffers: $count buffers at the SRAM pins"
     return $count
+}
+
+proc fix_macro_buffers {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match macro_buffer_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
 }

@@ -27,6 +27,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
+fix_macro_buffers
 report_wns
 report_tns
 
