@@ -131,6 +131,58 @@ foreach name $roots {
 # Fanout limit on every clock net
 split_clock_fanout $::env(CTS_CLUSTER_SIZE) {clk link_clk tck}
 
+# Useful skew at the macros
+# The macro branch clocks every macro about 1.1 ns before the registers, which
+# suits their read paths. The history macros' write port, whose address and
+# enables come through the slot arbitration, missed setup by 1.5 ns after the
+# tree while its read data had 1.4 ns to spare. A port whose inputs miss
+# setup gets delay buffers at its clock pin until its inputs meet or its
+# outputs would keep less than MACRO_SKEW_RESERVE.
+proc port_slack {inst port direction} {
+    set worst 1e9
+    foreach pin [get_pins "[$inst getName]/${port}_*"] {
+        set name [get_full_name $pin]
+        if {[string match *CLK $name] || [string match *BIST* $name]
+            || [get_property $pin direction] ne $direction} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc delay_macro_clock {inst port count} {
+    set clock_pin [$inst findITerm ${port}_CLK]
+    set box [$clock_pin getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[$inst getName]/${port}_CLK"] \
+            -location $location -buffer_name macro_clock_delay -net_name macro_clock_delay
+    }
+}
+
+set reserve $::env(MACRO_SKEW_RESERVE)
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port {A B} {
+        if {[$inst findITerm ${port}_CLK] eq "NULL"} continue
+        set inputs [port_slack $inst $port input]
+        set outputs [port_slack $inst $port output]
+        if {$inputs >= 0 || $outputs - $reserve <= 0} continue
+        delay_macro_clock $inst $port 1
+        estimate_parasitics -placement
+        set step [expr {[port_slack $inst $port input] - $inputs}]
+        if {$step <= 0.001} continue
+        set count [expr {int(min(-$inputs, $outputs - $reserve) / $step) - 1}]
+        delay_macro_clock $inst $port $count
+        estimate_parasitics -placement
+        puts [format "macro skew: %s %s, %d buffers of %.3f ns, inputs %.3f -> %.3f ns, outputs %.3f -> %.3f ns" \
+                  [$inst getName] $port [expr {$count + 1}] $step $inputs \
+                  [port_slack $inst $port input] $outputs [port_slack $inst $port output]]
+    }
+}
+
 detailed_placement -max_displacement $::env(PLACE_DISPLACEMENT)
 check_placement
 report_cts -out_file $::env(REPORTS)/5_1_cts.cts.txt
