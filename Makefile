@@ -217,7 +217,9 @@ extract_inputs    := $(ROUTED).odb flow/extract.tcl
 extract_settings  := RCX_RULES
 eco_inputs        := $(ROUTED).odb $(ROUTED).spef $(SDC_FILES) flow/eco.tcl $(BACKEND_TCL)
 eco_settings      := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) ROUTE_THREADS DONT_USE
-release_inputs    := $(BUILD)/7_1_eco.odb $(SDC_FILES) flow/final.tcl $(BACKEND_TCL)
+names_inputs      := $(BUILD)/7_1_eco.odb flow/names.tcl
+names_settings    :=
+release_inputs    := $(BUILD)/7_2_names.odb $(SDC_FILES) flow/final.tcl $(BACKEND_TCL)
 release_settings  := $(KIT_VARS)
 releasegds_inputs := $(RELEASE).def flow/stream_gds.py
 releasegds_settings := GDS_FILES LAYER_MAP
@@ -235,7 +237,8 @@ $(BUILD)/final.hash:      $(BUILD)/6_3_fill.odb
 $(BUILD)/gds.hash:        $(ROUTED).def
 $(BUILD)/extract.hash:    $(ROUTED).odb
 $(BUILD)/eco.hash:        $(ROUTED).odb $(ROUTED).spef
-$(BUILD)/release.hash:    $(BUILD)/7_1_eco.odb
+$(BUILD)/names.hash:      $(BUILD)/7_1_eco.odb
+$(BUILD)/release.hash:    $(BUILD)/7_2_names.odb
 $(BUILD)/releasegds.hash: $(RELEASE).def
 $(BUILD)/views.hash:      $(RELEASE).odb $(RELEASE).gds
 
@@ -313,8 +316,14 @@ $(BUILD)/7_1_eco.odb: $(BUILD)/eco.hash
 	    $(TIMED) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_eco.log
 	@test -s $@
 
+# Nets that share a name with a cell are renamed ahead of the release
+$(BUILD)/7_2_names.odb: $(BUILD)/names.hash
+	STAGE_IN=$(BUILD)/7_1_eco.odb STAGE_OUT=$@ \
+	    $(TIMED) $(OPENROAD) flow/names.tcl 2>&1 | tee $(LOGS)/7_2_names.log
+	@test -s $@
+
 $(RELEASE).odb: $(BUILD)/release.hash
-	STAGE_IN=$(BUILD)/7_1_eco.odb FINAL_STEM=$(RELEASE) \
+	STAGE_IN=$(BUILD)/7_2_names.odb FINAL_STEM=$(RELEASE) \
 	    $(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/7_eco.log
 	@test -s $@
 

@@ -40,6 +40,9 @@ to        sum), bank gates under the bus gate, idle link FIFOs,       on the tre
 9b79a81   MBIST sequencer and response encoder gated                  (own script)
 ed1fe88   merge of both, filter gate also woken by the schedule       merge of the two changes
           engine and BIST
+9e7c2ef   ``clk_ramp`` opened only by ramp-table requests, memory     idle power 27.5% of the virus
+to        wrappers' BIST read and control registers gated             on the first routed database
+0d93674                                                               (own script)
 ========  ==========================================================  ==============================
 
 None of them moves a latency of the Latencies table.
@@ -569,6 +572,21 @@ margin of the history macros (see Memories), and it also helps with the
 macros' input hold time of about 1 ns at slow, because the data launched by
 the later flop clock arrives that much later at the macro pins. The tree
 must keep the macros ahead of the flops at both corners.
+
+Port A of each history macro, which takes the writes, is the exception. Its
+address and enables come through the slot arbitration from registers that
+are clocked about 1.7 ns after the macro, and after the tree they missed
+setup by up to 1.5 ns while the port's read data kept 1.4 ns. The flow
+therefore delays that port's clock with a chain of buffers at its clock pin
+until its inputs meet setup or its read paths would keep less than 0.4 ns
+(8 and 11 buffers of about 0.115 ns in the second routed pass). Any other
+macro port whose inputs miss setup after the tree gets the same treatment.
+
+Every driven SRAM pin has a buffer of its own beside the macro edge, placed
+after global placement and held FIRM. The pins allow 0.595 ns of slew at
+the slow corner and the outputs drive at most 64 fF, and in the first routed
+pass the detours around the ramp tables took the data pins to 4.5 ns and
+318 fF.
 
 ``link_clk`` and ``tck`` also enter at the south edge and feed small trees
 of their own, to the link logic below the north edge and to the TAP near
