@@ -140,7 +140,7 @@ budget is therefore counted from the falling edge.
 ===============================================  ==========================
 figure                                           value
 ===============================================  ==========================
-clock-to-TDO, falling ``tck`` to ``tdo``, slow   TO BE FILLED FROM SIGN-OFF
+clock-to-TDO, falling ``tck`` to ``tdo``, slow   2.28 ns (released database)
 ===============================================  ==========================
 
 The resets carry no external budget. Inside the block their paths to the
@@ -151,9 +151,10 @@ Supply
 
 Each rail (VDD and VSS) has five taps on the top supply layer
 (TopMetal2), and the block has no other supply pins. Two taps sit on the north edge and two on the south
-edge, at one quarter and three quarters of the width (about 0.59 and
-1.78 mm from the west edge), and one on the west edge at half the height
-(about 0.79 mm). The exact positions are in the LEF.
+edge, at one quarter and three quarters of the width (VDD at 0.68 and
+2.11 mm from the west edge, VSS at 0.71 and 2.07 mm), and one on the west
+edge at half the height (VDD at 0.90 mm, VSS at 0.94 mm from the south
+edge). The die is 2790.24 x 1867.32 um. The exact positions are in the LEF.
 
 The static IR limit is 2% per rail at 1.25 times the power-virus power,
 and the block is signed off flat with its taps as ideal sources. The whole
@@ -181,8 +182,11 @@ SDC            constraints for the ``func``, ``shift`` and ``mbist`` modes
 Open items
 ==========
 
-The block has not been signed off. The RTL is frozen at commit da22b45 and
-the outline above is fixed from its measured area. Detailed routing has not
-been reached yet. The clock-to-TDO figure, the
-measured loop delay, idle power and the static IR drop are still open. This
-section is updated with each sign-off run.
+The block has not been signed off. The RTL was frozen at commit da22b45,
+with later changes listed in the specification, and the outline is fixed
+from the first routed pass's measured area. The released database meets the
+static IR limit (VDD 0.87%, VSS 0.80% at virus power) and the loop delay
+(64 cycles). Setup misses by 0.35 ns at the slow corner, one scan input
+misses hold by 27 ps, and idle power is 21% of the virus figure. The README
+keeps the current figures, and this section is updated with each sign-off
+run.

@@ -1,0 +1,106 @@
+Second full pass: pin buffers, useful skew and the wider grid
+=============================================================
+
+This pass rebuilt the block with ``make signoff`` in a fresh clone, from
+synthesis to the released database ``7_eco`` and a full sign-off run with
+``--record``. It took the fixes that the first pass asked for
+(runs/first_full_pass.rst). The run was restarted twice at a flow fix,
+once in placement and once in the tree stage, and each time only the stages
+whose inputs had changed ran again. The RTL is that of the first pass plus
+the gating of 9e7c2ef to 0d93674 (specification, RTL freeze).
+
+Changes
+-------
+
+- Outline from the routed area. At 53%, 1.651 mm2 of cells and 1.042 mm2
+  of macros need 5.08 mm2, so the core is now 2760.5 x 1837.1 um and the
+  die 2790.2 x 1867.3 um (``LOGIC_AREA_UM2``).
+- A buffer at every driven SRAM pin (``flow/macro_buffers.tcl``), 1,998 in
+  all, placed beside the macro edge after global placement and held FIRM.
+  With dont_touch instead, the repair after the tree stopped with RSZ-3006.
+- Clock nets with more than 8 loads are split after the tree builder
+  (14 buffers). The link FIFO word gates had driven 32 loads and the
+  hand-built root 9.
+- Useful skew at the history macros' write port. After the tree its inputs
+  missed setup by 1.23 and 1.34 ns while its read data kept 1.40 and
+  1.74 ns. The tree stage put 8 and 11 buffers in front of the two A_CLK
+  pins, which left the inputs at -0.31 and -0.08 ns and the outputs at
+  +0.38 and +0.33 ns before repair.
+- TopMetal1 straps of 6 um and TopMetal2 straps of 8 um, against 2.2 um.
+- Detailed routing on 12 threads.
+
+Flow figures
+------------
+
+===============================================  ==================  ==================
+stage                                            first pass          this pass
+===============================================  ==================  ==================
+cells after synthesis, without ABC buffers       75,264              74,649
+setup after the tree and repair (slow)           -1.083 ns           -0.454 ns
+register clock spread after repair (slow)        1.17 ns             0.97 ns
+global route overflow                            165                 53
+detailed route, violations / time                0 / 85 min (8 th.)  0 / 51 min (12 th.)
+antenna nets after the first route               161                 187
+ECO start, setup on extracted parasitics         -7.32 ns            -2.91 ns
+ECO repairs                                      84 buffers, 98      9 buffers, 16
+                                                 upsized, 470 hold   resized, 51
+                                                 buffers             upsized, 86 pin
+                                                                     swaps, 570 hold
+                                                                     buffers
+ECO estimate after repair                        -0.92 ns            -0.031 ns
+cells in the released database                   97,213 (6_final)    99,894 (7_eco)
+utilization (cells and macros over the core)     56.2%               53.8%
+===============================================  ==================  ==================
+
+The global route's 53 overflows sit on Metal3 (14) and Metal5 (36), and the
+route took 16 minutes. The ECO took 39 minutes, with one antenna round
+(6 nets to none).
+
+Sign-off of ``7_eco``
+---------------------
+
+The full run (``make signoff``) gave these figures. The lines are from its
+log::
+
+    FAIL  ir           2 of 3 items passed, 1425 s
+            fail pending/*: nothing fails under the pending row kenitra_bpc:ir: remove the row
+    OPEN  slack        49 of 57 items passed, 593 s
+            fail setup/func/slow_1p08V_125C: -0.34726 ns (at least 0), u_detector.detector_edge$_DFF_PN0_/Q
+                 to u_gate_filter.u_cell/GATE; 61 of 24105 endpoints miss, by 7.562 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.026788 ns (at least 0), scan_in[5] to
+                 u_fir.accumulator[18]$_DFFE_PN0P_/SCD; 1 of 24068 endpoints miss
+
+===============================  ===============================  ===============================
+check                            first pass (``7_eco``)           this pass (``7_eco``)
+===============================  ===============================  ===============================
+setup, slow, func and mbist      -0.957 ns, 56 endpoints          -0.347 ns, 61 endpoints,
+                                                                  TNS -7.56 ns
+hold                             met                              -0.027 ns fast, -0.001 ns typ,
+                                                                  one endpoint (scan_in[5])
+slew, slow                       277 pins (A_DIN 4.49 ns          4 pins (4.89 ns against
+                                 against 0.595 ns)                2.507 ns, no macro pin)
+capacitance, slow                91 pins (A_DOUT 318 fF           17 pins (700 fF against
+                                 against 64 fF)                   600 fF at two buffers)
+fanout                           6 pins (32 at the FIFO gates)    none
+clock-pin slew, typical          423 ps at 7 registers            374 ps at 14 registers
+port register skew               met                              0.748 ns against 0.5 ns
+                                                                  (gain_reg_rdata[7])
+static IR at virus power         VDD 2.70%, VSS 2.38%             VDD 0.87% (10.4 mV at the
+                                                                  east edge), VSS 0.80%
+                                                                  (9.6 mV at mid-core)
+===============================  ===============================  ===============================
+
+The static drop is now within the 1.6% limit on both rails. The smallest
+drop on VDD, by a tap, fell from 18.2 mV to 4.8 mV.
+
+Open
+----
+
+- The setup misses start at the root gates' enables. These gates sit at the
+  root and see an early clock, while the flops that drive their enables
+  are clocked about 2 ns later.
+- The hold miss is a scan input, which the flow's repair does not time
+  against the sign-off port budget.
+- The remaining clock-pin slews sit on one leaf of the free tree (five flops
+  behind ``clkbuf_5_4_0_clk_root_free_regs``, among them
+  ``u_phase_gain.phase_loop_enable_seen``) and on leaves like it.

@@ -11,59 +11,60 @@ configures it, a TAP runs memory BIST, and the block holds 12 SRAM macros.
 
 ![Routed block](doc/images/layout.png)
 
-The layout above is the routed database (`6_final`) of the RTL at this
+The layout above is the released database (`7_eco`) of the RTL at this
 commit, which carries changes made after the freeze at da22b45 for
 timing and idle power, each with its report (specification, RTL freeze).
 The block is not signed off. The table gives each target of the
-specification against the latest measured figure and the run that made it;
-the records are in [runs/](runs/), the open items in
+specification against the latest measured figure and the run that made it.
+Unless the run says otherwise, the figures are from `make signoff` in a
+fresh clone (runs/second_full_pass.rst), whose sign-off run wrote
+[runs/signoff.csv](runs/signoff.csv). The open items are in
 [signoff/pending](signoff/pending).
 
 | target (specification) | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.333 ns, WNS >= 0 | -0.957 ns, 56 endpoints, TNS -11.6 ns in func and mbist on the released database after the ECO; -8.71 ns before it (long routes behind small drivers); placed -0.05 ns | sign-off of `7_eco` (timing, layout); full sign-off of `6_final`; `4_place` |
-| hold, slow and fast | >= 0 | met in every mode and corner after the ECO; -0.258 / -0.272 ns before it | sign-off of `7_eco`; sign-off of `6_final` |
-| placed setup by mode (slow, stitched) | aim -0.42 ns | func -0.15 ns, shift +2.69 ns, mbist -0.15 ns | `make place-modes` |
+| core clock, slow corner, setup | 8.333 ns, WNS >= 0 | -0.347 ns in func and mbist, 61 endpoints, TNS -7.56 ns (worst at the filter root gate's enable); -2.91 ns before the ECO | sign-off of `7_eco`; ECO log |
+| hold, slow, typical and fast | >= 0 | -0.027 ns fast, -0.001 ns typical at one endpoint (`scan_in[5]` to a FIR accumulator's scan input); met elsewhere | sign-off of `7_eco` |
 | loop delay | <= 80 cycles | 64 cycles (`bench_loop_delay_cycles`) | sign-off, bench |
 | filter update of 16 bunches | <= 512 cycles | 512 cycles (`bench_filter_update_cycles`) | sign-off, bench |
-| size | about 32,000 cells (ceiling 64,000) | 75,264 cells after synthesis without ABC's buffers, 11,323 flops, `CORDIC_STAGES` = 6; 97,213 cells after routing; sign-off's size check passes | synthesis; `6_final` |
-| utilization | 53% | 52% placed, 56.2% routed (cells and macros over the core) | `4_place`; `6_final` |
-| outline | 1.5:1 | die 2711.52 x 1818.18 um, core 2681.76 x 1787.94 um | floorplan |
-| routing | clean | 0 router violations, 0 antenna violations; 5.49 m of wire, 696,000 vias | `6_2_route`; sign-off routing and antenna |
-| bench coverage | 90% lines and branches | 98.1% / 95.6% | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off, mutants |
-| gate simulation, equivalence, crossings, structure | pass | pass (bench on both netlists, final netlist equal to the synthesized one and to the RTL) | full sign-off of `6_final` |
-| electrical, clock slew | Liberty and SDC limits | 277 slew and 91 capacitance misses at slow (ramp table A_DIN 4.49 ns against 0.595 ns, A_DOUT 318 fF against 64 fF), fanout 32 at two gated clocks, clock-pin slew 423 ps at 7 registers | sign-off of `7_eco` |
-| static IR at virus power | <= 1.6% per rail | VDD 2.70%, VSS 2.38%, both at the east edge ([VDD](doc/images/ir_before_VDD.png), [VSS](doc/images/ir_before_VSS.png)) | sign-off of `6_final` and `7_eco` |
-| idle standard-cell power | <= 15% of virus | 27.5% on the final netlist with extracted parasitics (idle 21.5 mW, virus 78.1 mW of standard-cell power; 2,103 flops still clocked in idle) | `make idle-power` |
-| scan shift, reset X | pass | 9 of 9 chains intact on the final netlist; no control output unknown after any reset | `make scan-shift`, `make reset-x` |
-| DRC, LVS | clean | both clean (the kit's decks; metal density not checked, since the flow adds no metal fill) | full sign-off of `6_final` |
+| size | about 32,000 cells (ceiling 64,000) | 74,649 cells after synthesis without ABC's buffers, 11,323 flops, `CORDIC_STAGES` = 6; 99,894 cells in `7_eco`; sign-off's size check passes | synthesis; `7_eco` |
+| utilization | 53% | 53.8% (cells 1.687 mm2 and macros 1.042 mm2 over a 5.071 mm2 core) | `7_eco` |
+| outline | 1.5:1 | die 2790.24 x 1867.32 um, core 2760.48 x 1837.08 um, from the first pass's routed area at 53% | floorplan |
+| routing | clean | 0 router violations, 0 antenna violations; 5.54 m of wire, 705,000 vias before the ECO | `6_2_route`; sign-off routing and antenna |
+| bench coverage | 90% lines and branches | see the coverage row of runs/signoff.csv | sign-off, coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no port shows, see below) | sign-off, mutants |
+| gate simulation, equivalence, crossings, structure, LVS | pass | pass | sign-off of `7_eco` |
+| electrical | Liberty and SDC limits | 4 slew misses (4.89 ns against 2.507 ns) and 17 capacitance misses (700 fF against 600 fF) at slow, none at a macro pin; fanout met | sign-off of `7_eco` |
+| clocks | 150 ps clock-pin slew, 0.5 ns port register skew | clock-pin slew 374 ps at 14 registers (typical); port register skew 0.748 ns at `gain_reg_rdata[7]` | sign-off of `7_eco` |
+| static IR at virus power | <= 1.6% per rail | VDD 0.87% (10.4 mV at the east edge), VSS 0.80% (9.6 mV); 2.70% and 2.38% in the first pass ([VDD before](doc/images/ir_before_VDD.png), [VDD after](doc/images/ir_after_VDD.png), [VSS before](doc/images/ir_before_VSS.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
+| idle standard-cell power | <= 15% of virus | 21.0% on the final netlist with sign-off's typical parasitics (idle 15.49 mW, virus 73.74 mW; clock network 8.91 mW of the idle figure; 828 flops clocked in idle) | `make idle-power` on `7_eco` |
+| scan shift, reset X | pass | see `make checks` in runs/second_full_pass.rst | `make scan-shift`, `make reset-x` |
+| DRC | clean | see runs/second_full_pass.rst | sign-off of `7_eco` |
 
 ## Open work
 
-- Timing is not closed. On the routed database, nets that run around the
-  history row or into the ramp-table channels carried 0.3 to 0.6 pF behind
-  single-strength drivers (slews up to 9.5 ns), which placement never saw.
-  The ECO repaired most of them on extracted parasitics (setup from -8.71
-  to -0.96 ns, hold met), but the ramp tables' A_DIN pins (slew limit
-  0.595 ns) and A_DOUT pins (64 fF) still see long wires. Buffers at every
-  macro pin and a tree for every gated clock are the next flow changes.
-- The full sign-off run ended FAIL because the pending list still named
-  checks that now pass; the list now holds only what fails. The released
-  database `7_eco` had the timing and layout checks only, and
-  `runs/signoff.csv` (written by `signoff run --record`) holds the figures
-  of the full run on `6_final`.
-- The two link FIFO word gates added for idle power got no clock tree
-  (fanout 32 against 8, clock slew 445 ps against 150 ps).
-- Static IR drop is 2.70% on VDD and 2.38% on VSS against 1.6%, at the
-  east edge by the sine column's clock buffers, not at the west edge that
-  the plan expected.
-- Idle standard-cell power is above 15% of the virus run. A further change
-  on the branch `rtl_idle2` (ramp gate opened only by ramp-table requests,
-  BIST read registers gated) brings the estimate without a tree from
-  24.3% to 17.5%; it is not in the routed database.
-- The block has 75,264 cells against the planned 32,000; `CORDIC_STAGES`
+- Setup misses by 0.35 ns. The misses start at the root gates' enables:
+  those gates sit at the root and see an early clock, while the flops that
+  drive their enables are clocked about 2 ns later. The ECO's own estimate
+  after repair was -0.03 ns, so the detailed route of the ECO and the
+  extraction differences cost about 0.3 ns.
+- One hold miss at a scan input, whose port budget the flow's repair does
+  not apply.
+- Electrical and clock misses are down to a few pins (table above). The
+  clock-pin slews are on leaves of the free tree whose flops were moved
+  after the tree was built.
+- Idle standard-cell power is 21.0% against 15%. Further gating on the
+  branch `idle3` (decoder, FIFO pointers, LO window, DDS handshakes, link
+  framing; 621 flops clocked in idle) brings the estimate without a tree
+  from 17.45% to 15.62%. The DDS channels and the LO, which must run in
+  idle, take about 12% of the virus figure by themselves, so the clock
+  network in idle is the part left to work on.
+- The block has 74,649 cells against the planned 32,000; `CORDIC_STAGES`
   is already at its smallest accepted value.
+- Two mutants survive: `sum_wake_seen[1]` stuck at 1 keeps the frequency
+  sum's clock open, and a history wrapper's functional read enable held
+  during writes reads a word that nothing takes. Neither changes a port,
+  and the bench sees only the ports (tb/README.rst).
 - The BIST_EN assertion is not judged while `rst_n` is low: a core reset
   in mid-March switches BIST_EN one edge after an access
   (doc/design_review.rst, R9).
