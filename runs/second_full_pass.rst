@@ -93,6 +93,49 @@ static IR at virus power         VDD 2.70%, VSS 2.38%             VDD 0.87% (10.
 The static drop is now within the 1.6% limit on both rails. The smallest
 drop on VDD, by a tap, fell from 18.2 mV to 4.8 mV.
 
+The other checks passed: lock, design, bench (16 runs, loop delay 64 and
+filter update 512 cycles), coverage (98.1% of lines, 95.6% of branches),
+mutants (28 of 30 and 20 of 20), placement, size, structure, antenna, grid,
+crossings, equivalence, macros, parasitics, corners, exceptions,
+constrained, sdc, gate simulation on both netlists, power (83.9 mW at
+virus), routing, LVS (298,199 instances, 100,228 nets) and rtl. DRC ran the
+kit's 862 rules in 7,688 s with no marker. Metal density was not checked.
+The verdict was::
+
+    SIGNOFF FAIL kenitra_bpc (not signed off): 25 passed; failed: ir, record; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Both failures are pending rows under which nothing failed any more. ``ir``
+passed, and ``record`` wrote the new figures without comparing them. The
+rows are removed.
+
+Own checks on the final netlist
+-------------------------------
+
+``make checks check-faults`` ran beside the sign-off run, on the released
+netlist with sign-off's typical parasitics.
+
+===============================  ===========================================
+check                            result
+===============================  ===========================================
+scan shift                       9 of 9 chains intact
+reset X                          no control output unknown after any reset
+clock report, slow               clk registers 1.92 to 3.66 ns, macros 1.18
+                                 to 2.88 ns, link_clk 1.72 to 2.24 ns, tck
+                                 0.82 to 1.17 ns
+utilization                      53.8%
+idle power                       21.00% (idle 15.49 mW, virus 73.74 mW;
+                                 clock network 8.91 mW in idle, 828 flops
+                                 clocked), against 27.54% in the first pass
+===============================  ===========================================
+
+Each check failed on its fault case. The register clock spread grew from
+0.97 ns on placement estimates to 1.74 ns on extracted parasitics.
+
+A second ECO round on ``7_eco`` was tried in a scratch folder. It started
+at -0.414 ns on the flow's own extraction and stopped in setup repair with
+RSZ-0074, because the resizer found no tree in the global routes of a
+rerouted net. The ECO stage therefore runs once.
+
 Open
 ----
 

@@ -14,7 +14,10 @@ configures it, a TAP runs memory BIST, and the block holds 12 SRAM macros.
 The layout above is the released database (`7_eco`) of the RTL at this
 commit, which carries changes made after the freeze at da22b45 for
 timing and idle power, each with its report (specification, RTL freeze).
-The block is not signed off. The table gives each target of the
+The block is not signed off: the run ended SIGNOFF FAIL, with setup, clocks
+and electrical open, and ir and record failed only because their pending
+rows named checks that now pass (those rows are removed). The table gives
+each target of the
 specification against the latest measured figure and the run that made it.
 Unless the run says otherwise, the figures are from `make signoff` in a
 fresh clone (runs/second_full_pass.rst), whose sign-off run wrote
@@ -31,15 +34,15 @@ fresh clone (runs/second_full_pass.rst), whose sign-off run wrote
 | utilization | 53% | 53.8% (cells 1.687 mm2 and macros 1.042 mm2 over a 5.071 mm2 core) | `7_eco` |
 | outline | 1.5:1 | die 2790.24 x 1867.32 um, core 2760.48 x 1837.08 um, from the first pass's routed area at 53% | floorplan |
 | routing | clean | 0 router violations, 0 antenna violations; 5.54 m of wire, 705,000 vias before the ECO | `6_2_route`; sign-off routing and antenna |
-| bench coverage | 90% lines and branches | see the coverage row of runs/signoff.csv | sign-off, coverage |
+| bench coverage | 90% lines and branches | 98.1% of lines, 95.6% of branches | sign-off, coverage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no port shows, see below) | sign-off, mutants |
 | gate simulation, equivalence, crossings, structure, LVS | pass | pass | sign-off of `7_eco` |
 | electrical | Liberty and SDC limits | 4 slew misses (4.89 ns against 2.507 ns) and 17 capacitance misses (700 fF against 600 fF) at slow, none at a macro pin; fanout met | sign-off of `7_eco` |
 | clocks | 150 ps clock-pin slew, 0.5 ns port register skew | clock-pin slew 374 ps at 14 registers (typical); port register skew 0.748 ns at `gain_reg_rdata[7]` | sign-off of `7_eco` |
 | static IR at virus power | <= 1.6% per rail | VDD 0.87% (10.4 mV at the east edge), VSS 0.80% (9.6 mV); 2.70% and 2.38% in the first pass ([VDD before](doc/images/ir_before_VDD.png), [VDD after](doc/images/ir_after_VDD.png), [VSS before](doc/images/ir_before_VSS.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
 | idle standard-cell power | <= 15% of virus | 21.0% on the final netlist with sign-off's typical parasitics (idle 15.49 mW, virus 73.74 mW; clock network 8.91 mW of the idle figure; 828 flops clocked in idle) | `make idle-power` on `7_eco` |
-| scan shift, reset X | pass | see `make checks` in runs/second_full_pass.rst | `make scan-shift`, `make reset-x` |
-| DRC | clean | see runs/second_full_pass.rst | sign-off of `7_eco` |
+| scan shift, reset X | pass | 9 of 9 chains intact on the final netlist; no control output unknown after any reset | `make scan-shift`, `make reset-x` |
+| DRC | clean | clean, 862 rules of the kit's decks (metal density not checked, since the flow adds no metal fill) | sign-off of `7_eco` |
 
 ## Open work
 
