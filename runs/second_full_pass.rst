@@ -128,7 +128,11 @@ idle power                       21.00% (idle 15.49 mW, virus 73.74 mW;
                                  clocked), against 27.54% in the first pass
 ===============================  ===========================================
 
-Each check failed on its fault case. The register clock spread grew from
+Each check failed on its fault case. With the outline sized for the routed
+database, the placed database sits at 49.5%, so the floorplan check in CI
+now only holds placement at or below 55%, and the clock report holds the
+released database to 53 +/- 2%. That new limit passed on ``7_eco`` (53.8%)
+and failed on the first pass's ``6_final`` (56.2%). The register clock spread grew from
 0.97 ns on placement estimates to 1.74 ns on extracted parasitics.
 
 A second ECO round on ``7_eco`` was tried in a scratch folder. It started

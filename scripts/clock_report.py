@@ -20,6 +20,10 @@ THREADS = 4
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MACRO_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
 
+# Cells and macros over the core on the routed database
+UTILIZATION_PCT = 53.0
+UTILIZATION_TOLERANCE_PCT = 2.0
+
 
 def fail(message):
     print(f"FAIL  {message}")
@@ -111,8 +115,12 @@ def main():
         if not found.get("routed"):
             failed.append(f"{corner}: the database is not routed, so these figures are placement estimates")
     cells, macros, core = found["utilization"]
-    print(f"utilization {100 * (cells + macros) / core:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
+    utilization = 100 * (cells + macros) / core
+    print(f"utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
           f"core {core:.0f} um2)")
+    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+        failed.append(f"utilization {utilization:.1f}% outside {UTILIZATION_PCT:.0f} +/- "
+                      f"{UTILIZATION_TOLERANCE_PCT:.0f}%")
     for reason in failed:
         print(f"FAIL  {reason}")
     print(f"clock report: {'FAIL' if failed else 'PASS'}")
