@@ -90,6 +90,22 @@ static IR at virus power         VDD 2.70%, VSS 2.38%             VDD 0.87% (10.
                                                                   (9.6 mV at mid-core)
 ===============================  ===============================  ===============================
 
+Worst slack by mode and corner (ns):
+
+=====  ============  ============  ============
+mode   corner        setup         hold
+=====  ============  ============  ============
+func   slow          -0.347        +0.018
+func   typical       +2.729        -0.001
+func   fast          +3.145        -0.027
+shift  slow          +5.878        +0.018
+shift  typical       +6.873        -0.001
+shift  fast          +7.408        -0.027
+mbist  slow          -0.347        +0.018
+mbist  typical       +2.729        -0.001
+mbist  fast          +3.145        -0.027
+=====  ============  ============  ============
+
 The static drop is now within the 1.6% limit on both rails. The smallest
 drop on VDD, by a tap, fell from 18.2 mV to 4.8 mV.
 
