@@ -159,9 +159,13 @@ rerouted net. The ECO stage therefore runs once.
 Open
 ----
 
-- The setup misses start at the root gates' enables. These gates sit at the
-  root and see an early clock, while the flops that drive their enables
-  are clocked about 2 ns later.
+- Setup. The five worst paths of the report are the filter root gate's
+  enable from ``u_detector.detector_edge`` (-0.347 ns; the gate sees an
+  early clock at the root, the flop is clocked about 2 ns later), the
+  register read-back from ``g_dds[0].u_dds.tbl_addr`` to
+  ``fir_reg_rdata[10]`` (-0.325 ns), ``g_ramp[2].u_ramp.tbl_ack`` to
+  ``u_link.tx_word[0]`` (-0.290 ns) and DDS 1's phase accumulator
+  (-0.275 and -0.264 ns).
 - The hold miss is a scan input, which the flow's repair does not time
   against the sign-off port budget.
 - The remaining clock-pin slews sit on one leaf of the free tree (five flops

@@ -46,11 +46,14 @@ fresh clone (runs/second_full_pass.rst), whose sign-off run wrote
 
 ## Open work
 
-- Setup misses by 0.35 ns. The misses start at the root gates' enables:
-  those gates sit at the root and see an early clock, while the flops that
-  drive their enables are clocked about 2 ns later. The ECO's own estimate
-  after repair was -0.03 ns, so the detailed route of the ECO and the
-  extraction differences cost about 0.3 ns.
+- Setup misses by 0.35 ns. The worst miss is the filter root gate's
+  enable: that gate sits at the root and sees an early clock, while the
+  flop that drives its enable is clocked about 2 ns later. The next ones
+  are the register read-back path from the table handshakes
+  (`fir_reg_rdata`, -0.32 ns), the link's transmit word (-0.29 ns) and a
+  DDS phase accumulator (-0.27 ns). The ECO's own estimate after repair
+  was -0.03 ns, so the ECO's detailed route and the difference between the
+  two extractions cost about 0.3 ns.
 - One hold miss at a scan input, whose port budget the flow's repair does
   not apply.
 - Electrical and clock misses are down to a few pins (table above). The
