@@ -168,6 +168,11 @@ Open
   (-0.275 and -0.264 ns).
 - The hold miss is a scan input, which the flow's repair does not time
   against the sign-off port budget.
+- The register clock spread. Grouped by the root gate above them, the
+  trees' mean arrivals lie within 2.88 to 3.12 ns at slow, but inside a tree
+  they spread by up to 0.7 ns (history 2.94 to 3.66 ns, filter 2.71 to
+  3.39 ns, ramp engines 2.76 to 3.46 ns), and the register bus tree reaches
+  down to 2.18 ns.
 - The remaining clock-pin slews sit on one leaf of the free tree (five flops
   behind ``clkbuf_5_4_0_clk_root_free_regs``, among them
   ``u_phase_gain.phase_loop_enable_seen``) and on leaves like it.
