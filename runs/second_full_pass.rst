@@ -166,8 +166,9 @@ Open
   ``fir_reg_rdata[10]`` (-0.325 ns), ``g_ramp[2].u_ramp.tbl_ack`` to
   ``u_link.tx_word[0]`` (-0.290 ns) and DDS 1's phase accumulator
   (-0.275 and -0.264 ns).
-- The hold miss is a scan input, which the flow's repair does not time
-  against the sign-off port budget.
+- The hold miss is at a scan input. The flow's timing of ``7_eco`` on its
+  own extraction read the worst fast-corner hold as +0.011 ns, against
+  -0.027 ns in sign-off.
 - The register clock spread. Grouped by the root gate above them, the
   trees' mean arrivals lie within 2.88 to 3.12 ns at slow, but inside a tree
   they spread by up to 0.7 ns (history 2.94 to 3.66 ns, filter 2.71 to

@@ -54,8 +54,10 @@ fresh clone (runs/second_full_pass.rst), whose sign-off run wrote
   DDS phase accumulator (-0.27 ns). The ECO's own estimate after repair
   was -0.03 ns, so the ECO's detailed route and the difference between the
   two extractions cost about 0.3 ns.
-- One hold miss at a scan input, whose port budget the flow's repair does
-  not apply.
+- One hold miss of 27 ps at a scan input. The flow's own timing of the
+  same database, on its own extraction, read the worst hold at the fast
+  corner as +11 ps, so the ECO's 40 ps hold margin did not cover the
+  difference between the two extractions.
 - Electrical and clock misses are down to a few pins (table above). The
   clock-pin slews are on leaves of the free tree whose flops were moved
   after the tree was built.
