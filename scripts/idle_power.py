@@ -232,6 +232,8 @@ def signoff_virus(path):
     report = json.load(open(path))
     figures = dict(report.get("figures") or {})
     figures.update((report.get("checks", {}).get("power") or {}).get("figures") or {})
+    # A check's own figures carry their value in a table
+    figures = {name: value["value"] if isinstance(value, dict) else value for name, value in figures.items()}
     if "power_mw" not in figures:
         return None
     return {"total": figures["power_mw"], "macros": figures.get("macro_power_mw", 0.0),
