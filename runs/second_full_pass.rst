@@ -128,7 +128,11 @@ Own checks on the final netlist
 -------------------------------
 
 ``make checks check-faults`` ran beside the sign-off run, on the released
-netlist with sign-off's typical parasitics.
+netlist with sign-off's typical parasitics. In ``make signoff`` itself the
+same checks ran after the sign-off run, and the idle check stopped with a
+TypeError there: the sign-off report now held power figures, and the
+check's comparison with them had never run before. Once fixed (50daecb),
+``make idle-power idle-power-fault`` was run again on the same database.
 
 ===============================  ===========================================
 check                            result
