@@ -214,9 +214,10 @@ final_settings    := $(KIT_VARS)
 gds_inputs        := $(ROUTED).def flow/stream_gds.py
 gds_settings      := GDS_FILES LAYER_MAP
 extract_inputs    := $(ROUTED).odb flow/extract.tcl
-extract_settings  := RCX_RULES
-eco_inputs        := $(ROUTED).odb $(ROUTED).spef $(SDC_FILES) flow/eco.tcl $(BACKEND_TCL)
-eco_settings      := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) ROUTE_THREADS DONT_USE
+extract_settings  := RCX_RULES RC_MAX RC_MIN
+eco_inputs        := $(ROUTED).odb $(ROUTED).spef $(ROUTED)_max.spef $(ROUTED)_min.spef $(SDC_FILES) \
+                     flow/eco.tcl flow/clock_eco.tcl $(BACKEND_TCL)
+eco_settings      := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) ROUTE_THREADS DONT_USE RCX_RULES
 names_inputs      := $(BUILD)/7_1_eco.odb flow/names.tcl
 names_settings    :=
 release_inputs    := $(BUILD)/7_2_names.odb $(SDC_FILES) flow/final.tcl $(BACKEND_TCL)
@@ -307,12 +308,15 @@ $(ROUTED).gds: $(BUILD)/gds.hash
 
 $(ROUTED).spef: $(BUILD)/extract.hash
 	STAGE_IN=$(ROUTED).odb SPEF_OUT=$@ \
+	    RC_CORNERS="$(ROUTED)_max.spef $(RC_MAX) $(ROUTED)_min.spef $(RC_MIN)" \
 	    $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_final_extract.log
-	@test -s $@
+	@test -s $@ && test -s $(ROUTED)_max.spef && test -s $(ROUTED)_min.spef
+
+$(ROUTED)_max.spef $(ROUTED)_min.spef: $(ROUTED).spef
 
 # ECO on the routed database for the last timing misses
 $(BUILD)/7_1_eco.odb: $(BUILD)/eco.hash
-	STAGE_IN=$(ROUTED).odb STAGE_OUT=$@ SPEF_IN=$(ROUTED).spef \
+	STAGE_IN=$(ROUTED).odb STAGE_OUT=$@ SPEF_SLOW=$(ROUTED)_max.spef SPEF_FAST=$(ROUTED)_min.spef \
 	    $(TIMED) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_eco.log
 	@test -s $@
 

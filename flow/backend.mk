@@ -8,6 +8,10 @@ GDS_FILES        := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 LAYER_MAP        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 LAYER_COLOURS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 RCX_RULES        := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# Sign-off's slow corner takes maximum and its fast corner minimum RC, about
+# 11% either side of the rules' nominal values; the ECO repairs on the same.
+RC_MAX           := 1.11
+RC_MIN           := 0.89
 
 # Legalization
 # Repair buffers can land over a macro, and the ramp tables are 785 um wide,
@@ -36,7 +40,20 @@ CTS_VARS                := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DIST
 HOLD_MARGIN      := 0.04
 MAX_WIRE_LENGTH  := 400
 SLEW_MARGIN      := 20
-REPAIR_VARS      := SETUP_MARGIN HOLD_MARGIN PLACE_DISPLACEMENT MAX_WIRE_LENGTH SLEW_MARGIN
+# Sign-off's slow corner found 700 fF on two repair buffers limited to 600 fF.
+CAP_MARGIN       := 20
+REPAIR_VARS      := SETUP_MARGIN HOLD_MARGIN PLACE_DISPLACEMENT MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN
+
+# Clock ECO on the routed tree
+# Clock-pin slew is held to 150 ps at typical; the slow corner's slew is
+# about 1.4 times the typical one, so 180 ps there leaves some room. Port
+# registers may sit 500 ps from the mean arrival; leaves earlier than 300 ps
+# are delayed.
+CLOCK_SLEW_LIMIT := 0.18
+PORT_SKEW_TARGET := 0.3
+# Rerouting the repaired nets costs some of what the ECO's repair gains.
+ECO_SETUP_MARGIN := 0.05
+ECO_VARS         := CLOCK_SLEW_LIMIT PORT_SKEW_TARGET ECO_SETUP_MARGIN RC_MAX RC_MIN
 
 # Routing
 ANTENNA_MARGIN   := 10
@@ -52,4 +69,4 @@ IR_LIMIT         := 1.6
 IR_MAP           := after
 
 export TYP_LIB MACRO_TYP_LIBS GDS_FILES LAYER_MAP LAYER_COLOURS RCX_RULES PLACE_DISPLACEMENT ROUTE_THREADS
-export $(CLOCK_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS)
+export $(CLOCK_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS)

@@ -39,7 +39,8 @@ proc set_mode {mode} {
 proc repair_nets {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     set_max_fanout 8 [current_design]
-    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN)
+    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+        -cap_margin $::env(CAP_MARGIN)
     set_mode func
 }
 
@@ -60,6 +61,17 @@ proc report_slack {stage} {
     }
     set_mode func
     close $file
+}
+
+# Slew and capacitance misses in the functional mode, over the corners.
+# The fanout count is left out: it crashed OpenROAD (signal 11 in
+# CheckFanouts), and the repairs hold the fanout limit themselves.
+proc report_electrical {stage} {
+    set_mode func
+    report_check_types -max_slew -max_capacitance -violators -max_count 40 \
+        > $::env(REPORTS)/$stage.electrical.txt
+    puts [format "%s: slew misses %d, capacitance misses %d" $stage \
+              [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # Clock latency of registers and macros per clock and corner

@@ -1,10 +1,14 @@
 # ECO of kenitra_bpc on the routed database, for the last timing misses
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/clock_eco.tcl
 load_stage $::env(STAGE_IN)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 read_constraints
-read_spef $::env(SPEF_IN)
+# Each corner on the parasitics that sign-off gives it
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
 report_slack 7_0_eco_start
+report_electrical 7_0_eco_start
 set block [ord::get_db_block]
 
 # Cells before the edits, with the nets on their pins
@@ -25,11 +29,17 @@ foreach inst [$block getInsts] {
 # without the wire-length limit, which would rebuffer every long net.
 remove_fillers
 global_route -start_incremental
+
+# Clock tree: port register arrival first, then the slews it and the
+# routed leaves leave
+fix_port_register_skew clk $::env(PORT_SKEW_TARGET)
+fix_clock_slews {clk link_clk tck} $::env(CLOCK_SLEW_LIMIT)
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 8 [current_design]
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_mode func
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_mode shift
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -97,3 +107,20 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 write_db $::env(STAGE_OUT)
+
+# Timing of the routed result on its own extraction, for the log: the ECO's
+# figures above keep the old parasitics on rerouted nets. The database is
+# written first, so the extracted values stay out of it.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef_stem $::env(RESULTS)/7_1_eco_extracted
+write_spef $spef_stem.spef
+adjust_rc -res_factor $::env(RC_MAX) -cc_factor $::env(RC_MAX) -gndc_factor $::env(RC_MAX)
+write_spef ${spef_stem}_max.spef
+adjust_rc -res_factor $::env(RC_MIN) -cc_factor $::env(RC_MIN) -gndc_factor $::env(RC_MIN)
+write_spef ${spef_stem}_min.spef
+read_spef -corner slow ${spef_stem}_max.spef
+read_spef -corner fast ${spef_stem}_min.spef
+report_slack 7_1_eco_routed
+report_electrical 7_1_eco_routed
+report_clocks 7_1_eco_routed

@@ -1,0 +1,207 @@
+# Clock-tree ECO of kenitra_bpc on extracted parasitics
+# Sourced by the ECO stage after backend.tcl, with the SPEF read: the slews
+# at clock pins and the clock arrival of registers on port paths are judged
+# here on routed wires, which the tree stage could only estimate.
+
+# Timing pin of an odb pin
+proc clock_eco_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Worst slew at a net's loads over the loaded corners, in ns
+proc clock_eco_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [clock_eco_pin $iterm] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc clock_eco_centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]] \
+                 [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]]
+}
+
+# Clock-pin slews
+# Sign-off holds the slew at every clock pin to 150 ps at the typical corner.
+# The tree stage judged its leaves on placement estimates, and some leaves of
+# the free tree came out at 374 ps once routed. A clock net whose loads see
+# more than the limit at the slow corner gets the next larger buffer as its
+# driver; a clock gate, which comes in one size, or the largest buffer gets
+# a buffer in front of its loads instead.
+proc fix_clock_slews {ports limit} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set db [ord::get_db]
+    set total 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set resized 0
+        set inserted 0
+        set worst 0.0
+        foreach net [clock_network_nets $ports] {
+            set slew [clock_eco_load_slew $net]
+            if {$slew <= $limit} continue
+            set worst [expr {max($worst, $slew)}]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$size >= 0 && $size < [llength $sizes] - 1} {
+                $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+                incr resized
+            } else {
+                set loads {}
+                set names {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend loads $iterm
+                        lappend names [clock_eco_pin $iterm]
+                    }
+                }
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $names \
+                    -location [clock_eco_centre $loads] \
+                    -buffer_name clock_slew_buffer -net_name clock_slew
+                incr inserted
+            }
+        }
+        puts [format "clock slew: round %d, worst %.3f ns against %.3f ns, %d drivers resized, %d buffers" \
+                  $round $worst $limit $resized $inserted]
+        incr total [expr {$resized + $inserted}]
+        if {!$resized && !$inserted} break
+    }
+    return $total
+}
+
+# Registers on port paths
+# Clock pins of the registers that capture from an input port or launch to
+# an output port. The clock ports themselves and the asynchronous reset,
+# whose paths end at every register's reset pin, are left out.
+proc port_register_clock_pins {} {
+    set found {}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {rst_n trst_n}} {
+            lappend inputs $port
+        }
+    }
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
+        set name [get_full_name $pin]
+        if {![regexp {^(.*)/D$} $name -> inst]} continue
+        dict set found "$inst/CLK" 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+        set name [get_full_name $pin]
+        if {[regexp {/CLK$} $name]} {
+            dict set found $name 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# Slow-corner arrival of each register clock pin of a clock, and their mean
+# over all its registers, macros left out as sign-off leaves them out
+proc clock_eco_arrivals {clock} {
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    set arrivals {}
+    dict for {pin corners} [dict get $all $clock] {
+        set name [sta::get_full_name $pin]
+        dict set arrivals $name [sta::time_sta_ui [dict get $corners slow]]
+        set ::clock_eco_pins($name) $pin
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    return [list $arrivals $mean]
+}
+
+# The leaf net of a register clock pin and the clock pin of its driver
+proc clock_eco_leaf {pin_name} {
+    set inst [sta::sta_to_db_inst [$::clock_eco_pins($pin_name) instance]]
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set source [$driver getInst]
+    set input [expr {[$source findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
+    return [list [$net getName] [$source findITerm $input]]
+}
+
+proc clock_eco_delay {iterm count} {
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [clock_eco_pin $iterm] \
+            -location $location -buffer_name port_skew_buffer -net_name port_skew
+    }
+}
+
+# Port register skew
+# Sign-off holds each register on a port path within 500 ps of the clock's
+# mean register arrival at every corner, since the port budgets count from
+# that mean. Leaves of the register-bus tree came out 0.75 ns early. A leaf
+# net that clocks such a register more than TARGET early at the slow corner
+# gets delay buffers in front of its driver; the first buffer measures the
+# step for all.
+# Late registers are only reported: a buffer can't make a leaf earlier.
+proc fix_port_register_skew {clock target} {
+    set ports [port_register_clock_pins]
+    lassign [clock_eco_arrivals $clock] arrivals mean
+    set leaves {}
+    set late 0
+    foreach pin $ports {
+        if {![dict exists $arrivals $pin]} continue
+        set off [expr {[dict get $arrivals $pin] - $mean}]
+        if {$off > $target} {
+            incr late
+        }
+        if {$off >= -$target} continue
+        set leaf [clock_eco_leaf $pin]
+        if {![llength $leaf]} continue
+        lassign $leaf net input
+        set need [expr {-$target - $off}]
+        if {![dict exists $leaves $net] || [lindex [dict get $leaves $net] 1] < $need} {
+            dict set leaves $net [list $input $need $pin]
+        }
+    }
+    puts [format "port skew: %s mean %.3f ns, %d port registers, %d leaves early by more than %.3f ns, %d registers late" \
+              $clock $mean [llength $ports] [dict size $leaves] $target $late]
+    set added 0
+    set step 0.0
+    dict for {net entry} $leaves {
+        lassign $entry input need pin
+        set count 0
+        if {$step == 0.0} {
+            set before [dict get $arrivals $pin]
+            clock_eco_delay $input 1
+            set step [expr {[dict get [lindex [clock_eco_arrivals $clock] 0] $pin] - $before}]
+            if {$step < 0.01} {
+                error "port skew: a delay buffer moved $pin by [format %.3f $step] ns"
+            }
+            set count 1
+        }
+        set more [expr {max(0, int(ceil($need / $step)) - $count)}]
+        clock_eco_delay $input $more
+        incr count $more
+        incr added $count
+        puts [format "port skew: %s, %d buffers of %.3f ns for %.3f ns" $net $count $step $need]
+    }
+    lassign [clock_eco_arrivals $clock] arrivals mean
+    set worst 0.0
+    foreach pin $ports {
+        if {[dict exists $arrivals $pin]} {
+            set worst [expr {max($worst, abs([dict get $arrivals $pin] - $mean))}]
+        }
+    }
+    puts [format "port skew: %s after %d buffers, mean %.3f ns, worst port register %.3f ns from it" \
+              $clock $added $mean $worst]
+    return $added
+}
