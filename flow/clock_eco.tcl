@@ -8,11 +8,16 @@ proc clock_eco_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Worst slew at a net's loads over the loaded corners, in ns
+# Worst slew at the register and macro clock pins of a net over the loaded
+# corners, in ns; buffers and clock gates inside the tree are not judged
 proc clock_eco_load_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+            || [$inst findITerm GCLK] ne "NULL"} continue
         set slew [get_property [clock_eco_pin $iterm] slew_max]
         if {$slew ne "" && $slew > $worst} {
             set worst $slew
@@ -36,10 +41,10 @@ proc clock_eco_centre {iterms} {
 # Clock-pin slews
 # Sign-off holds the slew at every clock pin to 150 ps at the typical corner.
 # The tree stage judged its leaves on placement estimates, and some leaves of
-# the free tree came out at 374 ps once routed. A clock net whose loads see
-# more than the limit at the slow corner gets the next larger buffer as its
-# driver; a clock gate, which comes in one size, or the largest buffer gets
-# a buffer in front of its loads instead.
+# the free tree came out at 374 ps once routed. A clock net whose register or
+# macro clock pins see more than the limit at the slow corner gets the next
+# larger buffer as its driver; a clock gate, which comes in one size, or the
+# largest buffer gets a buffer in front of its loads instead.
 proc fix_clock_slews {ports limit} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set db [ord::get_db]
