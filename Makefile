@@ -214,7 +214,7 @@ final_settings    := $(KIT_VARS)
 gds_inputs        := $(ROUTED).def flow/stream_gds.py
 gds_settings      := GDS_FILES LAYER_MAP
 extract_inputs    := $(ROUTED).odb flow/extract.tcl
-extract_settings  := RCX_RULES RC_MAX RC_MIN
+extract_settings  := RCX_RULES CAP_MAX CAP_MIN
 eco_inputs        := $(ROUTED).odb $(ROUTED).spef $(ROUTED)_max.spef $(ROUTED)_min.spef $(SDC_FILES) \
                      flow/eco.tcl flow/clock_eco.tcl $(BACKEND_TCL)
 eco_settings      := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) ROUTE_THREADS DONT_USE RCX_RULES
@@ -308,7 +308,7 @@ $(ROUTED).gds: $(BUILD)/gds.hash
 
 $(ROUTED).spef: $(BUILD)/extract.hash
 	STAGE_IN=$(ROUTED).odb SPEF_OUT=$@ \
-	    RC_CORNERS="$(ROUTED)_max.spef $(RC_MAX) $(ROUTED)_min.spef $(RC_MIN)" \
+	    RC_CORNERS="$(ROUTED)_max.spef $(CAP_MAX) $(ROUTED)_min.spef $(CAP_MIN)" \
 	    $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_final_extract.log
 	@test -s $@ && test -s $(ROUTED)_max.spef && test -s $(ROUTED)_min.spef
 

@@ -8,10 +8,12 @@ GDS_FILES        := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 LAYER_MAP        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 LAYER_COLOURS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 RCX_RULES        := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-# Sign-off's slow corner takes maximum and its fast corner minimum RC, about
-# 11% either side of the rules' nominal values; the ECO repairs on the same.
-RC_MAX           := 1.11
-RC_MIN           := 0.89
+# Sign-off's slow corner takes maximum and its fast corner minimum RC: the
+# rules' nominal extraction with capacitance 12% up or down and resistance
+# as extracted (its parasitics files differ from the nominal one only in
+# their capacitance unit). The ECO repairs on the same.
+CAP_MAX          := 1.12
+CAP_MIN          := 0.88
 
 # Legalization
 # Repair buffers can land over a macro, and the ramp tables are 785 um wide,
@@ -53,7 +55,7 @@ CLOCK_SLEW_LIMIT := 0.18
 PORT_SKEW_TARGET := 0.3
 # Rerouting the repaired nets costs some of what the ECO's repair gains.
 ECO_SETUP_MARGIN := 0.05
-ECO_VARS         := CLOCK_SLEW_LIMIT PORT_SKEW_TARGET ECO_SETUP_MARGIN RC_MAX RC_MIN
+ECO_VARS         := CLOCK_SLEW_LIMIT PORT_SKEW_TARGET ECO_SETUP_MARGIN CAP_MAX CAP_MIN
 
 # Routing
 ANTENNA_MARGIN   := 10

@@ -115,9 +115,9 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef_stem $::env(RESULTS)/7_1_eco_extracted
 write_spef $spef_stem.spef
-adjust_rc -res_factor $::env(RC_MAX) -cc_factor $::env(RC_MAX) -gndc_factor $::env(RC_MAX)
+adjust_rc -res_factor 1.0 -cc_factor $::env(CAP_MAX) -gndc_factor $::env(CAP_MAX)
 write_spef ${spef_stem}_max.spef
-adjust_rc -res_factor $::env(RC_MIN) -cc_factor $::env(RC_MIN) -gndc_factor $::env(RC_MIN)
+adjust_rc -res_factor 1.0 -cc_factor $::env(CAP_MIN) -gndc_factor $::env(CAP_MIN)
 write_spef ${spef_stem}_min.spef
 read_spef -corner slow ${spef_stem}_max.spef
 read_spef -corner fast ${spef_stem}_min.spef

@@ -13,13 +13,12 @@ write_spef $::env(SPEF_OUT)
 
 # Corner parasitics
 # Sign-off times the slow corner on maximum and the fast corner on minimum
-# RC, about 11% either side of the nominal rules. RC_CORNERS lists pairs of
-# a file name and a factor on resistance and both capacitances; each file is
-# the nominal extraction scaled by its factor (adjust_rc scales the values as
-# extracted, not as last adjusted).
+# RC: the nominal extraction with its capacitance scaled by 1.12 or 0.88.
+# RC_CORNERS lists pairs of a file name and that capacitance factor.
+# adjust_rc scales the values as extracted, not as last adjusted.
 if {[info exists ::env(RC_CORNERS)]} {
     foreach {file factor} $::env(RC_CORNERS) {
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
         write_spef $file
     }
 }
