@@ -178,6 +178,7 @@ TIMED           = /usr/bin/time -a -o $(LOGS)/times.txt -f '%e s %M kB $(notdir 
 SDC_FILES      := $(SDC) constraints/kenitra_bpc.sdc
 ROUTED         := $(BUILD)/6_final
 RELEASE        := $(BUILD)/7_eco
+CLOCK_ECO      := $(BUILD)/7_0_clock
 VIEWS          := $(BUILD)/views
 SIGNOFF_IR     := build/signoff/$(DESIGN)/ir
 BACKEND_TCL    := flow/backend.tcl
@@ -215,8 +216,13 @@ gds_inputs        := $(ROUTED).def flow/stream_gds.py
 gds_settings      := GDS_FILES LAYER_MAP
 extract_inputs    := $(ROUTED).odb flow/extract.tcl
 extract_settings  := RCX_RULES CAP_MAX CAP_MIN
-eco_inputs        := $(ROUTED).odb $(ROUTED).spef $(ROUTED)_max.spef $(ROUTED)_min.spef $(SDC_FILES) \
-                     flow/eco.tcl flow/clock_eco.tcl $(BACKEND_TCL)
+clockeco_inputs   := $(ROUTED).odb $(ROUTED).spef $(ROUTED)_max.spef $(ROUTED)_min.spef $(SDC_FILES) \
+                     flow/eco_clock.tcl flow/clock_eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
+clockeco_settings := $(KIT_VARS) $(ROUTE_VARS) $(ECO_VARS) CTS_CLUSTER_DIAMETER PLACE_DISPLACEMENT ROUTE_THREADS DONT_USE
+clockext_inputs   := $(CLOCK_ECO).odb flow/extract.tcl
+clockext_settings := RCX_RULES CAP_MAX CAP_MIN
+eco_inputs        := $(CLOCK_ECO).odb $(CLOCK_ECO).spef $(CLOCK_ECO)_max.spef $(CLOCK_ECO)_min.spef $(SDC_FILES) \
+                     flow/eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
 eco_settings      := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) ROUTE_THREADS DONT_USE RCX_RULES
 names_inputs      := $(BUILD)/7_1_eco.odb flow/names.tcl
 names_settings    :=
@@ -237,7 +243,9 @@ $(BUILD)/fill.hash:       $(BUILD)/6_2_route.odb
 $(BUILD)/final.hash:      $(BUILD)/6_3_fill.odb
 $(BUILD)/gds.hash:        $(ROUTED).def
 $(BUILD)/extract.hash:    $(ROUTED).odb
-$(BUILD)/eco.hash:        $(ROUTED).odb $(ROUTED).spef
+$(BUILD)/clockeco.hash:   $(ROUTED).odb $(ROUTED).spef
+$(BUILD)/clockext.hash:   $(CLOCK_ECO).odb
+$(BUILD)/eco.hash:        $(CLOCK_ECO).odb $(CLOCK_ECO).spef
 $(BUILD)/names.hash:      $(BUILD)/7_1_eco.odb
 $(BUILD)/release.hash:    $(BUILD)/7_2_names.odb
 $(BUILD)/releasegds.hash: $(RELEASE).def
@@ -306,17 +314,31 @@ $(ROUTED).gds: $(BUILD)/gds.hash
 	    $(TIMED) $(KLAYOUT) -r flow/stream_gds.py 2>&1 | tee $(LOGS)/6_final_gds.log
 	@test -s $@
 
+# Nominal parasitics of a stage, with the copies for sign-off's slow and fast
+# corners: $(call extract,STEM,LOG)
+extract = STAGE_IN=$(1).odb SPEF_OUT=$(1).spef RC_CORNERS="$(1)_max.spef $(CAP_MAX) $(1)_min.spef $(CAP_MIN)" \
+    $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$(2).log && \
+    test -s $(1).spef && test -s $(1)_max.spef && test -s $(1)_min.spef
+
 $(ROUTED).spef: $(BUILD)/extract.hash
-	STAGE_IN=$(ROUTED).odb SPEF_OUT=$@ \
-	    RC_CORNERS="$(ROUTED)_max.spef $(CAP_MAX) $(ROUTED)_min.spef $(CAP_MIN)" \
-	    $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_final_extract.log
-	@test -s $@ && test -s $(ROUTED)_max.spef && test -s $(ROUTED)_min.spef
+	$(call extract,$(ROUTED),6_final_extract)
 
 $(ROUTED)_max.spef $(ROUTED)_min.spef: $(ROUTED).spef
 
+# Clock-tree ECO on the routed database, and its extraction
+$(CLOCK_ECO).odb: $(BUILD)/clockeco.hash
+	STAGE_IN=$(ROUTED).odb STAGE_OUT=$@ SPEF_SLOW=$(ROUTED)_max.spef SPEF_FAST=$(ROUTED)_min.spef \
+	    $(TIMED) $(OPENROAD_ROUTE) flow/eco_clock.tcl 2>&1 | tee $(LOGS)/7_0_clock.log
+	@test -s $@
+
+$(CLOCK_ECO).spef: $(BUILD)/clockext.hash
+	$(call extract,$(CLOCK_ECO),7_0_clock_extract)
+
+$(CLOCK_ECO)_max.spef $(CLOCK_ECO)_min.spef: $(CLOCK_ECO).spef
+
 # ECO on the routed database for the last timing misses
 $(BUILD)/7_1_eco.odb: $(BUILD)/eco.hash
-	STAGE_IN=$(ROUTED).odb STAGE_OUT=$@ SPEF_SLOW=$(ROUTED)_max.spef SPEF_FAST=$(ROUTED)_min.spef \
+	STAGE_IN=$(CLOCK_ECO).odb STAGE_OUT=$@ SPEF_SLOW=$(CLOCK_ECO)_max.spef SPEF_FAST=$(CLOCK_ECO)_min.spef \
 	    $(TIMED) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_eco.log
 	@test -s $@
 

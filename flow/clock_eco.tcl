@@ -8,10 +8,11 @@ proc clock_eco_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Worst slew at the register and macro clock pins of a net over the loaded
-# corners, in ns; buffers and clock gates inside the tree are not judged
-proc clock_eco_load_slew {net} {
-    set worst 0.0
+# Register and macro clock pins of a net, each as {iterm x y slew}, with the
+# worst slew over the loaded corners in ns; buffers and clock gates inside
+# the tree are not judged
+proc clock_eco_sinks {net} {
+    set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -19,62 +20,82 @@ proc clock_eco_load_slew {net} {
         if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
             || [$inst findITerm GCLK] ne "NULL"} continue
         set slew [get_property [clock_eco_pin $iterm] slew_max]
-        if {$slew ne "" && $slew > $worst} {
-            set worst $slew
+        if {$slew eq ""} {
+            set slew 0.0
         }
+        set box [$iterm getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2}] $slew]
     }
-    return $worst
+    return $sinks
 }
 
-proc clock_eco_centre {iterms} {
+# Sinks split by halving the longer side of their box until each group fits
+# a square of the given side (in database units)
+proc clock_eco_groups {sinks side} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] == 1 || ($width <= $side && $height <= $side)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clock_eco_groups [lrange $sorted 0 [expr {$half - 1}]] $side] \
+                   [clock_eco_groups [lrange $sorted $half end] $side]]
+}
+
+proc clock_eco_centre {sinks} {
     set sum_x 0
     set sum_y 0
-    foreach iterm $iterms {
-        set box [$iterm getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach sink $sinks {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
     }
-    return [list [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]] \
-                 [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]]
+    return [list [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]] \
+                 [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]]
 }
 
 # Clock-pin slews
 # Sign-off holds the slew at every clock pin to 150 ps at the typical corner.
 # The tree stage judged its leaves on placement estimates, and some leaves of
-# the free tree came out at 374 ps once routed. A clock net whose register or
-# macro clock pins see more than the limit at the slow corner gets the next
-# larger buffer as its driver; a clock gate, which comes in one size, or the
-# largest buffer gets a buffer in front of its loads instead.
-proc fix_clock_slews {ports limit} {
+# the free tree came out at 374 ps once routed: a level-5 buffer of the free
+# tree drove flops 300 um apart. A net whose register or macro clock pins see
+# more than the limit at the slow corner gets the next larger buffer as its
+# driver when its sinks lie within one cluster's diameter. Otherwise the slow
+# sinks are grouped by place, each group within the diameter, and every
+# group gets a buffer at its centre, so that the long wire ends at a buffer
+# input rather than at a clock pin.
+proc fix_clock_slews {ports limit diameter} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set db [ord::get_db]
+    set side [ord::microns_to_dbu $diameter]
     set total 0
     for {set round 1} {$round <= 4} {incr round} {
         set resized 0
         set inserted 0
         set worst 0.0
         foreach net [clock_network_nets $ports] {
-            set slew [clock_eco_load_slew $net]
-            if {$slew <= $limit} continue
-            set worst [expr {max($worst, $slew)}]
+            set sinks [clock_eco_sinks $net]
+            set slow [lmap sink $sinks {expr {[lindex $sink 3] > $limit ? $sink : [continue]}}]
+            if {![llength $slow]} continue
+            foreach sink $slow {
+                set worst [expr {max($worst, [lindex $sink 3])}]
+            }
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} continue
             set inst [$driver getInst]
             set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-            if {$size >= 0 && $size < [llength $sizes] - 1} {
+            if {[llength [clock_eco_groups $sinks $side]] == 1 && $size >= 0 && $size < [llength $sizes] - 1} {
                 $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
                 incr resized
-            } else {
-                set loads {}
-                set names {}
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        lappend loads $iterm
-                        lappend names [clock_eco_pin $iterm]
-                    }
-                }
-                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $names \
-                    -location [clock_eco_centre $loads] \
+                continue
+            }
+            foreach group [clock_eco_groups $slow $side] {
+                insert_buffer -buffer_cell sg13g2_buf_8 \
+                    -load_pins [lmap sink $group {clock_eco_pin [lindex $sink 0]}] \
+                    -location [clock_eco_centre $group] \
                     -buffer_name clock_slew_buffer -net_name clock_slew
                 incr inserted
             }
