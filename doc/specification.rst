@@ -588,6 +588,19 @@ the slow corner and the outputs drive at most 64 fF, and in the first routed
 pass the detours around the ramp tables took the data pins to 4.5 ns and
 318 fF.
 
+The routed tree gets a clock ECO of its own before the timing ECO, judged
+on extracted parasitics with sign-off's corner capacitance. Registers on
+port paths must stay within 0.5 ns of the mean register arrival, since the
+port budgets count from that mean; a leaf that clocks such a register more
+than 0.3 ns early at the slow corner gets delay buffers in front of its
+driver (one leaf of the register-bus tree, 4 buffers, in the third routed
+pass). Register and macro clock pins must see at most 150 ps of slew at the
+typical corner; a leaf whose pins see more than 180 ps at slow gets a larger
+driver when its sinks lie within one cluster diameter (60 um), and
+otherwise its slow sinks are grouped by place, each group behind a buffer
+of its own. The clock ECO is routed and extracted before the timing ECO
+starts, so that hold repair sees the new clock wires.
+
 ``link_clk`` and ``tck`` also enter at the south edge and feed small trees
 of their own, to the link logic below the north edge and to the TAP near
 the test pins.
