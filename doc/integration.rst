@@ -140,7 +140,7 @@ budget is therefore counted from the falling edge.
 ===============================================  ==========================
 figure                                           value
 ===============================================  ==========================
-clock-to-TDO, falling ``tck`` to ``tdo``, slow   2.28 ns (released database)
+clock-to-TDO, falling ``tck`` to ``tdo``, slow   2.24 ns (released database)
 ===============================================  ==========================
 
 The resets carry no external budget. Inside the block their paths to the
@@ -184,9 +184,11 @@ Open items
 
 The block has not been signed off. The RTL was frozen at commit da22b45,
 with later changes listed in the specification, and the outline is fixed
-from the first routed pass's measured area. The released database meets the
-static IR limit (VDD 0.87%, VSS 0.80% at virus power) and the loop delay
-(64 cycles). Setup misses by 0.35 ns at the slow corner, one scan input
-misses hold by 27 ps, and idle power is 21% of the virus figure. The README
-keeps the current figures, and this section is updated with each sign-off
-run.
+from the first routed pass's measured area. The released database of the
+third routed pass meets hold in every mode and corner, the clock checks
+(clock-pin slew and port register skew), the static IR limit (VDD 0.87%,
+VSS 0.80% at virus power) and the loop delay (64 cycles). Setup misses by
+0.26 ns at the slow corner at 25 endpoints inside the block, 8 pins miss
+their slew or capacitance limit, and idle power is 21% of the virus figure.
+No port path misses. The README keeps the current figures, and this section
+is updated with each sign-off run.

@@ -14,54 +14,52 @@ configures it, a TAP runs memory BIST, and the block holds 12 SRAM macros.
 The layout above is the released database (`7_eco`) of the RTL at this
 commit, which carries changes made after the freeze at da22b45 for
 timing and idle power, each with its report (specification, RTL freeze).
-The block is not signed off: the run ended SIGNOFF FAIL, with setup, clocks
-and electrical open, and ir and record failed only because their pending
-rows named checks that now pass (those rows are removed). The table gives
-each target of the
-specification against the latest measured figure and the run that made it.
-Unless the run says otherwise, the figures are from `make signoff` in a
-fresh clone (runs/second_full_pass.rst), whose sign-off run wrote
+The block is not signed off: its sign-off run had passed every check but DRC, which was still running, with setup and electrical open on the pending list, when this was written. The table gives each target of
+the specification against the latest measured figure and the run that made
+it. Unless the run says otherwise, the figures are from `make signoff` in a
+fresh clone (runs/third_full_pass.rst), whose sign-off run wrote
 [runs/signoff.csv](runs/signoff.csv). The open items are in
 [signoff/pending](signoff/pending).
 
 | target (specification) | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.333 ns, WNS >= 0 | -0.347 ns in func and mbist, 61 endpoints, TNS -7.56 ns (worst at the filter root gate's enable); -2.91 ns before the ECO | sign-off of `7_eco`; ECO log |
-| hold, slow, typical and fast | >= 0 | -0.027 ns fast, -0.001 ns typical at one endpoint (`scan_in[5]` to a FIR accumulator's scan input); met elsewhere | sign-off of `7_eco` |
+| core clock, slow corner, setup | 8.333 ns, WNS >= 0 | -0.263 ns in func and mbist, 25 endpoints, TNS -2.68 ns (worst DDS 1's phase accumulator); -0.347 ns in the second pass | sign-off of `7_eco` |
+| hold, slow, typical and fast | >= 0 | met in every mode and corner | sign-off of `7_eco` |
 | loop delay | <= 80 cycles | 64 cycles (`bench_loop_delay_cycles`) | sign-off, bench |
 | filter update of 16 bunches | <= 512 cycles | 512 cycles (`bench_filter_update_cycles`) | sign-off, bench |
-| size | about 32,000 cells (ceiling 64,000) | 74,649 cells after synthesis without ABC's buffers, 11,323 flops, `CORDIC_STAGES` = 6; 99,894 cells in `7_eco`; sign-off's size check passes | synthesis; `7_eco` |
-| utilization | 53% | 53.8% (cells 1.687 mm2 and macros 1.042 mm2 over a 5.071 mm2 core) | `7_eco` |
+| size | about 32,000 cells (ceiling 64,000) | 74,649 cells after synthesis without ABC's buffers, 11,323 flops, `CORDIC_STAGES` = 6; 99,943 cells in `7_eco`; sign-off's size check passes | synthesis; `7_eco` |
+| utilization | 53% | 53.8% (cells 1.689 mm2 and macros 1.042 mm2 over a 5.071 mm2 core) | `7_eco`, `make clock-report` |
 | outline | 1.5:1 | die 2790.24 x 1867.32 um, core 2760.48 x 1837.08 um, from the first pass's routed area at 53% | floorplan |
-| routing | clean | 0 router violations, 0 antenna violations; 5.54 m of wire, 705,000 vias before the ECO | `6_2_route`; sign-off routing and antenna |
-| bench coverage | 90% lines and branches | 98.1% of lines, 95.6% of branches | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no port shows, see below) | sign-off, mutants |
+| routing | clean | 0 router violations, 0 antenna violations | `6_2_route`, `7_1_eco`; sign-off routing and antenna |
+| bench coverage | 90% lines and branches | passed (3 of 3 items) | sign-off, coverage |
+| mutants | 26 of 30, 14 of 20 | passed (2 of 2 items); two survivors that no port shows, see below | sign-off, mutants |
 | gate simulation, equivalence, crossings, structure, LVS | pass | pass | sign-off of `7_eco` |
-| electrical | Liberty and SDC limits | 4 slew misses (4.89 ns against 2.507 ns) and 17 capacitance misses (700 fF against 600 fF) at slow, none at a macro pin; fanout met | sign-off of `7_eco` |
-| clocks | 150 ps clock-pin slew, 0.5 ns port register skew | clock-pin slew 374 ps at 14 registers (typical); port register skew 0.748 ns at `gain_reg_rdata[7]` | sign-off of `7_eco` |
-| static IR at virus power | <= 1.6% per rail | VDD 0.87% (10.4 mV at the east edge), VSS 0.80% (9.6 mV); 2.70% and 2.38% in the first pass ([VDD before](doc/images/ir_before_VDD.png), [VDD after](doc/images/ir_after_VDD.png), [VSS before](doc/images/ir_before_VSS.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
-| idle standard-cell power | <= 15% of virus | 21.0% on the final netlist with sign-off's typical parasitics (idle 15.49 mW, virus 73.74 mW; clock network 8.91 mW of the idle figure; 828 flops clocked in idle) | `make idle-power` on `7_eco` |
+| electrical | Liberty and SDC limits | 2 slew pins (4.906 ns against 2.507 ns at one two-pin net) and 6 capacitance pins (348.7 fF against 300 fF) at slow, none at a macro pin; fanout met | sign-off of `7_eco` |
+| clocks | 150 ps clock-pin slew, 0.5 ns port register skew | met (374 ps and 0.748 ns in the second pass) | sign-off of `7_eco` |
+| static IR at virus power | <= 1.6% per rail | VDD 0.87% (10.39 mV at 2773, 881 um), VSS 0.80% (9.63 mV at 1341, 877 um); 2.70% and 2.38% in the first pass ([VDD before](doc/images/ir_before_VDD.png), [VDD after](doc/images/ir_after_VDD.png), [VSS before](doc/images/ir_before_VSS.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
+| idle standard-cell power | <= 15% of virus | 21.01% on the final netlist with sign-off's typical parasitics (idle 15.497 mW, virus 73.760 mW; clock network 8.92 mW of the idle figure; 828 flops clocked in idle) | `make idle-power` on `7_eco` |
 | scan shift, reset X | pass | 9 of 9 chains intact on the final netlist; no control output unknown after any reset | `make scan-shift`, `make reset-x` |
-| DRC | clean | clean, 862 rules of the kit's decks (metal density not checked, since the flow adds no metal fill) | sign-off of `7_eco` |
+| DRC | clean | running at the time of writing; clean in the second pass (862 rules of the kit's decks; metal density not checked, since the flow adds no metal fill) | sign-off of `7_eco` |
 
 ## Open work
 
-- Setup misses by 0.35 ns. The worst miss is the filter root gate's
-  enable: that gate sits at the root and sees an early clock, while the
-  flop that drives its enable is clocked about 2 ns later. The next ones
-  are the register read-back path from the table handshakes
-  (`fir_reg_rdata`, -0.32 ns), the link's transmit word (-0.29 ns) and a
-  DDS phase accumulator (-0.27 ns). The ECO's own estimate after repair
-  was -0.03 ns, so the ECO's detailed route and the difference between the
-  two extractions cost about 0.3 ns.
-- One hold miss of 27 ps at a scan input. The flow's own timing of the
-  same database, on its own extraction, read the worst hold at the fast
-  corner as +11 ps, so the ECO's 40 ps hold margin did not cover the
-  difference between the two extractions.
-- Electrical and clock misses are down to a few pins (table above). The
-  clock-pin slews are on leaves of the free tree whose flops were moved
-  after the tree was built.
-- Idle standard-cell power is 21.0% against 15%. Further gating on the
+- Setup misses by 0.26 ns at 25 endpoints: DDS 1's phase accumulator (10
+  endpoints), the detector's integrator (6), the phase loop's pair sum (4),
+  ramp 2's value (4) and the frequency sum (1); all 25 are register inputs,
+  none a port. The ECO sizes cells and swaps pins but does not buffer, and
+  its own estimate after repair was -0.216 ns.
+- The flow and sign-off time the cells on different revisions of the kit's
+  Liberty. The flow reads the kit's own views (revision 0.1.4), sign-off's
+  default corners the flow platform's copies (revision 0.1.3), and the
+  newer views are 2 to 6% slower per cell. On the released database the
+  flow reads setup at -0.630 ns where sign-off reads -0.263 ns, on the same
+  parasitics. Sign-off should judge the newer views (a corner's `lib` in
+  the sign-off configuration), which would put setup near -0.63 ns.
+- Electrical misses at 8 pins: one two-pin net whose pins lie 150 um apart
+  carries 244 fF once routed and reaches 4.9 ns of slew behind a NAND4 of
+  the smallest size, which the ECO's `repair_design` leaves alone, and 6
+  drivers up to 16% over their capacitance limit.
+- Idle standard-cell power is over 15% (table above). Further gating on the
   branch `idle3` (decoder, FIFO pointers, LO window, DDS handshakes, link
   framing; 621 flops clocked in idle) brings the estimate without a tree
   from 17.45% to 15.62%. The DDS channels and the LO, which must run in
@@ -89,7 +87,7 @@ signoff/kenitra_bpc.toml` signs the block off.
 | --- | --- |
 | `make ci` | the test command: bench, coverage and mutants in sign-off, the model's self-test, the flow through placement and scan stitching, `signoff run --early` on the placed database, and the floorplan and scan check with its fault case |
 | `make synth`, `floorplan`, `pdn`, `place`, `grt` | the flow to global route, a database per stage in `build/kenitra_bpc/` |
-| `make scan cts route final eco` | scan stitching, clock tree and repair, detailed route, final files, and the scripted ECO |
+| `make scan cts route final eco` | scan stitching, clock tree and repair, detailed route, final files, and the scripted ECO stages (clock tree, then timing) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
 
