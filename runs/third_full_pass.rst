@@ -185,7 +185,10 @@ Open
   (4) and the frequency sum (1). The ECO sizes and swaps pins but does not
   buffer, and its estimate stopped at -0.216 ns.
 - Two slew pins at one two-pin net (``_247823_`` to ``_247825_/B1``, pins
-  150 um apart, 244 fF once routed, 4.9 ns at slow) that the ECO's
-  ``repair_design`` leaves alone, and 6 capacitance pins up to 16% over.
+  150 um apart, 276 fF once routed, 4.9 ns at slow), and 6 capacitance
+  pins up to 16% over. Run on the released database with sign-off's
+  parasitics, the ECO's ``repair_design`` found 11 slew and 32 capacitance
+  misses, resized 2 cells and left this net as it was: it judges its own
+  repairs on wire-load estimates (EST-0027), on which the net is short.
 - Idle power, cell count, the two mutant survivors and the R9 reset
   exemption as listed in the README.

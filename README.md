@@ -56,9 +56,12 @@ fresh clone (runs/third_full_pass.rst), whose sign-off run wrote
   parasitics. Sign-off should judge the newer views (a corner's `lib` in
   the sign-off configuration), which would put setup near -0.63 ns.
 - Electrical misses at 8 pins: one two-pin net whose pins lie 150 um apart
-  carries 244 fF once routed and reaches 4.9 ns of slew behind a NAND4 of
-  the smallest size, which the ECO's `repair_design` leaves alone, and 6
-  drivers up to 16% over their capacitance limit.
+  carries 276 fF once routed and reaches 4.9 ns of slew behind a NAND4 of
+  the smallest size, and 6 drivers are up to 16% over their capacitance
+  limit. The ECO's `repair_design` counts these misses on the extracted
+  parasitics but judges its own repairs on wire-load estimates (EST-0027),
+  on which the long net looks short, so it leaves it alone; a buffer at the
+  driver of each such net, placed by the ECO itself, is the next step.
 - Idle standard-cell power is over 15% (table above). Further gating on the
   branch `idle3` (decoder, FIFO pointers, LO window, DDS handshakes, link
   framing; 621 flops clocked in idle) brings the estimate without a tree
