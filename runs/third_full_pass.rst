@@ -190,5 +190,10 @@ Open
   parasitics, the ECO's ``repair_design`` found 11 slew and 32 capacitance
   misses, resized 2 cells and left this net as it was: it judges its own
   repairs on wire-load estimates (EST-0027), on which the net is short.
-- Idle power, cell count, the two mutant survivors and the R9 reset
-  exemption as listed in the README.
+- Idle power at 21.01%. A power report of the idle run by cell (the idle
+  check's own script and activity, with a per-cell listing added in a
+  scratch copy) puts 8.57 of the clock network's 8.92 mW in 443 clock
+  cells that still toggle, and 8.04 mW in ``sg13g2_buf_16`` cells, which
+  the tree builder chose at every level of the free trees.
+- Cell count, the two mutant survivors and the R9 reset exemption as listed
+  in the README.

@@ -67,7 +67,10 @@ fresh clone (runs/third_full_pass.rst), whose sign-off run wrote
   framing; 621 flops clocked in idle) brings the estimate without a tree
   from 17.45% to 15.62%. The DDS channels and the LO, which must run in
   idle, take about 12% of the virus figure by themselves, so the clock
-  network in idle is the part left to work on.
+  network in idle is the part left to work on. Of its 8.92 mW in idle,
+  443 clock cells that still toggle take 8.57 mW, and the tree's
+  `sg13g2_buf_16` cells alone 8.04 mW: the tree builder chose the largest
+  buffer at every level, so smaller tree buffers are the next step.
 - The block has 74,649 cells against the planned 32,000; `CORDIC_STAGES`
   is already at its smallest accepted value.
 - Two mutants survive: `sum_wake_seen[1]` stuck at 1 keeps the frequency
