@@ -231,7 +231,7 @@ release_settings  := $(KIT_VARS)
 releasegds_inputs := $(RELEASE).def flow/stream_gds.py
 releasegds_settings := GDS_FILES LAYER_MAP
 views_inputs      := $(RELEASE).odb $(RELEASE).v $(RELEASE).gds $(SDC_FILES) flow/extract.tcl flow/views.tcl
-views_settings    := $(KIT_VARS) RCX_RULES TYP_LIB MACRO_TYP_LIBS
+views_settings    := $(KIT_VARS) RCX_RULES TYP_LIB MACRO_TYP_LIBS CAP_MAX CAP_MIN
 
 $(BUILD)/scan.hash:       $(BUILD)/4_place.odb
 $(BUILD)/clock.hash:      $(BUILD)/4_1_scan.odb
@@ -361,16 +361,23 @@ $(RELEASE).gds: $(BUILD)/releasegds.hash
 	@test -s $@
 
 # Hand-off views of the released design, one timing corner a session
+# Each corner's model is timed on sign-off's parasitics for that corner: the
+# nominal file at typical, capacitance x1.12 at slow and x0.88 at fast.
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/views.hash
 	@mkdir -p $(VIEWS)
 	STAGE_IN=$(RELEASE).odb SPEF_OUT=$@ LEF_OUT=$(VIEWS)/$(DESIGN).lef \
+	    RC_CORNERS="$(VIEWS)/$(DESIGN)_max.spef $(CAP_MAX) $(VIEWS)/$(DESIGN)_min.spef $(CAP_MIN)" \
 	    $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/views_extract.log
-	@test -s $@
+	@test -s $@ && test -s $(VIEWS)/$(DESIGN)_max.spef && test -s $(VIEWS)/$(DESIGN)_min.spef
 
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN).spef
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef: $(VIEWS)/$(DESIGN).spef
+
+VIEW_SPEF_slow := $(VIEWS)/$(DESIGN)_max.spef
+VIEW_SPEF_typ  := $(VIEWS)/$(DESIGN).spef
+VIEW_SPEF_fast := $(VIEWS)/$(DESIGN)_min.spef
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
-	STAGE_IN=$(RELEASE).odb SPEF_IN=$< VIEW_CORNER=$* LIB_OUT=$@ \
+	STAGE_IN=$(RELEASE).odb SPEF_IN=$(VIEW_SPEF_$*) VIEW_CORNER=$* LIB_OUT=$@ \
 	    $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 	@test -s $@
 
