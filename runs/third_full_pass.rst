@@ -115,45 +115,67 @@ Sign-off of ``7_eco``
 ---------------------
 
 ``make signoff`` ran the sign-off command with ``--record`` on the
-released database. Until its DRC, these were its results (from its log)::
+released database. Its verdict, from its log::
+
+    SIGNOFF OPEN kenitra_bpc (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The open checks, with their lines from the log::
 
     OPEN  electrical   16 of 28 items passed
             slew/func/slow_1p08V_125C: 2 pins over; worst _247825_/B1 4.906 ns (at most 2.507)
             capacitance/func/slow_1p08V_125C: 6 pins over; worst place34559/X 348.7 fF (at most 300),
               place39699/X 608.7 fF (at most 600)
+            (the same in shift and mbist; at typical 2 slew pins, 2.694 ns, and 1 capacitance pin)
     OPEN  slack        55 of 57 items passed
             setup/func/slow_1p08V_125C: -0.26294 ns, g_dds[1].u_dds.freq[1]$_DFF_PN0_/Q to
               g_dds[1].u_dds.phase[47]$_DFF_PN0_/D; 25 of 24105 endpoints miss, by 2.68 ns in all
             setup/mbist/slow_1p08V_125C: the same
-    PASS  clocks       33 of 33 items passed
 
-and lock, design, bench, placement, size, structure, antenna, crossings,
-coverage, equiv, grid, mutants, macros, parasitics, corners, exceptions,
-constrained, sdc, gatesim, power, routing, ir, lvs and rtl passed.
+The other checks passed: lock, design, bench (16 runs, loop delay 64 and
+filter update 512 cycles), placement, size, structure, antenna, crossings,
+coverage (98.1% of lines, 95.6% of branches), equiv, grid, mutants (28 of
+30 and 20 of 20), macros, parasitics, corners, exceptions, clocks (worst
+clock-pin slew 112.9 ps at typical, port register skew 0.324 ns), constrained,
+sdc, gatesim, power (83.9 mW at virus), routing (5.53 m of wire), ir, lvs
+(298,172 instances, 100,269 nets and 181 ports), rtl, drc (862 rules in
+4,435 s, no marker; density not checked, macros as black boxes) and goals.
+``record`` wrote 15 figures to runs/signoff.csv.
 
 A first start of this run was stopped after ten minutes, once it had shown
 that the pending row for ``clocks`` no longer had a failure under it; the
 row was removed and the run started again, so that a stale row would not
 fail the verdict as it had in the second pass.
 
-Worst slack by mode and corner (ns), from the run's timing reports:
+Worst slack by mode and corner (ns), from the run's figures:
 
 =====  ============  ============  ============
 mode   corner        setup         hold
 =====  ============  ============  ============
-func   slow          -0.263        met
-mbist  slow          -0.263        met
+func   slow          -0.263        +0.081
+func   typical       +2.661        +0.064
+func   fast          +3.096        +0.015
+shift  slow          +2.092        +0.081
+shift  typical       +4.564        +0.064
+shift  fast          +5.993        +0.015
+mbist  slow          -0.263        +0.081
+mbist  typical       +2.661        +0.064
+mbist  fast          +3.096        +0.015
 =====  ============  ============  ============
 
-DRC was still running when this record was written; its result and the verdict follow below once the run ends.
+Static IR drop at virus power: VDD 0.87% (10.39 mV at 2773, 881 um, east
+edge), VSS 0.80% (9.63 mV at 1341, 877 um), as in the second pass; the maps
+are doc/images/ir_after_VDD.png and ir_after_VSS.png, and the first pass's
+doc/images/ir_before_*.png stay as the "before" maps.
+
+``make signoff`` exits with an error, since the idle check fails (below).
 
 Own checks on the final netlist
 -------------------------------
 
-``make checks check-faults`` ran beside the sign-off run, on the released
-netlist and database with sign-off's typical parasitics (copied from the
-run's parasitics folder), and ``make signoff`` runs them again after the
-sign-off command.
+``make checks check-faults`` ran once beside the sign-off run, on the
+released netlist and database with sign-off's typical parasitics (copied
+from the run's parasitics folder), and once more inside ``make signoff``
+after the sign-off command, with the same results.
 
 ===============================  ===========================================
 check                            result

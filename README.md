@@ -14,7 +14,7 @@ configures it, a TAP runs memory BIST, and the block holds 12 SRAM macros.
 The layout above is the released database (`7_eco`) of the RTL at this
 commit, which carries changes made after the freeze at da22b45 for
 timing and idle power, each with its report (specification, RTL freeze).
-The block is not signed off: its sign-off run had passed every check but DRC, which was still running, with setup and electrical open on the pending list, when this was written. The table gives each target of
+The block is not signed off: its sign-off run ended SIGNOFF OPEN, with 27 checks passed and setup and electrical open on the pending list. The table gives each target of
 the specification against the latest measured figure and the run that made
 it. Unless the run says otherwise, the figures are from `make signoff` in a
 fresh clone (runs/third_full_pass.rst), whose sign-off run wrote
@@ -31,15 +31,15 @@ fresh clone (runs/third_full_pass.rst), whose sign-off run wrote
 | utilization | 53% | 53.8% (cells 1.689 mm2 and macros 1.042 mm2 over a 5.071 mm2 core) | `7_eco`, `make clock-report` |
 | outline | 1.5:1 | die 2790.24 x 1867.32 um, core 2760.48 x 1837.08 um, from the first pass's routed area at 53% | floorplan |
 | routing | clean | 0 router violations, 0 antenna violations | `6_2_route`, `7_1_eco`; sign-off routing and antenna |
-| bench coverage | 90% lines and branches | passed (3 of 3 items) | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | passed (2 of 2 items); two survivors that no port shows, see below | sign-off, mutants |
-| gate simulation, equivalence, crossings, structure, LVS | pass | pass | sign-off of `7_eco` |
+| bench coverage | 90% lines and branches | 98.1% of lines, 95.6% of branches | sign-off, coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no port shows, see below) | sign-off, mutants |
+| gate simulation, equivalence, crossings, structure, LVS | pass | pass; LVS compared 298,172 instances, 100,269 nets and 181 ports | sign-off of `7_eco` |
 | electrical | Liberty and SDC limits | 2 slew pins (4.906 ns against 2.507 ns at one two-pin net) and 6 capacitance pins (348.7 fF against 300 fF) at slow, none at a macro pin; fanout met | sign-off of `7_eco` |
-| clocks | 150 ps clock-pin slew, 0.5 ns port register skew | met (374 ps and 0.748 ns in the second pass) | sign-off of `7_eco` |
+| clocks | 150 ps clock-pin slew, 0.5 ns port register skew | met: worst clock-pin slew 112.9 ps at typical, port register skew 0.324 ns (374 ps and 0.748 ns in the second pass) | sign-off of `7_eco` |
 | static IR at virus power | <= 1.6% per rail | VDD 0.87% (10.39 mV at 2773, 881 um), VSS 0.80% (9.63 mV at 1341, 877 um); 2.70% and 2.38% in the first pass ([VDD before](doc/images/ir_before_VDD.png), [VDD after](doc/images/ir_after_VDD.png), [VSS before](doc/images/ir_before_VSS.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
 | idle standard-cell power | <= 15% of virus | 21.01% on the final netlist with sign-off's typical parasitics (idle 15.497 mW, virus 73.760 mW; clock network 8.92 mW of the idle figure; 828 flops clocked in idle) | `make idle-power` on `7_eco` |
 | scan shift, reset X | pass | 9 of 9 chains intact on the final netlist; no control output unknown after any reset | `make scan-shift`, `make reset-x` |
-| DRC | clean | running at the time of writing; clean in the second pass (862 rules of the kit's decks; metal density not checked, since the flow adds no metal fill) | sign-off of `7_eco` |
+| DRC | clean | clean, 862 rules of the kit's decks in 4,435 s (metal density not checked, since the flow adds no metal fill; the macros are black boxes to the deck) | sign-off of `7_eco` |
 
 ## Open work
 
