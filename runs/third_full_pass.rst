@@ -1,5 +1,5 @@
 Third full pass: corner parasitics in the ECO and a clock-tree ECO stage
-=======================================================================
+========================================================================
 
 This pass rebuilt the block with ``make`` in a fresh clone, from synthesis
 to the released database ``7_eco``, on a new machine whose build cache was
