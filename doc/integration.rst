@@ -173,11 +173,18 @@ view           contents
 =============  =============================================================
 GDS            the layout, macros included
 LEF            abstract with pins, supply taps and routing blockages
-Liberty        timing model at the slow and fast corners
+Liberty        timing model at the slow, typical and fast corners
 netlist        Verilog netlist with scan, for chip STA and simulation
 SPEF           extracted parasitics of the routed block
 SDC            constraints for the ``func``, ``shift`` and ``mbist`` modes
 =============  =============================================================
+
+Each corner's timing model is written in a session of its own, on that
+corner's parasitics (capacitance 1.12 times nominal at slow and 0.88 times
+at fast), from the kit's own cell views (``libs.ref``, revision 0.1.4).
+The block's sign-off timing used the flow platform's copies of those views
+(revision 0.1.3), which are 2 to 6% faster per cell; a top that times the
+block on the models therefore sees the slower figures.
 
 Open items
 ==========
