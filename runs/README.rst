@@ -1,0 +1,204 @@
+Runs
+====
+
+This folder keeps a record of each run that decided something, failed ones
+included, and the figures of the last sign-off run, which ``signoff run
+--record`` writes into ``signoff.csv``. The table lists every run that the
+records give figures for, at the last stage it reached. Each figure is
+copied from the record named in the last column, and a cell that the record
+does not give reads "not recorded". Unless a row says otherwise, timing is
+setup at the slow corner in ``func``, and hold is the worst over the
+corners. Flow figures come from the flow's own reports, and sign-off figures
+from the sign-off command. Overflow is that of the global route, and DRC is
+the count of markers from the kit's decks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 12 8 8 9 8 8 12 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - area, utilization
+     - record
+   * - first synthesis, ``CORDIC_STAGES`` = 8
+     - not recorded
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 75,053 cells without buffers, 1.149 mm2
+     - Synthesis size and placed timing, Size
+   * - placement 1, plan outline, default adders
+     - not recorded
+     - placement
+     - -4.20
+     - -1305
+     - not recorded
+     - not run
+     - not run
+     - 66%
+     - Synthesis size and placed timing, Placement
+   * - placement 2, Booth multipliers and Han-Carlson carry tree
+     - not recorded
+     - global route
+     - -2.05
+     - -320
+     - not recorded
+     - 3,215
+     - not run
+     - not recorded
+     - Synthesis size and placed timing, Placement
+   * - placement 3, macro pin edges on router tiles
+     - not recorded
+     - global route
+     - -1.80
+     - -218
+     - not recorded
+     - 6,631
+     - not run
+     - 66%
+     - Synthesis size and placed timing, Placement
+   * - placement 4, outline from the measured 1.50 mm2
+     - not recorded
+     - global route
+     - -1.32
+     - -111
+     - not recorded
+     - 16
+     - not run
+     - 51%
+     - Synthesis size and placed timing, Placement
+   * - placement 5, re-pipelined RTL
+     - not recorded
+     - placement
+     - -0.53
+     - -5.15
+     - not recorded
+     - not run
+     - not run
+     - 73,846 cells without buffers, 1.147 mm2
+     - Synthesis size and placed timing, Placement
+   * - clock trees and repair on the measured outline
+     - not recorded
+     - tree and repair
+     - -1.601
+     - -137.3
+     - +0.036 (fast)
+     - not run
+     - not run
+     - die 2711.52 x 1818.18 um
+     - Clock tree, first pass on the full netlist, Figures
+   * - global route of the tree-built design
+     - 27d223d
+     - global route
+     - -8.75
+     - -1711
+     - -0.716 (fast)
+     - 1,091
+     - not run
+     - not recorded
+     - Global route of the tree-built design
+   * - first pass, frozen RTL on the moved history row
+     - da22b45
+     - global route of the placed database
+     - -0.38
+     - -5.69
+     - not recorded
+     - 2
+     - not run
+     - not recorded
+     - First full pass, History row
+   * - first pass, root gate enables from flops
+     - 0ce923e
+     - global route after the tree
+     - -0.73 (after the tree and repair)
+     - -61.1 (after the tree and repair)
+     - +0.04 (fast)
+     - 175
+     - not run
+     - not recorded
+     - First full pass, Idle gating and the second netlist
+   * - first pass, idle gating, routed database ``6_final``
+     - not recorded
+     - sign-off of ``6_final``
+     - -8.71 (sign-off, 295 endpoints)
+     - not recorded
+     - -0.272 (fast)
+     - 165
+     - 0
+     - 56.2%, cells 1.651 mm2
+     - First full pass, Sign-off of the routed database
+   * - first pass, ECO, released database ``7_eco``
+     - not recorded
+     - sign-off of timing and layout of ``7_eco``
+     - -0.957 (sign-off, 56 endpoints)
+     - -11.6
+     - met, value not recorded
+     - 165
+     - not run
+     - 56.2%
+     - First full pass, ECO on the routed database
+   * - second pass, ``7_eco``
+     - not recorded
+     - sign-off of ``7_eco``
+     - -0.347 (sign-off, 61 endpoints)
+     - -7.56
+     - -0.027 (fast)
+     - 53
+     - 0
+     - 53.8%, 99,894 cells
+     - Second full pass, Sign-off of ``7_eco``
+   * - second pass, second ECO round
+     - not recorded
+     - ECO, stopped by RSZ-0074
+     - -0.414 (flow, at the start)
+     - not recorded
+     - not recorded
+     - 53
+     - not run
+     - not recorded
+     - Second full pass, Own checks on the final netlist
+   * - third pass, clock edits inside the timing ECO
+     - 9d266c4
+     - sign-off of ``7_eco``, stopped during DRC
+     - -0.226 (sign-off, 25 endpoints)
+     - -2.37
+     - -0.081 (fast)
+     - 53
+     - not finished
+     - not recorded
+     - Third full pass, Why the clock edits are a stage of their own
+   * - third pass, second round of the timing ECO
+     - not recorded
+     - ECO
+     - -0.741 (flow, from -0.574)
+     - not recorded
+     - not recorded
+     - 53
+     - not run
+     - not recorded
+     - Third full pass, Why the clock edits are a stage of their own
+   * - third pass, ``7_eco``, the released database
+     - not recorded
+     - sign-off of ``7_eco``, SIGNOFF OPEN
+     - -0.263 (sign-off, 25 endpoints; -0.262944 in ``signoff.csv``)
+     - -2.68
+     - +0.015 (fast; 0.015208 in ``signoff.csv``)
+     - 53
+     - 0
+     - 53.8%, cells 1.689 mm2, macros 1.042 mm2, core 5.071 mm2
+     - Third full pass, Sign-off of ``7_eco``; ``signoff.csv``
+
+An ECO keeps the global route of the routed database that it starts from,
+and the third pass reused the second pass's stages up to ``6_final``, so
+those rows repeat the overflow of the route beneath them. Both second ECO
+rounds were scratch runs, and their slack is the flow's own reading on its
+extraction, which differs from sign-off's (third pass, Flow figures).
