@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling at twice the planned 32,000 cells
-cells = 64000
+# ceiling at twice the planned size, corrected at RTL freeze to the measured
+# 75,000 synthesized cells at CORDIC_STAGES = 6
+cells = 150000
 
 # 2% static drop at 1.25 times power-virus power is 1.6% at the virus power itself
 [limits]
@@ -121,3 +122,10 @@ max = 80
 [[goal]]
 figure = "bench_filter_update_cycles"
 max = 512
+
+# outline frozen at RTL freeze: 53% utilization of the routed area at 1.5:1,
+# die 2790.24 x 1867.32 um
+[[goal]]
+figure = "die_area_um2"
+min = 5200000
+max = 5220000

@@ -14,6 +14,26 @@ synth = "build/kenitra_bpc/1_synth.v"
 odb = "build/kenitra_bpc/$stage.odb"
 gds = "build/kenitra_bpc/$stage.gds"
 
+# Corners on the kit's current Liberty (the views the flow, the ECO and the
+# hand-off models use), in place of the default corners' older copies
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # Modes
 [[mode]]
 name = "func"
