@@ -22,7 +22,7 @@ The LO phase accumulator ``P`` is 48 bits, cleared by reset, and never stops
 
     P[n+1] = (P[n] + F_lo[n]) mod 2^48
 
-``F_lo`` is the LO frequency register of the frequency sum. The rotation
+``F_lo`` is the LO's frequency register (see Frequency sum). The rotation
 CORDIC takes ``theta[n] = P[n][47:32]``. The ADC sample presented at the
 port in cycle m is mixed with the LO of phase ``phi[m] = theta[m - D]``,
 where ``D = N + 1``.
@@ -197,8 +197,11 @@ For DDS channel k (ramp table k) and for the LO (ramp table 4)::
 where [pe] is the channel's phase correction enable AND the phase loop
 enable, and [re] its radial correction enable AND the radial loop enable.
 The sum takes two register stages: ramp values and corrections of cycle n
-give the frequency register value ``F[n+2]``. An engine's value is the
-``value`` register of the engine, which changes in the cycle after the tick.
+give the frequency register value ``F[n+2]``. The first stage holds the
+unclamped sum. The second, the clamped word F, is the frequency register
+beside the accumulator that it feeds, in each DDS channel and in the LO. An
+engine's value is the ``value`` register of the engine, which changes in the
+cycle after the tick.
 
 DDS
 ---

@@ -168,9 +168,11 @@ channels and the LO.
      - one table read per segment
    * - frequency sum
      - 5 x 48-bit saturating adders (4 DDS channels and the LO)
-     - 2 stages
+     - 2 stages, the second being the frequency register beside each
+       accumulator
    * - DDS channels
-     - 4 x 48-bit accumulators, quarter-wave sine lookup, 14-bit DAC register
+     - 4 x 48-bit frequency registers and accumulators, quarter-wave sine
+       lookup, 14-bit DAC register
      - one-cycle accumulator loop, 4 cycles from frequency register to DAC
    * - link
      - 2 asynchronous FIFOs of 16-bit words plus last flag, packet decoder,
@@ -523,7 +525,7 @@ root, and each is open only while the units behind it have work.
      - register banks and read data registers
      - a register is written or read, and in the cycle after
    * - ``clk_sum``
-     - frequency sum
+     - frequency sum (first stage)
      - in the two cycles after ``clk_filt``, ``clk_rad`` or ``clk_ramp``
        was open or a register was written
 
@@ -536,7 +538,9 @@ Beside the seven root gates it reaches the leaf gates below. The packet
 sequencer of the decoder is clocked only while a word waits or a packet is
 open, the response encoder only while it holds a response, the words of
 the transmit FIFO only while a word is pushed, and the MBIST sequencer only
-during a run. The words of the receive FIFO have the same kind of gate on
+during a run. The frequency registers beside the accumulators of the DDS
+channels and the LO, which form the frequency sum's second stage, open
+with ``clk_sum``. The words of the receive FIFO have the same kind of gate on
 ``link_clk``. Each memory wrapper registers its BIST read data (the raw
 words in the history wrappers, the two-bit compares in the others) behind
 a gate of its own, which opens only in the cycle after a BIST read of that

@@ -1,7 +1,8 @@
-// DDS channel: a 48-bit phase accumulator addresses a quarter-wave sine table,
-// and the sample is unfolded into its quadrant and registered as the offset
-// binary DAC word. The table is read every cycle while the channel runs, so link
-// accesses to it are served only while the channel is stopped.
+// DDS channel: a 48-bit phase accumulator, stepped by the channel's own
+// frequency register, addresses a quarter-wave sine table, and the sample is
+// unfolded into its quadrant and registered as the offset binary DAC word.
+// The table is read every cycle while the channel runs, so link accesses to
+// it are served only while the channel is stopped.
 
 module bpc_dds #(
   parameter int INDEX = 0
@@ -12,6 +13,7 @@ module bpc_dds #(
 
   input  logic        run,
   input  logic [47:0] freq,
+  input  logic        frequency_update,
 
   input  logic        tbl_req,
   input  logic        tbl_write,
@@ -39,6 +41,8 @@ module bpc_dds #(
   localparam logic [3:0] TARGET = 4'(8 + INDEX);
   localparam logic [13:0] MID_SCALE = 14'd8192;
 
+  logic        frequency_clk;
+  logic [47:0] frequency;
   logic [47:0] phase;
   logic [8:0]  phase_address;
 
@@ -58,12 +62,30 @@ module bpc_dds #(
   logic [1:0]  hold_delayed;
   logic [15:0] signed_sample;
 
+  // The frequency sum's second stage is this register, beside the
+  // accumulator, because the sum sits far from the channel and the 48-bit add
+  // leaves no time for that wire. Its gate opens with the sum's own clock.
+  bpc_clock_gate frequency_gate (
+    .clk         (clk),
+    .enable      (frequency_update),
+    .test_enable (scan_en),
+    .gated_clk   (frequency_clk)
+  );
+
+  always_ff @(posedge frequency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency <= '0;
+    end else begin
+      frequency <= freq;
+    end
+  end
+
   // phase accumulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (run) begin
-      phase <= phase + freq;
+      phase <= phase + frequency;
     end else begin
       phase <= '0;
     end

@@ -1,4 +1,7 @@
-// Frequency registers of the four DDS channels and the LO
+// Frequency sum of the four DDS channels and the LO. The three-term sum is
+// registered here, and the clamped word goes to the frequency register beside
+// each accumulator, so that it never crosses the die in the cycle of the
+// accumulator's own add.
 
 module bpc_freq_sum (
   input  logic            clk,
@@ -32,7 +35,7 @@ module bpc_freq_sum (
   assign radial_select = {lo_radial_en, dds_radial_en} & {CHANNELS{radial_loop_enable}};
   assign ramp          = {lo_ramp, dds_ramp};
 
-  // Two register stages: the three-term sum, then the clamp
+  // The three-term sum, then the clamp
   for (genvar k = 0; k < CHANNELS; k++) begin : channel
 
     logic [49:0] ramp_term;
@@ -60,15 +63,13 @@ module bpc_freq_sum (
     end
 
     // clamp to 0 and 2^48 - 1
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        freq[k] <= '0;
-      end else if (total[49]) begin
-        freq[k] <= '0;
+    always_comb begin
+      if (total[49]) begin
+        freq[k] = '0;
       end else if (total[48]) begin
-        freq[k] <= '1;
+        freq[k] = '1;
       end else begin
-        freq[k] <= total[47:0];
+        freq[k] = total[47:0];
       end
     end
 

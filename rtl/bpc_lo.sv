@@ -1,16 +1,20 @@
 // Local oscillator with the bucket and turn counters of the detector.
 // The 48-bit phase accumulator, the bucket-edge search and the counters run
-// on the free clock and never stop. The rotation CORDIC on the detector
-// clock turns theta into cosine and sine, and the tag of each sample (window
-// start and end, bucket, turn, window valid) is registered beside them, so
-// sample m leaves together with the LO of phase theta[m - D].
+// on the free clock and never stop, and the accumulator takes its word from
+// a frequency register of its own, as each DDS channel does. The rotation
+// CORDIC on the detector clock turns theta into cosine and sine, and the tag
+// of each sample (window start and end, bucket, turn, window valid) is
+// registered beside them, so sample m leaves together with the LO of phase
+// theta[m - D].
 module bpc_lo
   import bpc_pkg::*;
 (
   input  logic               clk,
   input  logic               clk_det,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic        [47:0] lo_freq,
+  input  logic               frequency_update,
   input  logic        [15:0] window_phase,
   input  logic        [3:0]  harmonic_minus1,
   input  logic               detector_enable,
@@ -34,6 +38,8 @@ module bpc_lo
   // A window start needs the D + 4 samples before it enabled as well.
   localparam int RUN_NEEDED = D + 4;
 
+  logic        frequency_clk;
+  logic [47:0] frequency;
   logic [47:0] phase;
   logic [15:0] theta;
   logic [15:0] theta_previous;
@@ -52,13 +58,29 @@ module bpc_lo
   logic [4:0]  drain_count;
   logic        draining;
 
+  // frequency register, gated with the frequency sum
+  bpc_clock_gate frequency_gate (
+    .clk         (clk),
+    .enable      (frequency_update),
+    .test_enable (scan_en),
+    .gated_clk   (frequency_clk)
+  );
+
+  always_ff @(posedge frequency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency <= '0;
+    end else begin
+      frequency <= lo_freq;
+    end
+  end
+
   // Phase accumulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       theta_previous <= '0;
     end else begin
-      phase <= phase + lo_freq;
+      phase <= phase + frequency;
       theta_previous <= theta;
     end
   end

@@ -217,7 +217,8 @@ module kenitra_bpc
 
   // The frequency sum is two register stages deep, so it is clocked for two
   // cycles after any clock of its inputs (filter, radial loop, ramps and a
-  // register write) was on.
+  // register write) was on. Its second stage, the frequency registers, sits
+  // in the DDS channels and the LO behind gates with the same enable.
   assign sum_wake = filter_clock_enable | radial_clock_enable | (|ramp_clock_request) | reg_write;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -410,6 +411,7 @@ module kenitra_bpc
       .scan_en      (scan_en),
       .run          (dds_run[index]),
       .freq         (dds_freq[index]),
+      .frequency_update (sum_clock_enable),
       .tbl_req      (tbl_req),
       .tbl_write    (tbl_write),
       .tbl_target   (tbl_target),
@@ -451,11 +453,13 @@ module kenitra_bpc
     .clk                   (clk),
     .clk_det               (clk_det),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .adc_beam              (adc_beam),
     .adc_gap               (adc_gap),
     .adc_left              (adc_left),
     .adc_right             (adc_right),
     .lo_freq               (lo_freq),
+    .frequency_update      (sum_clock_enable),
     .window_phase          (window_phase),
     .harmonic_minus1       (harmonic_minus1),
     .detector_enable       (detector_enable),
