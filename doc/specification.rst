@@ -43,6 +43,9 @@ ed1fe88   merge of both, filter gate also woken by the schedule       merge of t
 9e7c2ef   ``clk_ramp`` opened only by ramp-table requests, memory     idle power 27.5% of the virus
 to        wrappers' BIST read and control registers gated             on the first routed database
 0d93674                                                               (own script)
+bfbb065   frequency sum's clamp stage moved into the DDS channels     sign-off of the third routed
+          and the LO, beside each accumulator                         pass, setup -0.263 ns at DDS
+                                                                      1's accumulator
 ========  ==========================================================  ==============================
 
 None of them moves a latency of the Latencies table.
