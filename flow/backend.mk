@@ -32,8 +32,12 @@ CTS_CLUSTER_SIZE        := 8
 CTS_CLUSTER_DIAMETER    := 60
 CTS_BUFFER_DISTANCE     := 200
 MACRO_SKEW_RESERVE      := 0.4
+CTS_ROOT_BUFFER         := sg13g2_buf_8
+CTS_TREE_BUFFERS        := sg13g2_buf_4 sg13g2_buf_8
+CTS_LEAF_BUFFER         := sg13g2_buf_4
+CLOCK_LEAF_WINDOW       := 0.35
 CTS_VARS                := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE PLACE_DISPLACEMENT \
-                           MACRO_SKEW_RESERVE
+                           MACRO_SKEW_RESERVE CTS_ROOT_BUFFER CTS_TREE_BUFFERS CTS_LEAF_BUFFER CLOCK_LEAF_WINDOW
 
 # Timing repair
 # Wires are buffered every 400 um and slews held 20% inside their limits:

@@ -15,8 +15,9 @@ set channel [open $::env(CLOCK_NETS)]
 set nets [split [string trim [read $channel]]]
 close $channel
 clock_tree_synthesis -clk_nets [join $nets] \
-    -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_TREE_BUFFERS) \
+    -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -130,6 +131,76 @@ foreach name $roots {
 
 # Fanout limit on every clock net
 split_clock_fanout $::env(CTS_CLUSTER_SIZE) {clk link_clk tck}
+
+# Early leaves of the core clock
+# Small gated trees, such as the register bus's own registers and the
+# phase-gain banks behind leaf gates, come out up to 0.9 ns ahead of the
+# rest, since the builder times each gated tree alone. A leaf whose
+# registers' mean arrival lies more than CLOCK_LEAF_WINDOW ahead of the
+# 90th percentile of the clock's registers gets buffers ahead of its
+# driver, as many as bring it to the window's edge.
+proc leaf_means {} {
+    set latency {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        dict set latency [sta::get_full_name $pin] [dict get $corners slow]
+    }
+    set means {}
+    foreach net [clock_network_nets clk] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set times {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[[$iterm getMTerm] getName] ne "CLK" || ![dict exists $latency $name]} {
+                set times {}
+                break
+            }
+            lappend times [dict get $latency $name]
+        }
+        if {[llength $times]} {
+            dict set means [$driver getInst] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+    }
+    return [list $means [lsort -real [dict values $latency]]]
+}
+
+proc delay_leaf {driver count} {
+    set location [microns_of [$driver getLocation]]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[$driver getName]/A"] \
+            -location $location -buffer_name clock_leaf_delay -net_name clock_leaf_delay
+    }
+}
+
+proc microns_of {point} {
+    return [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+}
+
+estimate_parasitics -placement
+lassign [leaf_means] means sorted
+set edge [expr {[lindex $sorted [expr {int(0.9 * [llength $sorted])}]] - $::env(CLOCK_LEAF_WINDOW) * 1e-9}]
+set early [lindex [lsort -real -stride 2 -index 1 $means] 0]
+if {[dict get $means $early] < $edge} {
+    delay_leaf $early 1
+    estimate_parasitics -placement
+    lassign [leaf_means] after
+    set step [expr {[dict get $after $early] - [dict get $means $early]}]
+    set added 1
+    dict for {driver mean} $means {
+        if {$driver eq $early || $mean >= $edge} continue
+        set count [expr {int(ceil(($edge - $mean) / $step - 0.5))}]
+        if {$count > 0} {
+            delay_leaf $driver $count
+            incr added $count
+        }
+    }
+    estimate_parasitics -placement
+    lassign [leaf_means] means sorted
+    puts [format "clock leaves: %d buffers of %.3f ns, registers from %.3f to %.3f ns, window edge %.3f ns" \
+              $added [expr {$step * 1e9}] [expr {[lindex $sorted 0] * 1e9}] [expr {[lindex $sorted end] * 1e9}] \
+              [expr {$edge * 1e9}]]
+}
 
 # Useful skew at the macros
 # The macro branch clocks every macro about 1.1 ns before the registers, which

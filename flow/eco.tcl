@@ -11,6 +11,88 @@ set before [eco_load 7_1_eco]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 8 [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Drivers still over a limit on routed wires
+# repair_design judges its own repairs on wire-length estimates, so a net
+# that detours around a macro looks short to it and keeps its small driver.
+# Such a driver is resized to the next drive strength of its function, or,
+# where there is none, gets a buffer beside it for the whole net. A buffer
+# that is itself at its largest size gives its farther half of the loads to
+# a new buffer at their centre.
+proc electrical_violators {} {
+    sta::with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators -max_count 1000
+    }
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)" $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+proc stronger_master {master} {
+    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $size && [get_lib_cells -quiet */$stem$next] ne ""} {
+            return $stem$next
+        }
+    }
+    return ""
+}
+
+proc microns {point} {
+    return [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+}
+
+foreach net [electrical_violators] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isFixed]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_master $master]
+    if {$stronger ne ""} {
+        replace_cell [get_cells [$inst getName]] $stronger
+        puts "routed electrical: [$net getName] driver [$inst getName] $master -> $stronger"
+    } elseif {![string match sg13g2_buf_* $master]} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+            -location [microns [$inst getLocation]] -buffer_name routed_buffer -net_name routed
+        puts "routed electrical: [$net getName] driver [$inst getName] $master, buffer beside it"
+    } else {
+        set origin [$inst getLocation]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set place [[$iterm getInst] getLocation]
+            lappend loads [list $iterm [expr {abs([lindex $place 0] - [lindex $origin 0])
+                                              + abs([lindex $place 1] - [lindex $origin 1])}]]
+        }
+        set loads [lsort -real -index 1 $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        if {![llength $far]} continue
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach load $far {
+            set iterm [lindex $load 0]
+            set place [[$iterm getInst] getLocation]
+            incr sum_x [lindex $place 0]
+            incr sum_y [lindex $place 1]
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set centre [microns [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $centre \
+            -buffer_name routed_split_buffer -net_name routed_split
+        puts "routed electrical: [$net getName] driver [$inst getName] $master, [llength $far] far loads split off"
+    }
+}
 set_mode func
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
