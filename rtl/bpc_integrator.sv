@@ -36,13 +36,15 @@ module bpc_integrator (
   assign counted = mix_start | (count < 9'(WINDOW_LIMIT));
 
   // Accumulators
+  // The window start selects after the adder, so that this wide fanout
+  // does not sit in front of the carry chain.
   for (genvar k = 0; k < 8; k++) begin : g_sum
-    logic [31:0] base;
+    logic [31:0] product;
     logic [31:0] addend;
 
-    assign base = mix_start ? '0 : sum[k];
-    assign addend = counted ? {{8{mix_product[k][23]}}, mix_product[k]} : '0;
-    assign sum_next[k] = base + addend;
+    assign product = {{8{mix_product[k][23]}}, mix_product[k]};
+    assign addend = (count < 9'(WINDOW_LIMIT)) ? product : '0;
+    assign sum_next[k] = mix_start ? product : sum[k] + addend;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
