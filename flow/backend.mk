@@ -57,9 +57,14 @@ REPAIR_VARS      := SETUP_MARGIN HOLD_MARGIN PLACE_DISPLACEMENT MAX_WIRE_LENGTH 
 # are delayed.
 CLOCK_SLEW_LIMIT := 0.18
 PORT_SKEW_TARGET := 0.3
-# Rerouting the repaired nets costs some of what the ECO's repair gains.
-ECO_SETUP_MARGIN := 0.05
-ECO_VARS         := CLOCK_SLEW_LIMIT PORT_SKEW_TARGET ECO_SETUP_MARGIN CAP_MAX CAP_MIN
+# Rerouting the repaired nets costs some of what the ECO's repair gains: the
+# third pass's ECO estimated -0.216 ns after its repair and read -0.630 ns
+# once rerouted and extracted.
+ECO_SETUP_MARGIN := 0.3
+# Sign-off, one corner at a time, read a scan input's hold at fast 40 ps
+# worse than the flow's two-corner session did on the same parasitics.
+ECO_HOLD_MARGIN  := 0.08
+ECO_VARS         := CLOCK_SLEW_LIMIT PORT_SKEW_TARGET ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MAX CAP_MIN
 
 # Routing
 ANTENNA_MARGIN   := 10
