@@ -190,8 +190,7 @@ cts:     $(BUILD)/5_2_cts_repair.odb
 route:   $(BUILD)/6_2_route.odb
 final:   $(ROUTED).odb $(ROUTED).gds
 eco:     $(RELEASE).odb $(RELEASE).gds
-views:   $(VIEWS)/$(DESIGN).lef $(foreach c,slow typ fast,$(VIEWS)/$(DESIGN)_$(c).lib) \
-         $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).gds
+views:   $(VIEWS)/readback.txt
 irmap:   doc/images/ir_$(IR_MAP)_VDD.png
 picture: doc/images/layout.png
 
@@ -360,38 +359,86 @@ $(RELEASE).gds: $(BUILD)/releasegds.hash
 	    $(TIMED) $(KLAYOUT) -r flow/stream_gds.py 2>&1 | tee $(LOGS)/7_eco_gds.log
 	@test -s $@
 
-# Hand-off views of the released design, one timing corner a session
-# Each corner's model is timed on sign-off's parasitics for that corner: the
-# nominal file at typical, capacitance x1.12 at slow and x0.88 at fast.
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/views.hash
+# Hand-off views of the released design
+# Each corner's model is written in a session of its own, on sign-off's
+# parasitics for that corner: the nominal extraction at typical, capacitance
+# x1.12 at slow and x0.88 at fast. Each mode's constraints are written with
+# their reference registers resolved on the slow corner's parasitics.
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift mbist
+VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+                $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(c).lib $(VIEWS)/$(DESIGN)_$(c).spef) \
+                $(foreach m,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(m).sdc)
+VIEWS_CHECK  := scripts/views_check.tcl scripts/views_check.py
+
+$(VIEWS)/$(DESIGN)_typ.spef: $(BUILD)/views.hash
 	@mkdir -p $(VIEWS)
-	STAGE_IN=$(RELEASE).odb SPEF_OUT=$@ LEF_OUT=$(VIEWS)/$(DESIGN).lef \
-	    RC_CORNERS="$(VIEWS)/$(DESIGN)_max.spef $(CAP_MAX) $(VIEWS)/$(DESIGN)_min.spef $(CAP_MIN)" \
+	STAGE_IN=$(RELEASE).odb SPEF_OUT=$@ \
+	    RC_CORNERS="$(VIEWS)/$(DESIGN)_slow.spef $(CAP_MAX) $(VIEWS)/$(DESIGN)_fast.spef $(CAP_MIN)" \
 	    $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/views_extract.log
-	@test -s $@ && test -s $(VIEWS)/$(DESIGN)_max.spef && test -s $(VIEWS)/$(DESIGN)_min.spef
+	@test -s $@ && test -s $(VIEWS)/$(DESIGN)_slow.spef && test -s $(VIEWS)/$(DESIGN)_fast.spef
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef: $(VIEWS)/$(DESIGN).spef
+$(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef: $(VIEWS)/$(DESIGN)_typ.spef
 
-VIEW_SPEF_slow := $(VIEWS)/$(DESIGN)_max.spef
-VIEW_SPEF_typ  := $(VIEWS)/$(DESIGN).spef
-VIEW_SPEF_fast := $(VIEWS)/$(DESIGN)_min.spef
-
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
-	STAGE_IN=$(RELEASE).odb SPEF_IN=$(VIEW_SPEF_$*) VIEW_CORNER=$* LIB_OUT=$@ \
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_typ.spef
+	STAGE_IN=$(RELEASE).odb SPEF_IN=$(VIEWS)/$(DESIGN)_$*.spef VIEW_CORNER=$* LIB_OUT=$@ \
 	    $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+	@test -s $@
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_typ.spef constraints/%.sdc
+	STAGE_IN=$(RELEASE).odb SPEF_IN=$(VIEWS)/$(DESIGN)_slow.spef VIEW_CORNER=slow VIEW_MODE=$* \
+	    SDC=constraints/$*.sdc SDC_OUT=$@ \
+	    $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*_sdc.log
+	@test -s $@
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.hash
+	@mkdir -p $(VIEWS)
+	STAGE_IN=$(RELEASE).odb LEF_OUT=$@ $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_lef.log
 	@test -s $@
 
 $(VIEWS)/$(DESIGN).v: $(RELEASE).v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).sdc: $(RELEASE).sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
 $(VIEWS)/$(DESIGN).gds: $(RELEASE).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# Readback of every view by the tool that consumes it: OpenSTA for the
+# models, the netlist and the parasitics, one corner a session, and for each
+# mode's constraints at slow, one mode a session; OpenROAD and KLayout for
+# the abstract and the layout
+$(VIEWS)/readback.txt: $(VIEW_FILES) $(VIEWS_CHECK) $(RELEASE).odb
+	@rm -f $@.new
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    for part in block model; do \
+	        VIEWS=$(VIEWS) VIEW_CORNER=$$corner VIEW_CHECK=$$part sta -no_init -no_splash -exit scripts/views_check.tcl \
+	            2>&1 | tee -a $@.new || status=1; \
+	    done; \
+	done; \
+	for mode in $(VIEW_MODES); do \
+	    VIEWS=$(VIEWS) VIEW_CORNER=slow VIEW_CHECK=mode VIEW_MODE=$$mode sta -no_init -no_splash -exit scripts/views_check.tcl \
+	        2>&1 | tee -a $@.new || status=1; \
+	done; \
+	$(OPENROAD_PY) scripts/views_check.py --odb $(RELEASE).odb --views $(VIEWS) 2>&1 | tee -a $@.new || status=1; \
+	test $$status -eq 0
+	mv $@.new $@
+
+# The model readback on a copy of the views whose slow model is cut short
+# must fail on that model alone
+.PHONY: views-fault
+views-fault: $(VIEWS)/readback.txt
+	@rm -rf $(CHECK_WORK)/views_fault
+	@mkdir -p $(CHECK_WORK)/views_fault/readback
+	ln -s $(abspath $(filter-out %_slow.lib,$(VIEW_FILES))) $(CHECK_WORK)/views_fault/
+	cp $(VIEWS)/readback/ports_slow.txt $(CHECK_WORK)/views_fault/readback/
+	head -c 20000 $(VIEWS)/$(DESIGN)_slow.lib > $(CHECK_WORK)/views_fault/$(DESIGN)_slow.lib
+	! VIEWS=$(CHECK_WORK)/views_fault VIEW_CORNER=slow VIEW_CHECK=model sta -no_init -no_splash -exit \
+	    scripts/views_check.tcl > $(CHECK_WORK)/views_fault.log 2>&1
+	grep -q '^FAIL  slow model: kenitra_bpc_slow.lib unreadable' $(CHECK_WORK)/views_fault.log
+	test $$(grep -c '^FAIL' $(CHECK_WORK)/views_fault.log) -eq 1
+	@echo "views fault caught: the cut slow model fails its readback"
 
 # Pictures for the documents: the power-virus IR map of each rail from the
 # last sign-off run, and the released layout
