@@ -13,39 +13,40 @@ Ports
 All data ports are synchronous to the clock named in the table. Buses are
 two's complement unless the table says otherwise.
 
-===================  =====  ==========  =============================================
-port                 dir    clock       function
-===================  =====  ==========  =============================================
-``clk``              in     --          120 MHz core clock (ADC sample clock)
-``rst_n``            in     async       core reset, active low
-``link_clk``         in     --          50 MHz link clock
-``link_rst_n``       in     async       link reset, active low
-``tck``              in     --          20 MHz test clock
-``trst_n``           in     async       TAP reset, active low
-``tms``              in     ``tck``     TAP mode select, sampled on the rising edge
-``tdi``              in     ``tck``     TAP data in, sampled on the rising edge
-``tdo``              out    ``tck``     TAP data out, changes on the falling edge
-``test_mode``        in     static      1 in scan and memory BIST modes
-``scan_en``          in     ``clk``     scan shift enable
-``scan_in[8:0]``     in     ``clk``     scan chain inputs (chain 8 on ``link_clk``)
-``scan_out[8:0]``    out    ``clk``     scan chain outputs (chain 8 on ``link_clk``)
-``adc_beam[13:0]``   in     ``clk``     beam pickup sample
-``adc_gap[13:0]``    in     ``clk``     reference-cavity gap sample
-``adc_left[13:0]``   in     ``clk``     left radial plate sample
-``adc_right[13:0]``  in     ``clk``     right radial plate sample
-``dac0_data[13:0]``  out    ``clk``     DDS channel 0, offset binary (8192 is zero)
-``dac1_data[13:0]``  out    ``clk``     DDS channel 1, offset binary
-``dac2_data[13:0]``  out    ``clk``     DDS channel 2, offset binary
-``dac3_data[13:0]``  out    ``clk``     DDS channel 3, offset binary
-``link_rx_data``     in     link_clk    host to core word, 16 bits
-``link_rx_last``     in     link_clk    last word of a host packet
-``link_rx_valid``    in     link_clk    host word valid
-``link_rx_ready``    out    link_clk    core accepts the word
-``link_tx_data``     out    link_clk    core to host word, 16 bits
-``link_tx_last``     out    link_clk    last word of a response
-``link_tx_valid``    out    link_clk    core word valid
-``link_tx_ready``    in     link_clk    host accepts the word
-===================  =====  ==========  =============================================
+=======================  =====  ============  ==============================================
+port                     dir    clock         function
+=======================  =====  ============  ==============================================
+``clk``                  in     --            120 MHz core clock (ADC sample clock)
+``rst_n``                in     async         core reset, active low
+``link_clk``             in     --            50 MHz link clock
+``link_rst_n``           in     async         link reset, active low
+``tck``                  in     --            20 MHz test clock
+``trst_n``               in     async         TAP reset, active low
+``tms``                  in     ``tck``       TAP mode select, sampled on the rising edge
+``tdi``                  in     ``tck``       TAP data in, sampled on the rising edge
+``tdo``                  out    ``tck``       TAP data out, changes on the falling edge
+``test_mode``            in     static        1 in scan and memory BIST modes
+``scan_en``              in     ``clk``       scan shift enable
+``scan_in[8:0]``         in     ``clk``       scan chain inputs (chain 8 on ``link_clk``)
+``scan_out[8:0]``        out    ``clk``       scan chain outputs (chain 8 on ``link_clk``)
+``adc_beam[13:0]``       in     ``clk``       beam pickup sample
+``adc_gap[13:0]``        in     ``clk``       reference-cavity gap sample
+``adc_left[13:0]``       in     ``clk``       left radial plate sample
+``adc_right[13:0]``      in     ``clk``       right radial plate sample
+``dac0_data[13:0]``      out    ``clk``       DDS channel 0, offset binary (8192 is zero)
+``dac1_data[13:0]``      out    ``clk``       DDS channel 1, offset binary
+``dac2_data[13:0]``      out    ``clk``       DDS channel 2, offset binary
+``dac3_data[13:0]``      out    ``clk``       DDS channel 3, offset binary
+``link_rx_data[15:0]``   in     ``link_clk``  host to core word
+``link_rx_last``         in     ``link_clk``  last word of a host packet
+``link_rx_valid``        in     ``link_clk``  host word valid
+``link_rx_ready``        out    ``link_clk``  core accepts the word
+``link_tx_data[15:0]``   out    ``link_clk``  core to host word
+``link_tx_last``         out    ``link_clk``  last word of a response
+``link_tx_valid``        out    ``link_clk``  core word valid
+``link_tx_ready``        in     ``link_clk``  host accepts the word
+``VDD``, ``VSS``         inout  --            supply, in the layout and the abstract only
+=======================  =====  ============  ==============================================
 
 A word moves on a rising edge of ``link_clk`` at which both valid and ready
 are high. A sender holds data and last while valid is high and ready is low.
@@ -53,7 +54,14 @@ The core never lowers ``link_tx_valid`` before the transfer, and the host
 must not either.
 
 ADC samples are registered on the first rising edge of ``clk`` after they
-are presented. The DAC outputs are registers.
+are presented. The DAC outputs are registers. ``link_rx_ready`` and
+``link_tx_valid`` are low while either link side is in reset, and ``tdo`` is
+0 after a TAP reset.
+
+The RTL ties ``scan_out`` to 0, because the chains are stitched in the
+layout. In the final netlist each ``scan_out[i]`` is driven by the last flop
+of chain i in every mode, so a testbench on the netlist must not expect 0
+there outside scan.
 
 In the functional mode ``test_mode`` and ``scan_en`` are 0. Scan shift has
 both at 1, memory BIST has ``test_mode`` at 1 and ``scan_en`` at 0.
