@@ -470,7 +470,7 @@ CHECK_SPEF    ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
         scan-shift-fault reset-x-fault idle-power-fault clock-report-fault
 
 checks: scan-shift reset-x idle-power clock-report
-check-faults: scan-shift-fault reset-x-fault idle-power-fault clock-report-fault
+check-faults: scan-shift-fault reset-x-fault idle-power-fault clock-report-fault views-fault
 
 # Scan shift through all nine chains of the final netlist
 scan-shift:
