@@ -2,7 +2,7 @@
 import pya
 
 WIDTH, HEIGHT = 960, 660
-SHOWN = ("Metal", "TopMetal", "Via", "TopVia")
+SHOWN = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4")
 
 view = pya.LayoutView()
 view.load_layout(gds, True)  # noqa: F821 - given by klayout -rd
@@ -12,7 +12,8 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
 
-# Metal and vias only, so that the cells read as the rows they fill
+# Metal1 to Metal5 and their vias only, so that the cells read as the rows
+# they fill and the macros as blocks, without the top supply grid over them
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
