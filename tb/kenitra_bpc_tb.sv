@@ -111,6 +111,35 @@ module kenitra_bpc_tb;
   always @(rst_n)
     bpc_sram_check_pkg::core_reset = rst_n !== 1'b1;
 
+  // Root gates in idle
+  // The idle run marks its quiet span, and root gates count as shut there
+  // once the link ports have been still for LINK_QUIET_CYCLES, which covers
+  // the few cycles that a register access keeps the bus and sum gates open.
+  localparam int LINK_QUIET_CYCLES = 32;
+
+  longint idle_from;
+  int     link_quiet;
+  longint idle_cycles_judged;
+
+  initial begin
+    idle_from = -1;
+    link_quiet = 0;
+    idle_cycles_judged = 0;
+  end
+
+  always @(posedge clk) begin
+    if (link_rx_valid === 1'b1 || link_tx_valid === 1'b1)
+      link_quiet <= 0;
+    else if (link_quiet < LINK_QUIET_CYCLES)
+      link_quiet <= link_quiet + 1;
+    if (bpc_sram_check_pkg::root_gates_shut)
+      idle_cycles_judged <= idle_cycles_judged + 1;
+  end
+
+  always @(idle_from or link_quiet or cycle or rst_n)
+    bpc_sram_check_pkg::root_gates_shut = idle_from >= 0 && cycle >= idle_from && link_quiet >= LINK_QUIET_CYCLES
+                                          && rst_n === 1'b1;
+
   // Clocks
 
   real period_ns;

@@ -565,6 +565,8 @@
     setup_scenario(name);
     start_scenario();
     finish = align_dut + run_length;
+    if (name == "idle")
+      idle_from = cycle + 64;
     fork
       measure_delays();
       begin
@@ -589,6 +591,7 @@
       end
     join
     wait_until(finish + 2);
+    idle_from = -1;
     monitor.armed = 1'b0;
     if (run_dac_check && monitor.checked == 0)
       fail($sformatf("%s: no DAC checksum was compared", name));
@@ -642,6 +645,15 @@
   task automatic run_idle();
     play("idle");
     check_register(REG_RAMP_STATUS, 32'h0);
+
+    // gate checks, where a bench binds them in
+    if (bpc_sram_check_pkg::gate_checks > 0) begin
+      expect_equal("root clock gates found by the gate check", bpc_sram_check_pkg::root_gate_checks, 7);
+      if (idle_cycles_judged < 10000)
+        fail($sformatf("root gates judged shut over only %0d idle cycles", idle_cycles_judged));
+      note($sformatf("%0d gate checks, root gates judged shut over %0d idle cycles", bpc_sram_check_pkg::gate_checks,
+                     idle_cycles_judged));
+    end
   endtask
 
   task automatic run_virus();

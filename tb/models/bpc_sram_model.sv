@@ -15,6 +15,14 @@ module bpc_sram_model #(
 
   reg [DATA_BITS-1:0] words [0:2**ADDR_BITS-1];
 
+  // time and address of each port's last functional access
+  realtime access_time [PORTS];
+  reg [ADDR_BITS-1:0] access_address [PORTS];
+
+  initial
+    for (int p = 0; p < PORTS; p++)
+      access_time[p] = -1.0;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     wire                 port_clock = bist_mode[p] ? bist_clock[p] : clock[p];
     wire                 port_memory_enable = bist_mode[p] ? bist_memory_enable[p] : memory_enable[p];
@@ -53,6 +61,23 @@ module bpc_sram_model #(
                       p, memory_enable[p], bist_memory_enable[p], last_access);
       last_mode <= bist_mode[p];
       last_access <= memory_enable[p] | bist_memory_enable[p];
+    end
+
+    // Port use
+    // Each functional access is a plain read or a plain write: a
+    // write-through (REN with WEN) reads a word that nothing takes. Two ports
+    // on one address at one edge collide, which the kit leaves undefined.
+    always @(posedge port_clock) begin
+      if (!bpc_sram_check_pkg::core_reset && !bist_mode[p] && memory_enable[p]) begin
+        plain_access: assert (!(write[p] && read[p]))
+          else $error("%m: port %0d reads while it writes address %0d", p, address[p]);
+        for (int other = 0; other < PORTS; other++)
+          if (other != p)
+            no_collision: assert (access_time[other] != $realtime || access_address[other] != address[p])
+              else $error("%m: ports %0d and %0d both access address %0d", other, p, address[p]);
+        access_time[p] = $realtime;
+        access_address[p] = address[p];
+      end
     end
   end
 
