@@ -47,6 +47,13 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# Root clock gates judged shut in idle, by a check bound into the kit's gate cell
+[[extra_bench]]
+top = "kenitra_bpc_tb"
+files = ["tb/bpc_link_host.sv", "tb/bpc_tap_host.sv", "tb/bpc_adc_source.sv", "tb/bpc_dac_monitor.sv", "tb/kenitra_bpc_tb.sv", "tb/bpc_root_gate_check.sv"]
+inc = ["tb"]
+plusargs = ["+test=idle"]
+
 # Ramp tables, phase history and quarter-wave sine
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
