@@ -20,6 +20,7 @@ module bpc_async_fifo #(
 
   logic [7:0][WIDTH-1:0] words;
   logic                  words_clk;
+  logic                  read_clk;
 
   logic [3:0] write_count;
   logic [3:0] write_next;
@@ -37,24 +38,25 @@ module bpc_async_fifo #(
   assign write_next = write_count + 4'd1;
   assign wr_full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      write_count <= '0;
-      write_gray <= '0;
-    end else if (wr_push & ~wr_full) begin
-      write_count <= write_next;
-      write_gray <= write_next ^ (write_next >> 1);
-    end
-  end
-
-  // The words are clocked only while a push is offered, so an idle link
-  // leaves them still. The full flag stays out of the enable to keep it short.
+  // The words and the write pointer are clocked only while a push is
+  // offered, so an idle link leaves them still. The full flag stays out of
+  // the enable to keep it short.
   bpc_clock_gate u_words_gate (
     .clk         (wr_clk),
     .enable      (wr_push),
     .test_enable (test_enable),
     .gated_clk   (words_clk)
   );
+
+  always_ff @(posedge words_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      write_count <= '0;
+      write_gray <= '0;
+    end else if (~wr_full) begin
+      write_count <= write_next;
+      write_gray <= write_next ^ (write_next >> 1);
+    end
+  end
 
   always_ff @(posedge words_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -79,11 +81,19 @@ module bpc_async_fifo #(
   assign rd_empty = read_gray == write_gray_sync;
   assign rd_data = words[read_count[2:0]];
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  // read pointer, clocked only while a pop is offered
+  bpc_clock_gate u_read_gate (
+    .clk         (rd_clk),
+    .enable      (rd_pop),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       read_count <= '0;
       read_gray <= '0;
-    end else if (rd_pop & ~rd_empty) begin
+    end else if (~rd_empty) begin
       read_count <= read_next;
       read_gray <= read_next ^ (read_next >> 1);
     end

@@ -78,6 +78,7 @@ module bpc_config (
   logic        radial_minimum_clk;
   logic        dds_control_clk;
   logic        prescale_clk;
+  logic        discards_clk;
 
   logic [31:0] read_value;
 
@@ -222,10 +223,17 @@ module bpc_config (
   end
 
   // link discard counter
-  always_ff @(posedge clk or negedge rst_n) begin
+  bpc_clock_gate discards_gate (
+    .clk         (clk),
+    .enable      (link_discard),
+    .test_enable (scan_en),
+    .gated_clk   (discards_clk)
+  );
+
+  always_ff @(posedge discards_clk or negedge rst_n) begin
     if (!rst_n) begin
       discards <= '0;
-    end else if (link_discard) begin
+    end else begin
       discards <= discards + 16'd1;
     end
   end

@@ -50,6 +50,7 @@ module bpc_dds #(
   logic        link_wanted;
   logic        link_issued;
   logic        link_go;
+  logic        handshake_clk;
 
   logic        memory_enable;
   logic        memory_write;
@@ -157,10 +158,17 @@ module bpc_dds #(
     end
   end
 
-  // link access
+  // link access, clocked only around a request
   assign link_request = tbl_req & (tbl_target == TARGET);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bpc_clock_gate handshake_gate (
+    .clk         (clk),
+    .enable      (link_request | link_wanted | link_issued | tbl_ack),
+    .test_enable (scan_en),
+    .gated_clk   (handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_wanted <= 1'b0;
       link_issued <= 1'b0;

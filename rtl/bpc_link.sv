@@ -58,6 +58,7 @@ module bpc_link (
   logic        core_up;
 
   logic [1:0]  rx_frame;
+  logic        rx_frame_clk;
   logic        rx_open;
   logic        rx_transfer;
   logic        rx_push;
@@ -67,6 +68,7 @@ module bpc_link (
   logic [16:0] rx_word;
 
   logic [1:0]  tx_frame;
+  logic        tx_frame_clk;
   logic        tx_open;
   logic        tx_transfer;
   logic        tx_load;
@@ -137,7 +139,15 @@ module bpc_link (
   assign rx_transfer = link_rx_valid & link_rx_ready;
   assign rx_push = rx_transfer & (rx_frame == FRAME_NORMAL);
 
-  always_ff @(posedge link_clk or negedge link_reset_n) begin
+  // framing clocked while a word is offered or the frame is not normal
+  bpc_clock_gate u_rx_frame_gate (
+    .clk         (link_clk),
+    .enable      (link_rx_valid | (rx_frame != FRAME_NORMAL)),
+    .test_enable (scan_en),
+    .gated_clk   (rx_frame_clk)
+  );
+
+  always_ff @(posedge rx_frame_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       rx_open <= 1'b0;
     end else if (rx_transfer) begin
@@ -147,7 +157,7 @@ module bpc_link (
 
   // A core reset in mid-packet leaves rx_open set, so the rest of that packet
   // is dropped and the event is passed to the core as a toggle.
-  always_ff @(posedge link_clk or negedge link_side_rst_n) begin
+  always_ff @(posedge rx_frame_clk or negedge link_side_rst_n) begin
     if (!link_side_rst_n) begin
       rx_frame <= FRAME_WAIT;
       discard_toggle <= 1'b0;
@@ -187,7 +197,15 @@ module bpc_link (
   assign tx_load = ~tx_valid | tx_transfer;
   assign tx_pop = tx_load & ~tx_empty & (tx_frame == FRAME_NORMAL);
 
-  always_ff @(posedge link_clk or negedge link_reset_n) begin
+  // framing clocked while a word waits or is offered, or the frame is not normal
+  bpc_clock_gate u_tx_frame_gate (
+    .clk         (link_clk),
+    .enable      (~tx_empty | tx_valid | (tx_frame != FRAME_NORMAL)),
+    .test_enable (scan_en),
+    .gated_clk   (tx_frame_clk)
+  );
+
+  always_ff @(posedge tx_frame_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       tx_open <= 1'b0;
     end else if (tx_transfer) begin
@@ -197,7 +215,7 @@ module bpc_link (
 
   // A core reset in mid-response leaves tx_open set, so the abort word goes
   // out first and the host sees that response end.
-  always_ff @(posedge link_clk or negedge link_side_rst_n) begin
+  always_ff @(posedge tx_frame_clk or negedge link_side_rst_n) begin
     if (!link_side_rst_n) begin
       tx_frame <= FRAME_WAIT;
       tx_valid <= 1'b0;

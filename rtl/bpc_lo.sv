@@ -122,9 +122,11 @@ module bpc_lo
   end
 
   // Window valid
+  // These flops and the drain below are all zero whenever the detector clock
+  // is shut, so they run on clk_det.
   assign window_ok_now = detector_enable & (start_now ? (enable_run >= 4'(RUN_NEEDED)) : window_ok);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_det or negedge rst_n) begin
     if (!rst_n) begin
       enable_run <= '0;
       window_ok <= 1'b0;
@@ -143,19 +145,25 @@ module bpc_lo
   // gate's enable is a single gate from flops.
   assign detector_clock_enable = detector_enable | draining;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_det or negedge rst_n) begin
     if (!rst_n) begin
       drain_count <= '0;
       draining <= 1'b0;
-      detector_edge <= 1'b0;
     end else begin
       draining <= detector_enable | (drain_count > 5'd1);
-      detector_edge <= detector_clock_enable;
       if (detector_enable) begin
         drain_count <= 5'(DRAIN_CYCLES);
       end else if (drain_count != '0) begin
         drain_count <= drain_count - 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detector_edge <= 1'b0;
+    end else begin
+      detector_edge <= detector_clock_enable;
     end
   end
 

@@ -65,6 +65,11 @@ module bpc_packet_decoder (
 
   logic [3:0]  state;
   logic        sequence_clk;
+  logic        input_clk;
+  logic        header_clk;
+  logic        data_clk;
+  logic        header_take;
+  logic        data_take;
 
   logic        word_valid;
   logic        word_last;
@@ -108,7 +113,15 @@ module bpc_packet_decoder (
                                  | (state == STATE_SKIP));
   assign rx_pop = ~rx_empty & (~word_valid | word_take);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clocked while a word waits in the FIFO or here
+  bpc_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (~rx_empty | word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_last <= 1'b0;
@@ -218,18 +231,55 @@ module bpc_packet_decoder (
     .gated_clk   (sequence_clk)
   );
 
-  // request sequencing
-  always_ff @(posedge sequence_clk or negedge rst_n) begin
+  // header fields, clocked only as a header is taken
+  assign header_take = word_valid & (state == STATE_HEADER);
+
+  bpc_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_take),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= STATE_HEADER;
       opcode <= '0;
       target <= '0;
       count <= '0;
       refuse <= 1'b0;
+    end else begin
+      opcode <= head_opcode;
+      target <= head_target;
+      count <= word_data[7:0];
+      refuse <= head_refuse;
+    end
+  end
+
+  // entry data, clocked only as a data word is taken
+  assign data_take = word_valid & ((state == STATE_REG_DATA) | (state == STATE_TABLE_DATA));
+
+  bpc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_take),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_data <= '0;
+    end else begin
+      entry_data <= entry_next;
+    end
+  end
+
+  // request sequencing
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_HEADER;
       address <= '0;
       remaining <= '0;
       word_index <= '0;
-      entry_data <= '0;
       entry_last <= 1'b0;
       status <= STATUS_OK;
       skip_after <= 1'b0;
@@ -258,10 +308,6 @@ module bpc_packet_decoder (
       case (state)
         STATE_HEADER: begin
           if (word_valid) begin
-            opcode <= head_opcode;
-            target <= head_target;
-            count <= word_data[7:0];
-            refuse <= head_refuse;
             skip_after <= ~word_last;
             if (head_malformed) begin
               malformed <= 1'b1;
@@ -308,7 +354,6 @@ module bpc_packet_decoder (
 
         STATE_REG_DATA: begin
           if (word_valid) begin
-            entry_data <= entry_next;
             word_index <= {1'b0, ~word_index[0]};
             skip_after <= 1'b0;
             if (word_index[0]) begin
@@ -328,7 +373,6 @@ module bpc_packet_decoder (
 
         STATE_TABLE_DATA: begin
           if (word_valid) begin
-            entry_data <= entry_next;
             word_index <= word_index + 2'd1;
             if (word_index == entry_words_minus_one) begin
               word_index <= '0;

@@ -5,6 +5,7 @@
 module bpc_tap (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        scan_en,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -41,6 +42,7 @@ module bpc_tap (
   logic [3:0]  instruction;
   logic [3:0]  instruction_shift;
   logic [31:0] data_shift;
+  logic        shift_clk;
   logic [13:0] status_sync;
   logic        select_idcode;
   logic        select_control;
@@ -85,8 +87,17 @@ module bpc_tap (
     end
   end
 
+  // Both shift registers are clocked only in the capture and shift states,
+  // since TCK keeps running while the port waits in Run-Test/Idle.
+  bpc_clock_gate u_shift_gate (
+    .clk         (tck),
+    .enable      ((state == CAPTURE_IR) | (state == SHIFT_IR) | (state == CAPTURE_DR) | (state == SHIFT_DR)),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
   // instruction register
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(posedge shift_clk or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= IDCODE;
     end else if (state == CAPTURE_IR) begin
@@ -121,7 +132,7 @@ module bpc_tap (
   );
 
   // data registers share one shift register, cut to length by the instruction
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(posedge shift_clk or negedge trst_n) begin
     if (!trst_n) begin
       data_shift <= '0;
     end else if (state == CAPTURE_DR) begin

@@ -625,6 +625,7 @@ module kenitra_bpc
   bpc_tap u_tap (
     .tck          (tck),
     .trst_n       (trst_n),
+    .scan_en      (scan_en),
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),
