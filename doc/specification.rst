@@ -46,9 +46,17 @@ to        wrappers' BIST read and control registers gated             on the fir
 bfbb065   frequency sum's clamp stage moved into the DDS channels     sign-off of the third routed
           and the LO, beside each accumulator                         pass, setup -0.263 ns at DDS
                                                                       1's accumulator
+52b7d79   leaf gates on the decoder's input, header and entry         idle power 21.01% of the virus
+          registers, the link FIFO pointers and framing, the DDS      on the third routed pass (own
+          handshakes, the discard counter and the TAP's shift         script)
+          registers; the LO's window and drain flops on ``clk_det``
 ========  ==========================================================  ==============================
 
-None of them moves a latency of the Latencies table.
+None of them moves a latency of the Latencies table. Every gate of the last
+change opens exactly when its registers can change. With it, 622 flops
+rather than 828 are clocked in the idle run, and the idle estimate on the
+synthesized netlist without a clock tree fell from 17.75% to 15.96% of the
+virus run.
 
 Clocks, resets and modes
 ========================
