@@ -50,11 +50,14 @@ bfbb065   frequency sum's clamp stage moved into the DDS channels     sign-off o
           registers, the link FIFO pointers and framing, the DDS      on the third routed pass (own
           handshakes, the discard counter and the TAP's shift         script)
           registers; the LO's window and drain flops on ``clk_det``
+6b6bfdb   detector integrator's window-start select moved after the   tree repair, setup -0.46 ns at
+          adder                                                       the integrator's holding bank
 ========  ==========================================================  ==============================
 
-None of them moves a latency of the Latencies table. Every gate of the last
-change opens exactly when its registers can change. With it, 622 flops
-rather than 828 are clocked in the idle run, and the idle estimate on the
+None of them moves a latency of the Latencies table. Every gate of the
+leaf-gate change (52b7d79) opens exactly when its registers can change.
+With it, 622 flops rather than 828 are clocked in the idle run, and the
+idle estimate on the
 synthesized netlist without a clock tree fell from 17.75% to 15.96% of the
 virus run.
 
@@ -417,8 +420,10 @@ mapper inserts and the flow removes).
 =====================  ==========  ======  ===================================
 
 The stage count was therefore set to 6, the accepted value nearest the
-planned 32,000 cells. The rest of the difference lies in the datapath
-itself: eight 14 x 16 multipliers, two CORDICs with 18-bit and 28-bit
+planned 32,000 cells. At the freeze the planned size was corrected to the
+measured 75,000 synthesized cells (without the mapper's buffers), with a
+ceiling of 150,000 cells, twice that figure. The difference from the plan
+lies in the datapath itself: eight 14 x 16 multipliers, two CORDICs with 18-bit and 28-bit
 stages, the two 64 x 18 coefficient banks, the gain and loop-gain
 multipliers and their adder tree, and 48-bit adders in the ramp engines,
 the frequency sum and the DDS channels, each mapped for speed at the slow
@@ -542,14 +547,17 @@ root, and each is open only while the units behind it have work.
 
 The ungated branch feeds only what must run while idle: the LO
 accumulator, the bucket and turn counters, the DDS channels and the DAC
-registers, the link core side (the decoder's input register, the FIFO
-pointers and the synchronizers), the status bits of the configuration
+registers, the link synchronizers, the status bits of the configuration
 registers, the reset synchronizers and the MBIST input synchronizers.
 Beside the seven root gates it reaches the leaf gates below. The packet
 sequencer of the decoder is clocked only while a word waits or a packet is
 open, the response encoder only while it holds a response, the words of
 the transmit FIFO only while a word is pushed, and the MBIST sequencer only
-during a run. The frequency registers beside the accumulators of the DDS
+during a run. Leaf gates also hold the decoder's input, header and entry
+registers, each link FIFO's pointers, the link framing in both directions,
+the DDS sine-table handshakes, the discard counter and the TAP's shift
+registers until they can change, and the LO's window and drain flops run
+on ``clk_det``. The frequency registers beside the accumulators of the DDS
 channels and the LO, which form the frequency sum's second stage, open
 with ``clk_sum``. The words of the receive FIFO have the same kind of gate on
 ``link_clk``. Each memory wrapper registers its BIST read data (the raw
@@ -659,7 +667,7 @@ run ``+test=idle`` keeps the DDS channels running at a held frequency and
 noise on the ADC pins. Every root gate is then closed, apart from single
 cycles around the testbench's occasional register reads, and the ADC noise
 stops at the gated input registers. Only the ungated branch of Clock
-structure should then keep its clock, about 800 of the 11,323 flops. The
+structure should then keep its clock, 622 of the 11,322 flops. The
 limit is checked on the final netlist with extracted parasitics.
 
 The netlist after the tree still clocked 2,103 flops in idle, because the
