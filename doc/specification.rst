@@ -57,9 +57,8 @@ bfbb065   frequency sum's clamp stage moved into the DDS channels     sign-off o
 None of them moves a latency of the Latencies table. Every gate of the
 leaf-gate change (52b7d79) opens exactly when its registers can change.
 With it, 622 flops rather than 828 are clocked in the idle run, and the
-idle estimate on the
-synthesized netlist without a clock tree fell from 17.75% to 15.96% of the
-virus run.
+idle estimate on the synthesized netlist without a clock tree fell from
+17.75% to 15.96% of the virus run.
 
 Clocks, resets and modes
 ========================
@@ -423,14 +422,14 @@ The stage count was therefore set to 6, the accepted value nearest the
 planned 32,000 cells. At the freeze the planned size was corrected to the
 measured 75,000 synthesized cells (without the mapper's buffers), with a
 ceiling of 150,000 cells, twice that figure. The difference from the plan
-lies in the datapath itself: eight 14 x 16 multipliers, two CORDICs with 18-bit and 28-bit
-stages, the two 64 x 18 coefficient banks, the gain and loop-gain
-multipliers and their adder tree, and 48-bit adders in the ramp engines,
-the frequency sum and the DDS channels, each mapped for speed at the slow
-corner. Placed with scan flops, the cells take 1.28 mm2, and the tree and
-repair are expected to bring them to 1.50 mm2. At 53% utilization the core
-is then (1.50 + 1.04) / 0.53 = 4.79 mm2, which at 1.5:1 is 2.68 x 1.79 mm.
-The standard cells fill about 40% of the area outside the macros.
+lies in the datapath itself: eight 14 x 16 multipliers, two CORDICs with
+18-bit and 28-bit stages, the two 64 x 18 coefficient banks, the gain and
+loop-gain multipliers and their adder tree, and 48-bit adders in the ramp
+engines, the frequency sum and the DDS channels, each mapped for speed at
+the slow corner. Placed with scan flops, the cells take 1.28 mm2, and the
+tree and repair are expected to bring them to 1.50 mm2. At 53% utilization
+the core is then (1.50 + 1.04) / 0.53 = 4.79 mm2, which at 1.5:1 is 2.68 x
+1.79 mm. The standard cells fill about 40% of the area outside the macros.
 
 The first routed database of the frozen RTL measured 1.651 mm2 of cells
 (97,213 cells after the tree, repair and routing), which filled
