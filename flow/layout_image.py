@@ -1,7 +1,7 @@
 """Picture of the kenitra_bpc layout."""
 import pya
 
-WIDTH, HEIGHT = 960, 660
+WIDTH, HEIGHT = 640, 440
 SHOWN = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4")
 
 view = pya.LayoutView()
