@@ -192,7 +192,7 @@ final:   $(ROUTED).odb $(ROUTED).gds
 eco:     $(RELEASE).odb $(RELEASE).gds
 views:   $(VIEWS)/readback.txt
 irmap:   doc/images/ir_$(IR_MAP)_VDD.png
-picture: doc/images/layout.png
+picture: doc/images/layout.jpg
 
 # Stage inputs
 scan_inputs       := $(BUILD)/4_place.odb flow/scan_stitch.py
@@ -448,9 +448,9 @@ doc/images/ir_$(IR_MAP)_VDD.png: $(wildcard $(SIGNOFF_IR)/*.voltage.csv) flow/ir
 	    -rd supply=$(IR_SUPPLY) -rd limit=$(IR_LIMIT)
 	@test -s $@
 
-doc/images/layout.png: $(RELEASE).gds flow/layout_image.py
+doc/images/layout.jpg: $(RELEASE).odb flow/layout_image.tcl
 	@mkdir -p doc/images
-	$(KLAYOUT) -r flow/layout_image.py -rd gds=$< -rd colours=$(LAYER_COLOURS) -rd out=$@
+	ODB_IN=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
 	@test -s $@
 
 # ---------------------------------------------------------------------------

@@ -6,7 +6,6 @@ MACRO_TYP_LIBS   := $(foreach m,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(m)_typ_1
 GDS_FILES        := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                     $(foreach m,$(MACROS),$(KIT_LIBS)/sg13g2_sram/gds/$(m).gds)
 LAYER_MAP        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-LAYER_COLOURS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 RCX_RULES        := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # Sign-off's slow corner takes maximum and its fast corner minimum RC: the
 # rules' nominal extraction with capacitance 12% up or down and resistance
@@ -79,5 +78,5 @@ IR_SUPPLY        := 1.2
 IR_LIMIT         := 1.6
 IR_MAP           := after
 
-export TYP_LIB MACRO_TYP_LIBS GDS_FILES LAYER_MAP LAYER_COLOURS RCX_RULES PLACE_DISPLACEMENT ROUTE_THREADS
+export TYP_LIB MACRO_TYP_LIBS GDS_FILES LAYER_MAP RCX_RULES PLACE_DISPLACEMENT ROUTE_THREADS
 export $(CLOCK_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS)
