@@ -10,11 +10,12 @@ rail enters at five taps on TopMetal2. These notes give what the chip team
 needs to place the block, feed it, clock it, test it and time it. The
 behaviour at the pins is specified in the interface specification.
 
-Figures marked "third pass" come from the sign-off run of the third routed
-pass on the released database (``7_eco``), recorded in the run record Third
-full pass and in the sign-off report of that run. The release run will
-refresh them. Figures marked "views readback" come from the readback that
-``make views`` runs on the hand-off views of that same database.
+Figures marked "fourth pass" come from the release run, the fourth routed
+pass: from the sign-off run on its released database (``7_eco``), recorded
+in the run record Fourth full pass and in the sign-off report of that run,
+and from the project's own checks on the same database. Figures marked
+"views readback" come from the readback that ``make views`` runs on the
+hand-off views of that same database.
 
 Outline and pins
 ================
@@ -70,27 +71,27 @@ quarters of the width, and one on the west edge at half the height. The
 north and south taps are 6 x 6 um and the west taps 6 x 8 um.
 
 The currents are those of the sign-off IR analysis at the power-virus
-workload (third pass), where the block drew 83.9 mW at 1.2 V, 11.5 mW of
+workload (fourth pass), where the block drew 67.7 mW at 1.2 V, 11.5 mW of
 it in the macros. Each tap's current is the sum of the currents leaving its
 node in that analysis. Idle currents per tap were not analysed. In the idle
-run the standard cells drew 15.5 mW (12.9 mA per rail), and the macros'
-idle power was not measured.
+run of the same pass the standard cells drew 10.8 mW (9.0 mA per rail), and
+the macros' idle power was not measured.
 
 ========  =======================  ===============  ===============
 rail      tap (centre, um)         edge             virus (mA)
 ========  =======================  ===============  ===============
-VDD       676.38, 1864.32          north            12.21
-VDD       2112.78, 1864.32         north            13.62
-VDD       676.38, 3.00             south            10.78
-VDD       2112.78, 3.00            south            11.38
-VDD       3.00, 903.42             west             21.92
-VDD       all five                                  69.91
-VSS       714.18, 1864.32          north            11.54
-VSS       2074.98, 1864.32         north            13.13
-VSS       714.18, 3.00             south            11.04
-VSS       2074.98, 3.00            south            11.66
-VSS       3.00, 941.22             west             22.55
-VSS       all five                                  69.92
+VDD       676.38, 1864.32          north            9.76
+VDD       2112.78, 1864.32         north            10.88
+VDD       676.38, 3.00             south            8.76
+VDD       2112.78, 3.00            south            9.20
+VDD       3.00, 903.42             west             17.82
+VDD       all five                                  56.42
+VSS       714.18, 1864.32          north            9.22
+VSS       2074.98, 1864.32         north            10.47
+VSS       714.18, 3.00             south            8.97
+VSS       2074.98, 3.00            south            9.43
+VSS       3.00, 941.22             west             18.34
+VSS       all five                                  56.43
 ========  =======================  ===============  ===============
 
 The grid uses Metal1 rails along the rows, TopMetal1 straps of 6 um running
@@ -102,8 +103,8 @@ taps as the only sources.
 
 The static IR limit is 2% per rail at 1.25 times the power-virus power,
 which is 1.6% at the virus power itself. The block is signed off flat with
-its taps as ideal sources, and it drops 0.87% on VDD and 0.80% on VSS
-(third pass). The whole 2% is spent inside this block, so the chip grid,
+its taps as ideal sources, and it drops 0.68% on VDD and 1.20% on VSS
+(fourth pass). The whole 2% is spent inside this block, so the chip grid,
 pads and package must hold the taps at nominal voltage within their own
 allowance, because any drop up to the taps adds to the block's.
 
@@ -136,17 +137,17 @@ clock         source                     func and mbist    shift
 ``clk`` must be the clock on which the ADCs launch their samples and the
 DACs capture theirs, because the budgets below are counted from it. The
 block's own tree runs from the south pin to a root near the middle of the
-core. The mean register arrival from each clock pin was as follows (third
+core. The mean register arrival from each clock pin was as follows (fourth
 pass). The hand-off models give each tree as a range from its earliest to
-its latest sink, for ``clk`` 1.14 to 3.37 ns at slow and 0.51 to 1.56 ns at
+its latest sink, for ``clk`` 1.20 to 3.29 ns at slow and 0.55 to 1.35 ns at
 fast, the earliest being the macros' branch.
 
 ============  ===========  ===========  ===========
 clock         slow (ns)    typical      fast
 ============  ===========  ===========  ===========
-``clk``       2.81         1.77         1.19
-``link_clk``  2.03         1.32         0.91
-``tck``       0.90         0.58         0.39
+``clk``       2.86         1.78         1.17
+``link_clk``  1.93         1.24         0.85
+``tck``       0.99         0.62         0.42
 ============  ===========  ===========  ===========
 
 Resets
@@ -213,7 +214,7 @@ chain    clock         ports                       flops   load at 25 MHz
                        ``scan_out[8]``
 =======  ============  ==========================  ======  ================
 
-Every chain passes a shift simulation on the released netlist (third pass).
+Every chain passes a shift simulation on the released netlist (fourth pass).
 
 Memory BIST
 -----------
@@ -313,108 +314,108 @@ falls more than 0.05 ns short of the block's latest.
      - fast block
    * - ``adc_beam[0]``
      - setup
-     - -1.441
-     - -1.441
-     - -0.919
-     - -0.919
-     - -0.627
-     - -0.627
+     - -1.617
+     - -1.617
+     - -1.005
+     - -1.005
+     - -0.668
+     - -0.668
    * -
      - hold
-     - 1.616
-     - 1.616
-     - 1.033
-     - 1.033
-     - 0.712
-     - 0.712
+     - 1.774
+     - 1.774
+     - 1.106
+     - 1.106
+     - 0.742
+     - 0.742
    * - ``dac0_data[0]``
      - clock-to-output, latest
-     - 3.446
      - 3.382
-     - 2.207
-     - 2.166
-     - 1.526
-     - 1.499
+     - 3.317
+     - 2.110
+     - 2.068
+     - 1.408
+     - 1.381
    * -
      - clock-to-output, earliest
-     - 3.397
-     - 3.281
-     - 2.176
-     - 2.092
-     - 1.506
-     - 1.438
+     - 3.327
+     - 3.218
+     - 2.074
+     - 2.000
+     - 1.386
+     - 1.329
    * - ``link_rx_data[0]``
      - setup
-     - -0.896
-     - -0.896
-     - -0.648
-     - -0.648
-     - -0.476
-     - -0.476
+     - -0.894
+     - -0.894
+     - -0.607
+     - -0.607
+     - -0.446
+     - -0.446
    * -
      - hold
-     - 1.168
-     - 1.168
-     - 0.804
-     - 0.804
-     - 0.595
-     - 0.595
+     - 1.120
+     - 1.120
+     - 0.747
+     - 0.747
+     - 0.548
+     - 0.548
    * - ``link_rx_ready``
      - clock-to-output, latest
-     - 3.818
-     - 3.762
-     - 2.381
-     - 2.347
-     - 1.604
-     - 1.581
+     - 4.017
+     - 3.958
+     - 2.511
+     - 2.466
+     - 1.678
+     - 1.653
    * -
      - clock-to-output, earliest
-     - 3.654
-     - 2.841
-     - 2.300
-     - 1.794
-     - 1.540
-     - 1.219
+     - 4.003
+     - 2.549
+     - 2.496
+     - 1.593
+     - 1.659
+     - 1.065
    * - ``link_tx_data[0]``
      - clock-to-output, latest
-     - 2.856
-     - 2.785
-     - 1.806
-     - 1.761
-     - 1.224
-     - 1.195
+     - 2.399
+     - 2.334
+     - 1.539
+     - 1.498
+     - 1.056
+     - 1.028
    * -
      - clock-to-output, earliest
-     - 2.741
-     - 2.643
-     - 1.726
-     - 1.659
-     - 1.180
-     - 1.127
+     - 2.346
+     - 2.245
+     - 1.504
+     - 1.434
+     - 1.033
+     - 0.981
    * - ``tdo``
      - clock-to-output, latest
-     - 2.071
-     - 2.038
-     - 1.299
-     - 1.279
-     - 0.857
-     - 0.844
+     - 2.114
+     - 2.082
+     - 1.319
+     - 1.298
+     - 0.862
+     - 0.848
    * -
      - clock-to-output, earliest
-     - 2.020
-     - 1.946
-     - 1.264
-     - 1.212
-     - 0.841
-     - 0.801
+     - 2.055
+     - 1.987
+     - 1.277
+     - 1.231
+     - 0.843
+     - 0.807
 
 Setup and hold times of the inputs are the same on the model and the block
 at every corner. At the outputs the model's latest clock-to-output is 0.01
 to 0.07 ns later than the block's, which errs on the safe side for setup at
 the receiver. A model holds one clock-to-output for each edge of an output,
 so its earliest is close to its latest, while the block's earliest path can
-be much shorter. On ``link_rx_ready`` the model's earliest is 0.81 ns late
-at slow and 0.32 ns at fast, and on the DAC, link data and ``tdo`` outputs
+be much shorter. On ``link_rx_ready`` the model's earliest is 1.45 ns late
+at slow and 0.59 ns at fast, and on the DAC, link data and ``tdo`` outputs
 0.04 to 0.12 ns. A chip that checks hold at the receivers of these outputs on the
 models is optimistic by that much, so it should time those receivers on the
 flat netlist, or take the block's earliest times from this table.
@@ -428,19 +429,18 @@ budgets with their reference registers, which a model cannot carry.
 The same ports on the flat netlist under each mode's SDC at slow, with the
 port budgets, uncertainty and 5% derate, have the following setup and hold
 slack (views readback). In the same sessions the worst setup slack of the
-whole block is -0.630 ns in func and mbist and +2.032 ns in shift. That is
-the flow's own reading on the kit's current Liberty, which the third pass's
-record compares with sign-off's -0.263 ns.
+whole block is -0.978 ns in func and mbist and +2.210 ns in shift, the same
+as sign-off's on the released database (fourth pass).
 
 ======================  ================  ================  ================
 port                    func (ns)         shift (ns)        mbist (ns)
 ======================  ================  ================  ================
-``adc_beam[0]``         3.161 / 0.707     34.828 / 0.707    3.161 / 0.707
-``dac0_data[0]``        3.642 / 0.525     35.309 / 0.525    3.642 / 0.525
-``link_rx_data[0]``     10.902 / 0.519    30.902 / 0.519    10.902 / 0.519
-``link_rx_ready``       10.466 / 0.786    30.466 / 0.786    10.466 / 0.786
-``link_tx_data[0]``     11.492 / 0.598    31.492 / 0.598    11.492 / 0.598
-``tdo``                 23.213 / 1.047    23.213 / 1.047    23.213 / 1.047
+``adc_beam[0]``         3.274 / 0.585     34.941 / 0.585    3.274 / 0.585
+``dac0_data[0]``        3.767 / 0.426     35.434 / 0.426    3.767 / 0.426
+``link_rx_data[0]``     11.095 / 0.434    31.095 / 0.434    11.095 / 0.434
+``link_rx_ready``       10.073 / 0.649    30.073 / 0.649    10.073 / 0.649
+``link_tx_data[0]``     11.778 / 0.361    31.778 / 0.361    11.778 / 0.361
+``tdo``                 23.135 / 1.110    23.135 / 1.110    23.135 / 1.110
 ======================  ================  ================  ================
 
 Idle
@@ -459,9 +459,9 @@ reverse: start the ramps with ``RAMP_START`` and set the enables.
 
 The limit is a standard-cell power of at most 15% of that at the power
 virus. On the released netlist with extracted parasitics at typical, the
-idle run drew 15.50 mW against 73.76 mW at the virus, or 21.01%, so the
-limit is not met (third pass). The clock network takes 8.92 mW of the idle
-figure.
+idle run drew 10.80 mW against 56.53 mW at the virus, or 19.10%, so the
+limit is not met (fourth pass). The clock network takes 4.85 mW of the idle
+figure, and 622 flops are clocked in idle.
 
 Views
 =====
@@ -505,9 +505,8 @@ The readback checks the following.
   that every pin has a label on its own shape.
 
 The models use the kit's own cell views (``libs.ref``, revision 0.1.4), as
-the flow does. The third pass's sign-off timed the cells on the flow
-platform's copies (revision 0.1.3), which are 2 to 6% faster per cell, so a
-top that times the block on the models sees the slower figures.
+the flow and sign-off do, so the block's timing, the models and sign-off's
+figures rest on the same cells.
 
 Open items
 ==========
@@ -515,8 +514,10 @@ Open items
 The block has not been signed off. The RTL was frozen at commit da22b45,
 with later changes listed in the specification, and the outline is fixed
 from the first routed pass's measured area. The released database of the
-third routed pass meets hold in every mode and corner, the clock checks,
-the static IR limit and the loop delay (64 cycles). Setup misses by
-0.263 ns at the slow corner at 25 register inputs inside the block, 8 pins
-miss their slew or capacitance limit, and idle power is 21% of the virus
-figure (third pass). No port path misses.
+fourth routed pass meets hold in every mode and corner, the slew,
+capacitance and fanout limits, the clock checks, the static IR limit and
+the loop delay (64 cycles). Setup misses by 0.978 ns at the slow corner in
+func and mbist, at 258 register inputs inside the block with a total
+negative slack of 55.44 ns, and idle power is 19.10% of the virus figure
+(fourth pass). No port path misses. DRC and LVS are reported in the run
+record Fourth full pass.

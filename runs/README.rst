@@ -196,6 +196,36 @@ the count of markers from the kit's decks.
      - 0
      - 53.8%, cells 1.689 mm2, macros 1.042 mm2, core 5.071 mm2
      - Third full pass, Sign-off of ``7_eco``; ``signoff.csv``
+   * - third pass's ``7_eco`` timed on the kit's current Liberty
+     - db98409
+     - sign-off, timing only
+     - -0.630 (sign-off, 228 endpoints)
+     - -34.55
+     - -0.021 (fast, 1 endpoint)
+     - 53
+     - not run
+     - as the third pass
+     - Timing on the kit's current Liberty
+   * - trial of f0c971d, scratch clone
+     - f0c971d
+     - ECO
+     - -1.268 (flow, on its extraction)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - Fourth full pass, Not run or not checked
+   * - trial, nested clock gates moved up their parent tree
+     - a4291fe with the trial's tree step
+     - global route
+     - -1.215 (flow)
+     - -498.0
+     - -0.108 (fast, before hold repair at global route)
+     - 0
+     - not run
+     - not recorded
+     - Trial: nested clock gates moved up their parent tree
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so
