@@ -216,6 +216,26 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Fourth full pass, Not run or not checked
+   * - fourth pass at 10a214b, cut off during sign-off's DRC
+     - 10a214b
+     - sign-off of ``7_eco``, not finished
+     - -0.978 (sign-off, 258 endpoints)
+     - -55.44
+     - +0.067 (fast, flow)
+     - 0
+     - not finished
+     - not recorded
+     - Fourth full pass
+   * - fourth pass, ``7_eco``, the release run
+     - a4291fe
+     - sign-off of ``7_eco``, SIGNOFF OPEN
+     - -0.978 (sign-off, 258 endpoints; the flow's own reading equal)
+     - -55.44
+     - +0.067 (fast)
+     - 0
+     - 0
+     - 52.4%, cells 1.615 mm2, macros 1.042 mm2, core 5.071 mm2
+     - Fourth full pass, Sign-off of ``7_eco``; ``signoff.csv``
    * - trial, nested clock gates moved up their parent tree
      - a4291fe with the trial's tree step
      - global route

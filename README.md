@@ -9,96 +9,114 @@ PI loop on (L-R)/(L+R), and adds both corrections to ramp-interpolated
 frequencies that drive four DDS channels and the LO. A 16-bit packet link
 configures it, a TAP runs memory BIST, and the block holds 12 SRAM macros.
 
-![Routed block](doc/images/layout.png)
+**The block is not signed off.** Release 1.0 is the best routed database
+of the closure work, and its sign-off run ended SIGNOFF OPEN with setup
+open at the slow corner. Idle power, one of the project's own checks, is
+also open. Both stand in [signoff/pending](signoff/pending) with their
+figures and causes.
 
-The layout above is the released database (`7_eco`) of the RTL at this
-commit, which carries changes made after the freeze at da22b45 for
-timing and idle power, each with its report (specification, RTL freeze).
-The block is not signed off: its sign-off run ended SIGNOFF OPEN, with 27 checks passed and setup and electrical open on the pending list. The table gives each target of
-the specification against the latest measured figure and the run that made
-it. Unless the run says otherwise, the figures are from `make signoff` in a
-fresh clone (runs/third_full_pass.rst), whose sign-off run wrote
-[runs/signoff.csv](runs/signoff.csv). The open items are in
-[signoff/pending](signoff/pending).
+![Released layout: macros, standard-cell rows and clock trees](doc/images/layout.jpg)
+
+The picture is the released database `7_eco` with its cells and macros
+only, without wires, fill or the supply grid. The six ramp tables sit in
+the north corners, the two history macros in the middle and the four sine
+tables on the east edge, beside the DAC pins. The grey regions are the
+standard cells.
+
+## Targets and measured figures
+
+Every figure below comes from the release run, `make signoff` in a fresh
+clone of a4291fe with an empty `build/` (runs/fourth_full_pass.rst),
+unless its row names another. Its sign-off run wrote
+[runs/signoff.csv](runs/signoff.csv). The commits after a4291fe up
+to the tag `v1.0` change only documents, run records, the pending list's
+text and the script that draws the picture. No input of a flow stage
+differs, so the same commands rebuild the same database.
 
 | target (specification) | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.333 ns, WNS >= 0 | -0.263 ns in func and mbist, 25 endpoints, TNS -2.68 ns (worst DDS 1's phase accumulator); -0.347 ns in the second pass | sign-off of `7_eco` |
-| hold, slow, typical and fast | >= 0 | met in every mode and corner | sign-off of `7_eco` |
+| setup, `clk` at 8.333 ns, slow corner | WNS >= 0 | **open:** -0.978 ns in func and mbist, 258 endpoints, TNS -55.44 ns (worst `u_config.control[1]` to `u_freq_sum.channel[1].total[47]`); shift +2.210 ns; typical +2.527 ns, fast +3.047 ns | sign-off of `7_eco` |
+| hold, slow, typical and fast | >= 0 | met in every mode: +0.149 ns at slow, +0.093 ns at typical, +0.067 ns at fast | sign-off of `7_eco` |
+| electrical | Liberty and SDC limits | met: no slew, capacitance or fanout miss | sign-off of `7_eco` |
+| clocks | 150 ps clock-pin slew, 0.5 ns port register skew | met: worst clock-pin slew 106.4 ps at typical; port register skew at slow 0.296 ns on `clk` and 0.328 ns on `link_clk` (limit 0.6 ns there) | sign-off of `7_eco` |
 | loop delay | <= 80 cycles | 64 cycles (`bench_loop_delay_cycles`) | sign-off, bench |
 | filter update of 16 bunches | <= 512 cycles | 512 cycles (`bench_filter_update_cycles`) | sign-off, bench |
-| size | about 32,000 cells (ceiling 64,000) | 74,649 cells after synthesis without ABC's buffers, 11,323 flops, `CORDIC_STAGES` = 6; 99,943 cells in `7_eco`; sign-off's size check passes | synthesis; `7_eco` |
-| utilization | 53% | 53.8% (cells 1.689 mm2 and macros 1.042 mm2 over a 5.071 mm2 core) | `7_eco`, `make clock-report` |
-| outline | 1.5:1 | die 2790.24 x 1867.32 um, core 2760.48 x 1837.08 um, from the first pass's routed area at 53% | floorplan |
-| routing | clean | 0 router violations, 0 antenna violations | `6_2_route`, `7_1_eco`; sign-off routing and antenna |
-| bench coverage | 90% lines and branches | 98.1% of lines, 95.6% of branches | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no port shows, see below) | sign-off, mutants |
-| gate simulation, equivalence, crossings, structure, LVS | pass | pass; LVS compared 298,172 instances, 100,269 nets and 181 ports | sign-off of `7_eco` |
-| electrical | Liberty and SDC limits | 2 slew pins (4.906 ns against 2.507 ns at one two-pin net) and 6 capacitance pins (348.7 fF against 300 fF) at slow, none at a macro pin; fanout met | sign-off of `7_eco` |
-| clocks | 150 ps clock-pin slew, 0.5 ns port register skew | met: worst clock-pin slew 112.9 ps at typical, port register skew 0.324 ns (374 ps and 0.748 ns in the second pass) | sign-off of `7_eco` |
-| static IR at virus power | <= 1.6% per rail | VDD 0.87% (10.39 mV at 2773, 881 um), VSS 0.80% (9.63 mV at 1341, 877 um); 2.70% and 2.38% in the first pass ([VDD before](doc/images/ir_before_VDD.png), [VDD after](doc/images/ir_after_VDD.png), [VSS before](doc/images/ir_before_VSS.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
-| idle standard-cell power | <= 15% of virus | 21.01% on the final netlist with sign-off's typical parasitics (idle 15.497 mW, virus 73.760 mW; clock network 8.92 mW of the idle figure; 828 flops clocked in idle) | `make idle-power` on `7_eco` |
+| size | about 75,000 cells, ceiling 150,000 | 75,188 cells after synthesis without the mapper's buffers, 11,322 flops, 160 clock gates; 75,170 logic cells and 100,009 placed cells in `7_eco`, which sign-off's size check passes | synthesis; sign-off size |
+| die area | 5.20 to 5.22 mm2 | 5.210 mm2 (die 2790.24 x 1867.32 um, core 2760.48 x 1837.08 um) | sign-off of `7_eco` |
+| utilization | 53% | 52.4% (cells 1.615 mm2 and macros 1.042 mm2 over a 5.071 mm2 core) | `make clock-report` on `7_eco` |
+| static IR at virus power | <= 1.6% per rail (2% at 1.25 times) | VDD 0.68% (8.17 mV at the east edge), VSS 1.20% (14.45 mV at the clock root mid-core), at 67.7 mW; 0.85% and 1.50% at 1.25 times that power ([VDD before](doc/images/ir_before_VDD.png), [VDD after](doc/images/ir_after_VDD.png), [VSS before](doc/images/ir_before_VSS.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
+| idle standard-cell power | <= 15% of virus | **open:** 19.10% (idle 10.796 mW, virus 56.527 mW, on the final netlist with sign-off's typical parasitics; 622 flops clocked in idle) | `make idle-power` on `7_eco` |
+| routing and antennas | clean | 0 router violations, 0 antenna violations | `7_1_eco`; sign-off routing and antenna |
+| DRC | clean | clean: 0 markers from 862 rules of the kit's decks in 6,917 s; metal density not checked, since the flow adds no metal fill, and the macros are black boxes to the deck | sign-off of `7_eco` |
+| LVS | clean | clean: 305,288 instances, 100,377 nets and 181 ports compared, 0 opens and 0 shorts, the macros as black boxes | sign-off of `7_eco` |
+| gate simulation, equivalence, crossings, structure, grid | pass | pass | sign-off of `7_eco` |
+| bench coverage | 90% of lines and branches | 98.1% of lines, 95.3% of branches | sign-off, coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 with the root-gate bench; 28 of 30 and 20 of 20 by the design's own bench alone | sign-off, mutants |
 | scan shift, reset X | pass | 9 of 9 chains intact on the final netlist; no control output unknown after any reset | `make scan-shift`, `make reset-x` |
-| DRC | clean | clean, 862 rules of the kit's decks in 4,435 s (metal density not checked, since the flow adds no metal fill; the macros are black boxes to the deck) | sign-off of `7_eco` |
+| hand-off views | read back | 49 readback items passed and none failed: Liberty models at slow, typical and fast against the block, the netlist, SPEF, each mode's SDC, the LEF and the GDS | `make views` |
 
-## Open work
+## Closed and open
 
-- Setup misses by 0.26 ns at 25 endpoints: DDS 1's phase accumulator (10
-  endpoints), the detector's integrator (6), the phase loop's pair sum (4),
-  ramp 2's value (4) and the frequency sum (1); all 25 are register inputs,
-  none a port. The ECO sizes cells and swaps pins but does not buffer, and
-  its own estimate after repair was -0.216 ns.
-- The flow and sign-off time the cells on different revisions of the kit's
-  Liberty. The flow reads the kit's own views (revision 0.1.4), sign-off's
-  default corners the flow platform's copies (revision 0.1.3), and the
-  newer views are 2 to 6% slower per cell. On the released database the
-  flow reads setup at -0.630 ns where sign-off reads -0.263 ns, on the same
-  parasitics. Sign-off should judge the newer views (a corner's `lib` in
-  the sign-off configuration), which would put setup near -0.63 ns.
-- Electrical misses at 8 pins: one two-pin net whose pins lie 150 um apart
-  carries 276 fF once routed and reaches 4.9 ns of slew behind a NAND4 of
-  the smallest size, and 6 drivers are up to 16% over their capacitance
-  limit. The ECO's `repair_design` counts these misses on the extracted
-  parasitics but judges its own repairs on wire-load estimates (EST-0027),
-  on which the long net looks short, so it leaves it alone; a buffer at the
-  driver of each such net, placed by the ECO itself, is the next step.
-- Idle standard-cell power is over 15% (table above). Further gating on the
-  branch `idle3` (decoder, FIFO pointers, LO window, DDS handshakes, link
-  framing; 621 flops clocked in idle) brings the estimate without a tree
-  from 17.45% to 15.62%. The DDS channels and the LO, which must run in
-  idle, take about 12% of the virus figure by themselves, so the clock
-  network in idle is the part left to work on. Of its 8.92 mW in idle,
-  443 clock cells that still toggle take 8.57 mW, and the tree's
-  `sg13g2_buf_16` cells alone 8.04 mW: the tree builder chose the largest
-  buffer at every level, so smaller tree buffers are the next step.
-- The block has 74,649 cells against the planned 32,000; `CORDIC_STAGES`
-  is already at its smallest accepted value.
-- Two mutants survive: `sum_wake_seen[1]` stuck at 1 keeps the frequency
-  sum's clock open, and a history wrapper's functional read enable held
-  during writes reads a word that nothing takes. Neither changes a port,
-  and the bench sees only the ports (tb/README.rst).
-- The BIST_EN assertion is not judged while `rst_n` is low: a core reset
-  in mid-March switches BIST_EN one edge after an access
-  (doc/design_review.rst, R9).
+Closed at the release: hold in every mode and corner, the electrical
+limits, the clock checks, static IR, the loop delay and filter throughput,
+size and outline, routing, antennas, DRC, LVS, equivalence, gate
+simulation, crossings, coverage and mutants, scan shift, reset X and the
+hand-off views with their readback.
+
+Open at the release, each in [signoff/pending](signoff/pending):
+
+- Setup misses by 0.978 ns at slow in func and mbist, at 258 register
+  inputs inside the block and at no port. The two worst classes, the
+  frequency sum and the phase loop's pair sum, start at configuration
+  registers behind nested leaf clock gates of the register bus, which are
+  clocked 0.7 to 0.8 ns after the registers they feed. The 48-bit adders of
+  the frequency sum, the DDS and LO accumulators and the radial sums map
+  about 50 cells deep, which takes most of the rest. A trial that moves the
+  nested gates up their parent tree gained 0.2 to 0.4 ns on those paths at
+  global route but was not routed (runs/nested_gates_trial.rst). A
+  pipeline stage in the frequency sum, which the loop delay allows (64 of
+  80 cycles), is the other step left.
+- Idle standard-cell power is 19.10% of the virus run's against 15%. Root
+  gates, leaf gates and smaller tree buffers took it from 27.5% to 19.10%.
+  Of the 10.8 mW left in idle, the clock network takes 4.85 mW, and the
+  622 flops that keep their clock belong to the DDS channels, the LO and
+  the counters that must run in idle.
+
+Known weaknesses of the verification, with their reasons:
+
+- The BIST_EN assertion is not judged while `rst_n` is low, because a core
+  reset in mid-March switches BIST_EN one edge after an access (the design
+  review, finding R9).
+- The radial run's two timed CONTROL writes must land on their exact cycle
+  (the testbench notes).
+- The design's own bench alone catches 28 of the 30 mutants of the first
+  draw. The other two are caught only by the second bench, which binds a
+  check onto the root clock gates (the testbench notes).
+- DRC runs on the kit's decks without metal density, since the flow adds
+  no metal fill, and treats the SRAM macros as black boxes.
 
 ## Using the repository
 
-The tools the project needs are those of the `chip` machine: Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, the
-IHP SG13G2 kit under `$PDK_ROOT`, and the `signoff` command, which is the
-project's sign-off. Only `SIGNOFF PASS` from `signoff run
-signoff/kenitra_bpc.toml` signs the block off.
+The project needs these installed tools: Yosys with `read_slang`,
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python
+module, Python 3 with pytest and NumPy, GNU make, the IHP SG13G2 PDK under
+`$PDK_ROOT`, the OpenROAD flow scripts' platform files under `$FLOW_HOME`,
+and the `signoff` command, which is the project's sign-off. Only
+`SIGNOFF PASS` from `signoff run signoff/kenitra_bpc.toml` signs the block
+off.
 
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: bench, coverage and mutants in sign-off, the model's self-test, the flow through placement and scan stitching, `signoff run --early` on the placed database, and the floorplan and scan check with its fault case |
 | `make synth`, `floorplan`, `pdn`, `place`, `grt` | the flow to global route, a database per stage in `build/kenitra_bpc/` |
 | `make scan cts route final eco` | scan stitching, clock tree and repair, detailed route, final files, and the scripted ECO stages (clock tree, then timing) |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, each read back by the tool that consumes it |
+| `make checks`, `check-faults` | the project's own checks (scan shift, reset X, idle power, clock report) and the fault case of each |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run`, the views, the own checks and the IR maps |
 
 A stage reruns only when the content of its inputs changes. `build/` may be
-a link to a cache folder.
+a link to a cache folder. On 15 cores, a full `make signoff` reached
+sign-off's verdict after 5 h 13 min, 1 h 55 min of it in sign-off's DRC.
 
 ## Documents
 
@@ -111,3 +129,4 @@ a link to a cache folder.
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan
   and the test or run that covers each finding.
 - [tb/README.rst](tb/README.rst): the bench runs.
+- [runs/README.rst](runs/README.rst): the table of runs and their records.
