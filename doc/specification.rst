@@ -58,7 +58,8 @@ None of them moves a latency of the Latencies table. Every gate of the
 leaf-gate change (52b7d79) opens exactly when its registers can change.
 With it, 622 flops rather than 828 are clocked in the idle run, and the
 idle estimate on the synthesized netlist without a clock tree fell from
-17.75% to 15.96% of the virus run.
+17.75% to 15.96% of the virus run. On the routed release, with extracted
+parasitics, the idle check measured 19.10% (run record Fourth full pass).
 
 Clocks, resets and modes
 ========================

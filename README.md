@@ -15,7 +15,7 @@ open at the slow corner. Idle power, one of the project's own checks, is
 also open. Both stand in [signoff/pending](signoff/pending) with their
 figures and causes.
 
-![Released layout: macros, standard-cell rows and clock trees](doc/images/layout.jpg)
+![Released layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
 
 The picture is the released database `7_eco` with its cells and macros
 only, without wires, fill or the supply grid. The six ramp tables sit in
