@@ -194,7 +194,7 @@ clocks                           clock-pin slew 106.4 ps at typical, port
                                  on link_clk at slow
 static IR at virus power         VDD 0.68% (8.17 mV at the east edge, 2773,
                                  903 um), VSS 1.20% (14.45 mV at the clock
-                                 root, 1449, 877 um); at 1.25 times the
+                                 root, 1454, 877 um); at 1.25 times the
                                  virus power 0.85% and 1.50%
 DRC                              0 markers, 862 rules in 6,917 s (density
                                  not checked, macros black boxes)
@@ -217,11 +217,20 @@ idle power                       19.10% (idle 10.796 mW, virus 56.527 mW;
 views readback                   49 items passed, none failed
 ===============================  ===========================================
 
+Each own check's fault case was caught: a chain cut at chain 3, the reset
+synchronizer swapped for one that leaves the DAC outputs unknown, a busy
+idle run, ``link_clk`` cut from its flops, and a cut slow model in the
+views. ``make signoff`` ended at 04:56 UTC, 5 h 40 min after its start,
+with exit status 1 because the idle check failed, as the pending list
+expects.
+
 The VSS drop rose from 0.80% to 1.20% while the virus power fell from 83.9
-to 67.7 mW. Its worst point is now the clock root in the middle of the
-core, where the free tree's root buffers, the macro branch's buffer and
+to 67.7 mW. Its worst point is now the clock root in the channel between the two
+history macros, where the free tree's root buffers, the macro branch's buffer and
 the balance buffers stand within 15 um of each other on the same rails.
-In the third pass the worst VSS point lay 100 um west of it, at 9.6 mV.
+In the third pass the worst VSS point lay 110 um west of it, at 9.6 mV.
+The maps (doc/images/ir_after_VSS.png) were drawn by ``make irmap`` from
+this run's analysis.
 The drop is within the limit on both rails, so the grid was not changed.
 Spreading those buffers apart is the fix if a later pass needs margin.
 

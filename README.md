@@ -44,7 +44,7 @@ differs, so the same commands rebuild the same database.
 | size | about 75,000 cells, ceiling 150,000 | 75,188 cells after synthesis without the mapper's buffers, 11,322 flops, 160 clock gates; 75,170 logic cells and 100,009 placed cells in `7_eco`, which sign-off's size check passes | synthesis; sign-off size |
 | die area | 5.20 to 5.22 mm2 | 5.210 mm2 (die 2790.24 x 1867.32 um, core 2760.48 x 1837.08 um) | sign-off of `7_eco` |
 | utilization | 53% | 52.4% (cells 1.615 mm2 and macros 1.042 mm2 over a 5.071 mm2 core) | `make clock-report` on `7_eco` |
-| static IR at virus power | <= 1.6% per rail (2% at 1.25 times) | VDD 0.68% (8.17 mV at the east edge), VSS 1.20% (14.45 mV at the clock root mid-core), at 67.7 mW; 0.85% and 1.50% at 1.25 times that power ([VDD before](doc/images/ir_before_VDD.png), [VDD after](doc/images/ir_after_VDD.png), [VSS before](doc/images/ir_before_VSS.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
+| static IR at virus power | <= 1.6% per rail (2% at 1.25 times) | VDD 0.68% (8.17 mV at the east edge), VSS 1.20% (14.45 mV at the clock root between the history macros), at 67.7 mW; 0.85% and 1.50% at 1.25 times that power ([VDD before](doc/images/ir_before_VDD.png), [VDD after](doc/images/ir_after_VDD.png), [VSS before](doc/images/ir_before_VSS.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
 | idle standard-cell power | <= 15% of virus | **open:** 19.10% (idle 10.796 mW, virus 56.527 mW, on the final netlist with sign-off's typical parasitics; 622 flops clocked in idle) | `make idle-power` on `7_eco` |
 | routing and antennas | clean | 0 router violations, 0 antenna violations | `7_1_eco`; sign-off routing and antenna |
 | DRC | clean | clean: 0 markers from 862 rules of the kit's decks in 6,917 s; metal density not checked, since the flow adds no metal fill, and the macros are black boxes to the deck | sign-off of `7_eco` |
@@ -116,7 +116,8 @@ off.
 
 A stage reruns only when the content of its inputs changes. `build/` may be
 a link to a cache folder. On 15 cores, a full `make signoff` reached
-sign-off's verdict after 5 h 13 min, 1 h 55 min of it in sign-off's DRC.
+sign-off's verdict after 5 h 13 min, 1 h 55 min of it in sign-off's DRC,
+and ended with the own checks and maps after 5 h 40 min.
 
 ## Documents
 
