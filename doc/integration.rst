@@ -519,5 +519,7 @@ capacitance and fanout limits, the clock checks, the static IR limit and
 the loop delay (64 cycles). Setup misses by 0.978 ns at the slow corner in
 func and mbist, at 258 register inputs inside the block with a total
 negative slack of 55.44 ns, and idle power is 19.10% of the virus figure
-(fourth pass). No port path misses. DRC and LVS are reported in the run
-record Fourth full pass.
+(fourth pass). No port path misses. DRC is clean on the kit's decks with
+the macros as black boxes and without a metal density check, since the
+block carries no metal fill, and LVS is clean (fourth pass). The chip's
+fill must therefore keep the block's density rules.
