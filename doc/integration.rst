@@ -522,4 +522,4 @@ negative slack of 55.44 ns, and idle power is 19.10% of the virus figure
 (fourth pass). No port path misses. DRC is clean on the kit's decks with
 the macros as black boxes and without a metal density check, since the
 block carries no metal fill, and LVS is clean (fourth pass). The chip's
-fill must therefore keep the block's density rules.
+fill must therefore bring the block's area within the density rules.
