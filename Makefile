@@ -42,7 +42,8 @@ grt:       $(BUILD)/5_grt.odb $(REPORTS)/grt_channels.json
 # hash files are rewritten only then, so file dates alone never start a stage.
 synth_inputs     := $(RTL_FILES) flow/synth.tcl flow/abc.script
 synth_settings   := RTL_FILES $(KIT_VARS) $(SYNTH_VARS)
-floorplan_inputs := $(BUILD)/1_synth.v $(BUILD)/1_synth.scopes.json flow/floorplan.py flow/pins.py flow/scan_swap.py
+floorplan_inputs := $(BUILD)/1_synth.v $(BUILD)/1_synth.scopes.json flow/floorplan.py flow/engines.py flow/pins.py \
+                    flow/scan_swap.py
 floorplan_settings := $(KIT_VARS) $(FLOORPLAN_VARS)
 pdn_inputs       := $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/supply_taps.py
 pdn_settings     := $(PDN_VARS)

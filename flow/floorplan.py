@@ -9,6 +9,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import engines  # noqa: E402
 import pins  # noqa: E402
 import scan_swap  # noqa: E402
 
@@ -150,9 +151,13 @@ def place(inst, x, y, side):
     width, height = footprint(inst.getMaster(), orient)
     if side == "south":
         y = (y + pin_depth) // tile * tile - pin_clearance
+    elif side == "north":
+        y = -(-(y + height - pin_depth) // tile) * tile + pin_clearance - height
+        y += -y % to_dbu(0.42)
     elif side == "east":
         x = (x + width - pin_depth - 2 * pin_clearance) // tile * tile + pin_clearance - width
         x += -x % to_dbu(0.48)
+    x += -x % to_dbu(0.48)
     inst.setOrient(orient)
     inst.setLocation(to_dbu(um(x), 0.48), to_dbu(um(y), 0.42))
     inst.setPlacementStatus("FIRM")
@@ -168,21 +173,35 @@ def place(inst, x, y, side):
     return box
 
 
-channel = to_dbu(float(env["RAMP_CHANNEL"]))
-under = to_dbu(float(env["RAMP_UNDER"]))
 ramp_master = ramp[0].getMaster()
-ramp_width, ramp_height = footprint(ramp_master, facing(ramp_master, "south"))
+halo_dbu = to_dbu(float(env["MACRO_HALO"]))
 
-# Ramp tables, two columns of three in the north corners
-columns = {"west": [4, 5, 0], "east": [1, 2, 3]}
+# Ramp tables, a row along the north edge and one along the south edge
+# Every table faces the open core, with its pins towards the middle. Each row
+# leaves one gap for the pins of its edge: the link in the north, the clock
+# and test pins in the south.
+rows = {"north": env["RAMP_NORTH"].split(), "south": env["RAMP_SOUTH"].split()}
 ramp_boxes = {}
-for side, tables in columns.items():
-    x = core[0] if side == "west" else core[2] - ramp_width
-    y = core[3] - ramp_height
-    for table in tables:
-        ramp_boxes[table] = place(ramp[table], x, y, "south")
-        y = ramp_boxes[table].yMin() - channel - ramp_height
-ramp_floor = min(box.yMin() for box in ramp_boxes.values()) - under
+gaps = {}
+for side, slots in rows.items():
+    facing_side = "south" if side == "north" else "north"
+    width, height = footprint(ramp_master, facing(ramp_master, facing_side))
+    tables = [int(slot) for slot in slots if slot != "-"]
+    spare = (core[2] - core[0]) - len(tables) * (width + to_dbu(0.48))
+    gap = spare // max(1, slots.count("-"))
+    x = core[0]
+    for slot in slots:
+        if slot == "-":
+            gaps[side] = (x, x + gap)
+            x += gap
+            continue
+        y = core[3] - height if side == "north" else core[1]
+        ramp_boxes[int(slot)] = place(ramp[int(slot)], x, y, facing_side)
+        x = ramp_boxes[int(slot)].xMax()
+    if x > core[2]:
+        sys.exit(f"floorplan: the {side} row of ramp tables is {um(x - core[2])} um too wide")
+north_floor = min(ramp_boxes[int(slot)].yMin() for slot in rows["north"] if slot != "-")
+south_ceiling = max(ramp_boxes[int(slot)].yMax() for slot in rows["south"] if slot != "-")
 
 # History, side by side in the middle
 history_master = history[0].getMaster()
@@ -191,8 +210,6 @@ gap = to_dbu(float(env["HISTORY_GAP"]))
 x = (core[0] + core[2]) // 2 - history_width - gap // 2
 y = (core[1] + core[3]) // 2 - history_height // 2 - to_dbu(float(env["HISTORY_DROP"]))
 history_boxes = {bank: place(history[bank], x + bank * (history_width + gap), y, "south") for bank in (0, 1)}
-if max(box.yMax() for box in history_boxes.values()) > ramp_floor:
-    sys.exit("floorplan: the history macros reach into the channel under the ramp tables")
 
 # Sine tables, a column near the east edge with pins towards the DAC pins
 sine_master = sine[0].getMaster()
@@ -200,10 +217,9 @@ sine_width, sine_height = footprint(sine_master, facing(sine_master, "east"))
 sine_gap = to_dbu(float(env["SINE_GAP"]))
 x = core[2] - to_dbu(float(env["SINE_EAST_GAP"])) - sine_width
 sine_boxes = {}
+top = (north_floor + south_ceiling) // 2 + (4 * sine_height + 3 * sine_gap) // 2
 for channel_index in range(4):
-    y = ramp_floor - (channel_index + 1) * sine_height - channel_index * sine_gap
-    if y < core[1]:
-        sys.exit(f"floorplan: the sine column misses the core by {um(core[1] - y)} um")
+    y = top - (channel_index + 1) * sine_height - channel_index * sine_gap
     sine_boxes[channel_index] = place(sine[channel_index], x, y, "east")
 
 # Rows and keep-outs
@@ -215,14 +231,32 @@ tcl(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
 for cell, port in [env["TIE_LO"].split(), env["TIE_HI"].split()]:
     tcl(f"repair_tie_fanout [get_name [get_property [lindex [get_lib_cells */{cell}] 0] library]]/{cell}/{port}")
 
-# The channels between the ramp tables of a column open only at their inner
-# end, so they keep most of their area for the routes leaving the macro pins.
-density = float(env["CHANNEL_DENSITY"])
-for tables in columns.values():
-    for upper, lower in zip(tables, tables[1:]):
-        top, bottom = ramp_boxes[upper], ramp_boxes[lower]
-        blockage = odb.dbBlockage_create(block, bottom.xMin(), bottom.yMax(), bottom.xMax(), top.yMin())
-        blockage.setMaxDensity(density)
+# Engine regions
+# Each ramp engine and its table wrapper are held in front of their own
+# table's pins during global placement, so that no engine spreads along the
+# row to a neighbour's pin edge. Later stages move cells only locally.
+fill = float(env["ENGINE_REGION_FILL"])
+engine_cells = engines.members(block, ramp)
+regions = {}
+for index, members in engine_cells.items():
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members)
+    box = ramp_boxes[index]
+    depth = -(-int(area / max(fill, 0.1) / (box.xMax() - box.xMin())) // row_height) * row_height
+    if str(index) in rows["north"]:
+        edge = (box.yMin() - halo_dbu - core[1]) // row_height * row_height + core[1]
+        bounds = (box.xMin(), edge - depth, box.xMax(), edge)
+    else:
+        edge = -(-(box.yMax() + halo_dbu - core[1]) // row_height) * row_height + core[1]
+        bounds = (box.xMin(), edge, box.xMax(), edge + depth)
+    regions[index] = {"box_um": [um(value) for value in bounds], "cells": len(members),
+                      "area_um2": round(area / dbu**2)}
+    if fill > 0:
+        region = odb.dbRegion_create(block, f"ramp_engine_{index}")
+        odb.dbBox_create(region, *bounds)
+        group = odb.dbGroup_create(region, f"ramp_engine_{index}")
+        for inst in members:
+            group.addInst(inst)
+print("engine regions: " + json.dumps(regions))
 
 # Pins
 taps = {
@@ -231,10 +265,10 @@ taps = {
     "west": [die[3] // 2],
 }
 pins.place(block, die, core, {
-    "west": (core[1], ramp_floor),
+    "west": (south_ceiling, north_floor),
     "east": {index: (box.yMin() + box.yMax()) // 2 for index, box in sine_boxes.items()},
-    "north": (ramp_boxes[4].xMax(), ramp_boxes[1].xMin()),
-    "south": (core[0], core[2]),
+    "north": gaps["north"],
+    "south": gaps["south"],
 }, taps)
 
 # Record
@@ -255,7 +289,10 @@ summary = {
                                            um(inst.getBBox().xMax()), um(inst.getBBox().yMax())]}
                for inst in macros},
     "ramp_tables": {index: inst.getName() for index, inst in ramp.items()},
-    "ramp_columns": columns,
+    "ramp_rows": rows,
+    "ramp_gaps_um": {side: [um(value) for value in span] for side, span in gaps.items()},
+    "engine_regions": regions,
+    "engine_region_fill": fill,
     "scan_swapped": swapped,
 }
 json.dump(summary, open(f"{reports}/floorplan.json", "w"), indent=1)

@@ -54,7 +54,7 @@ def place(block, die, core, spans, taps):
         sys.exit(f"pins: west ports not grouped by channel: {sorted(set(ports['west']) - set(west))}")
     low, high = spans["west"]
     if min(west.values()) < low or max(west.values()) > high:
-        sys.exit("pins: the ADC pins do not fit below the west ramp column")
+        sys.exit("pins: the ADC pins do not fit between the ramp rows")
 
     # East: each DAC channel beside its sine table
     east = {}
@@ -64,14 +64,14 @@ def place(block, die, core, spans, taps):
     if sorted(east) != sorted(ports["east"]):
         sys.exit("pins: east ports are not the four DAC channels")
 
-    # North: the link between the ramp columns
+    # North: the link in the gap of the north row
     pitch = microns(4.8)
     names = sorted(ports["north"], key=lambda name: (not name.startswith("link_rx"), bit_order(name)))
     left, right = spans["north"]
     start = (left + right) // 2 - (len(names) - 1) * pitch // 2
     north = {name: start + index * pitch for index, name in enumerate(names)}
     if start < left or start + len(names) * pitch > right:
-        sys.exit("pins: the link pins do not fit between the ramp columns")
+        sys.exit("pins: the link pins do not fit in the north gap")
 
     # South: clock entry in the middle, test pins on either side
     before = [f"scan_in[{bit}]" for bit in range(9)] + ["scan_en", "test_mode", "link_rst_n", "link_clk"]
@@ -79,6 +79,8 @@ def place(block, die, core, spans, taps):
     if sorted(before + ["clk"] + after) != sorted(ports["south"]):
         sys.exit(f"pins: unexpected south ports {sorted(set(ports['south']) ^ set(before + ['clk'] + after))}")
     centre = (spans["south"][0] + spans["south"][1]) // 2
+    if centre - (len(before) + 2) * pitch < spans["south"][0] or centre + (len(after) + 3) * pitch > spans["south"][1]:
+        sys.exit("pins: the clock and test pins do not fit in the south gap")
     south = {"clk": centre}
     south.update({name: centre - (len(before) - index + 2) * pitch for index, name in enumerate(before)})
     south.update({name: centre + (index + 3) * pitch for index, name in enumerate(after)})

@@ -5,12 +5,15 @@ source $::env(FLOW_DIR)/common.tcl
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
-# The partial blockages over the ramp-table channels have spread the cells
-# there. They go before legalizing, which would treat them as hard.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] < 100} {
-        odb::dbBlockage_destroy $blockage
-    }
+# The engine regions have done their work once the engines stand in front of
+# their tables. Legalizing inside them would push out every clock and repair
+# buffer that later joins an engine's nets, so they go here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
 }
 
 # Buffers at the SRAM pins

@@ -36,8 +36,10 @@ LOGIC_AREA_UM2    := 1651000
 UTILIZATION       := 0.53
 ASPECT_RATIO      := 1.5
 CORE_MARGIN       := 15.12
-RAMP_CHANNEL      := 90
-RAMP_UNDER        := 40
+# Ramp tables by row, west to east, with a gap (-) for the pins of that edge
+RAMP_NORTH        := 4 - 0 1
+RAMP_SOUTH        := 5 - 2 3
+ENGINE_REGION_FILL := 0.5
 # The history row sits below the core's middle, and its two macros stand
 # apart, because the west-east traffic passes between the row and the lowest
 # ramp tables and the south-north traffic between the two macros. At 227 um
@@ -48,9 +50,8 @@ SINE_EAST_GAP     := 110
 SINE_GAP          := 12
 MACRO_HALO        := 10
 ROUTING_TILE      := 7.2
-CHANNEL_DENSITY   := 30
-FLOORPLAN_VARS    := LOGIC_AREA_UM2 UTILIZATION ASPECT_RATIO CORE_MARGIN RAMP_CHANNEL RAMP_UNDER \
-                     HISTORY_GAP HISTORY_DROP SINE_EAST_GAP SINE_GAP MACRO_HALO ROUTING_TILE CHANNEL_DENSITY DONT_USE TIE_HI TIE_LO
+FLOORPLAN_VARS    := LOGIC_AREA_UM2 UTILIZATION ASPECT_RATIO CORE_MARGIN RAMP_NORTH RAMP_SOUTH ENGINE_REGION_FILL \
+                     HISTORY_GAP HISTORY_DROP SINE_EAST_GAP SINE_GAP MACRO_HALO ROUTING_TILE DONT_USE TIE_HI TIE_LO
 
 # Power grid
 # With straps of 2.2 um the static drop at virus power was 2.7%, and 18 mV of
