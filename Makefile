@@ -52,7 +52,7 @@ place_settings   := $(KIT_VARS) $(PLACE_VARS)
 grt_inputs       := $(BUILD)/4_place.odb $(SDC) flow/grt.tcl flow/common.tcl
 grt_settings     := $(KIT_VARS) $(GRT_VARS)
 channels_inputs  := $(BUILD)/5_grt.odb $(REPORTS)/floorplan.json flow/channels.py
-channels_settings := RAMP_UNDER ROUTING_TILE
+channels_settings := MACRO_HALO ROUTING_TILE
 image_inputs     := $(BUILD)/4_place.odb flow/image.tcl
 image_settings   :=
 
@@ -290,6 +290,21 @@ $(BUILD)/6_1_grt.odb: $(BUILD)/groute.hash
 	STAGE_IN=$(BUILD)/5_2_cts_repair.odb STAGE_OUT=$@ \
 	    $(TIMED) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_1_grt.log
 	@test -s $@
+
+# Use of the ramp tables' pin edges and the row gaps on the global route
+.PHONY: mouths ramp-counts congestion
+mouths: $(REPORTS)/6_1_grt.mouths.json
+congestion: $(REPORTS)/6_1_grt.congestion.png
+ramp-counts: $(REPORTS)/ramp_counts.json
+
+$(REPORTS)/6_1_grt.mouths.json: $(BUILD)/6_1_grt.odb $(REPORTS)/floorplan.json flow/channels.py
+	CHANNELS_DB=$< CHANNELS_OUT=$@ $(OPENROAD_PY) flow/channels.py 2>&1 | tee $(LOGS)/6_1_grt_mouths.log
+
+$(REPORTS)/6_1_grt.congestion.png: $(BUILD)/6_1_grt.odb flow/congestion_map.py
+	CONGESTION_DB=$< CONGESTION_PNG=$@ $(OPENROAD_PY) flow/congestion_map.py
+
+$(REPORTS)/ramp_counts.json: $(BUILD)/2_floorplan.odb $(REPORTS)/floorplan.json flow/ramp_counts.py flow/engines.py
+	$(OPENROAD_PY) flow/ramp_counts.py 2>&1 | tee $(LOGS)/ramp_counts.log
 
 $(BUILD)/6_2_route.odb: $(BUILD)/droute.hash
 	STAGE_IN=$(BUILD)/6_1_grt.odb STAGE_OUT=$@ \

@@ -83,9 +83,17 @@ covers it, or says that none does.
        nets.
      - high
      - Inner channels 90 um, bottom channel 40 um. BIST data pins are driven
-       by one or two background nets.
+       by one or two background nets. The 90 um sized the channels for the
+       macro pins alone. The engines and macro clock groups did not fit
+       beside them, and the global route of the later RTL overflowed at the
+       east column (183, then 713). The tables now stand in a north and a
+       south row with their pins towards open core, and each engine is
+       placed in a region in front of its own table (specification, Sizes
+       and margins).
      - global route of the first floorplan, with overflow and Metal3 and
-       Metal5 use at the channel ends in its run record
+       Metal5 use at the channel ends in its run record. For the rows, the
+       global route of the floorplan trials, with the use in front of each
+       table and in each gap (``make mouths``)
    * - R8
      - A coefficient reload takes at least 128 words (about 310 cycles),
        longer than the 174-cycle gap between rounds, so some bunches ran

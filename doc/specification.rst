@@ -453,26 +453,75 @@ The first routed database of the frozen RTL measured 1.651 mm2 of cells
 the core is (1.651 + 1.042) / 0.53 = 5.08 mm2, which at 1.5:1 gives a core
 of 2760.5 x 1837.1 um and a die of 2790.2 x 1867.3 um.
 
-The channels beside the ramp tables set the macro spacing. Each 256x64
-macro has 346 signal pins on its bottom edge, and 157 to 220 nets leave
-each of the two channels between the macros of a column. Those channels
-open only at their inner end, so all of these nets must run along the
-channel on the horizontal layers Metal3 and Metal5 (0.42 um pitch).
+The ramp tables set the floorplan. Each 256x64 macro carries all of its
+346 signal pins on one long edge, and every net of a table and of its
+engine has to leave through that edge. The table below counts them on the
+floorplan database (``make ramp-counts``, which runs
+``flow/ramp_counts.py``). A pin tied to a constant needs no route, and the
+BIST data and mask pins are driven by one or two background nets, so they
+count as few nets. The engine includes its table wrapper. Its gates are
+found from the registers they feed, since flat synthesis keeps only the
+register names.
 
-===============================  =====  ==================  ===========
-channel                          width  tracks per layer    nets
-===============================  =====  ==================  ===========
-between macros of a column       90 um  214 (428 on both)   157 to 220
-below the lowest macro           40 um  95 (190 on both)    open along
-                                                            its length
-===============================  =====  ==================  ===========
+=====  ========  =======  ============  ====  =====  =====  =========  ==========  ==========
+table  data out  data in  address and   BIST  clock  cells  registers  area (um2)  nets to
+                          controls                                                 the rest
+=====  ========  =======  ============  ====  =====  =====  =========  ==========  ==========
+0      64        64       11            13    1      1833   311        32,902      200
+1      64        64       11            13    1      1815   294        31,826      190
+2      64        64       11            13    1      1818   294        31,895      165
+3      64        64       11            13    1      1834   294        31,823      158
+4      64        64       11            13    1      1792   294        31,640      160
+5      64        64       11            13    1      814    197        17,366      158
+=====  ========  =======  ============  ====  =====  =====  =========  ==========  ==========
 
-A 40 um inner channel would offer only 190 tracks on both layers, short of
-the 220 nets. The channel under the lowest macro is open along its whole
-784 um, so its nets can leave on the vertical layers anywhere and 40 um is
-enough. The BIST data pins of each ramp macro are driven by one or two
-background nets rather than a 64-bit bus, which keeps the count at the low
-end.
+So 153 nets leave each table's pin edge, and an engine of about 32,000
+um2 with 160 to 200 nets of its own wants to sit in front of it. The
+arrangements compare as follows, with track counts after the global
+router's layer adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5
+0.15).
+
+=====================================  ===============================  =========================
+arrangement                            tracks out of the pin side       cell area beside the pins
+=====================================  ===============================  =========================
+two columns of three, 90 um channels   289 (Metal3 107, Metal5 182)     16,500 um2 at a 30% cap
+two columns of three, 200 um channels  642 (Metal3 238, Metal5 404)     42,400 um2 at a 30% cap
+two rows along the north edge          as a 90 um channel, opening      as a 90 um channel
+                                       only into a 400 um gap
+a north and a south row (chosen)       1,961 (Metal2 572, Metal4 1389)  open core
+=====================================  ===============================  =========================
+
+In release 1.0 the tables stood in two columns of three in the north
+corners, with 90 um channels between them that opened only at their inner
+end. Such a channel is left only on the horizontal layers through that
+end, and the 289 tracks there must carry the table's 153 nets, the macro
+clock group and the nets of any engine logic inside. The engine does not
+fit in the channel, so engines 2 and 3 spread across ramp table 3, and
+their entry bits crossed a macro that blocks Metal1 to Metal4. The global
+route overflowed there (183 and 713 in the closure trials). Wider
+channels would cost about 220 um of core height per column and still open
+at one end. Two rows along the north edge would leave the outer row a
+channel that opens only into the gap beside the link pins.
+
+The tables therefore stand in two rows along the north and south edges,
+pins towards the core. The north row holds tables 4, 0 and 1 from west to
+east, and the south row tables 5, 2 and 3, turned by 180 degrees. Table 4
+(the LO frequency) sits in the north-west corner above the LO, tables 0 to
+3 lie in the eastern two thirds near their DDS channels, and table 5 (the
+loop schedule) in the south-west corner. Each row leaves one gap of 405 um
+at x = 799 to 1205 um, which holds the link pins in the north and the
+clock, reset and test pins in the south. Nothing routes behind a table,
+since its back faces the die edge.
+
+Each engine and its wrapper are placed in a region in front of their own
+table: 784 um wide, deep enough to hold the cells at half density (about
+83 um, 45 um for the smaller engine 5), starting past the 10 um halo. The
+regions hold during a wire-length-driven global placement, after which
+the engines are fixed and the rest of the block is placed timing-driven
+around them. Without regions the timing-driven placer drew every engine
+several hundred microns into the core, engine 4 to x = 1,509 um against a
+table that ends at 799 um, and engines 0, 2 and 3 around the history
+macros (runs/floorplan_trials.rst).
 
 Floorplan
 =========
@@ -483,35 +532,34 @@ pins and clocks on the south. The sketch is not to scale.
 
 ::
 
-                              north: link pins
-       +--------------------------------------------------------------+
-       | ramp 4                                            ramp 1     |
-       | ramp 5            link and configuration          ramp 2     |
-       | ramp 0                                            ramp 3     |
-       |                                                              |
-   ADC | LO, mixers,      +------------+------------+       sine 0    | DAC
-  pins | integrators      | history 0  | history 1  |       sine 1    | pins
-       |                  +------------+------------+       sine 2    |
-       |   vector CORDIC,     FIR lanes, gain logic         sine 3    |
-       |   decimator                                     DDS stages   |
-       |                                                              |
-       +--------------------------------------------------------------+
-                    south: clocks, resets, test pins
+                   north: link pins in the gap
+       +------------+ +---------+ +-------------+--------------+
+       |  ramp 4    | |  link,  | |   ramp 0    |    ramp 1    |
+       |  engine 4  | | config  | |   engine 0  |    engine 1  |
+       |                                                       |
+   ADC | LO, mixers,      +------------+------------+  sine 0  | DAC
+  pins | integrators      | history 0  | history 1  |  sine 1  | pins
+       |                  +------------+------------+  sine 2  |
+       |   vector CORDIC,     FIR lanes, gain logic    sine 3  |
+       |   decimator                                DDS stages |
+       |  engine 5  |             |   engine 2  |    engine 3  |
+       |  ramp 5    | clock root  |   ramp 2    |    ramp 3    |
+       +------------+ +---------+ +-------------+--------------+
+                  south: clocks, resets, test pins in the gap
 
-- The six ramp tables stand in two columns of three at the north-west and
-  north-east corners, pins facing down. The west column holds tables 4, 5
-  and 0, the east column tables 1 to 3. The gap between the columns
-  carries the link pins and the link and configuration logic.
+- The six ramp tables stand in a north and a south row, pins towards the
+  core, each with its engine in front of it. The gap in each row carries
+  the pins of that edge.
 - The LO, mixers and integrators sit along the west edge beside the ADC
-  pins, with the vector CORDIC and decimator east of them.
+  pins, between the rows, with the vector CORDIC and decimator east of
+  them.
 - The two history macros sit side by side in the middle of the core, pins
   facing down, with the FIR lanes and gain logic below them. The row sits
-  125 um below the core's middle and its macros stand 140 um apart, because
-  the west-east traffic passes between the row and the lowest ramp tables
-  and the south-north traffic between the two macros. At the first
-  spacing, 227 um and 60 um, both strips overflowed in global routing.
-- The four sine macros stand in a column near the east edge, each with its
-  DDS output stage between it and that channel's DAC pins.
+  125 um below the core's middle and its macros stand 140 um apart, the
+  spacing that cleared the overflow of the first global route.
+- The four sine macros stand in a column near the east edge, centred
+  between the rows, each with its DDS output stage between it and that
+  channel's DAC pins.
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4.
 

@@ -188,3 +188,39 @@ proc split_clock_fanout {limit ports} {
     }
     puts "clock fanout: $split buffers"
 }
+
+# Worst setup and hold slack at each macro's inputs and on its read paths
+proc report_macros {stage} {
+    set_mode func
+    set file [open $::env(REPORTS)/$stage.macros.txt w]
+    puts $file [format "%-48s %9s %9s %9s %9s" macro "in setup" "in hold" "read setup" "read hold"]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set found [dict create in_max {} in_min {} out_max {} out_min {}]
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            set port [get_property $pin lib_pin_name]
+            if {[string match *CLK $port] || [string match *DLY $port]} continue
+            set kind [expr {[get_property $pin direction] eq "output" ? "out" : "in"}]
+            foreach side {max min} {
+                set slack [get_property $pin slack_$side]
+                if {$slack ne "" && $slack < 1e29} {
+                    dict lappend found ${kind}_$side $slack
+                }
+            }
+        }
+        set values {}
+        foreach key {in_max in_min out_max out_min} {
+            set list [dict get $found $key]
+            if {[llength $list]} {
+                lappend values [format %9.3f [tcl::mathfunc::min {*}$list]]
+            } else {
+                lappend values [format %9s -]
+            }
+        }
+        set line [format "%-48s %s" [string map {\\ {}} $name] [join $values " "]]
+        puts $file $line
+        puts "$stage: $line"
+    }
+    close $file
+}

@@ -58,6 +58,7 @@ if {$overflow == 0} {
 }
 report_slack 6_1_grt
 report_clocks 6_1_grt
+report_macros 6_1_grt
 
 # Antennas are repaired after the detailed route, where each round reroutes
 # only the nets that get a diode.

@@ -3,17 +3,32 @@ read_db $::env(RESULTS)/3_pdn.odb
 source $::env(FLOW_DIR)/common.tcl
 
 # Global placement
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
-
-# The engine regions have done their work once the engines stand in front of
-# their tables. Legalizing inside them would push out every clock and repair
-# buffer that later joins an engine's nets, so they go here.
+# The engines are placed first, wire-length driven, inside their regions,
+# then held there while the rest is placed timing-driven. With the regions
+# in place the resizer inside timing-driven placement stops on a net that
+# reaches into them (RSZ-2008, wire step options empty), and without them
+# the timing-driven placer draws every engine hundreds of microns away from
+# its table.
 set block [ord::get_db_block]
+set engines {}
 foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
+    lappend engines {*}[$group getInsts]
 }
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
+if {[llength $engines]} {
+    global_placement -density $::env(PLACE_DENSITY)
+    foreach inst $engines {
+        $inst setPlacementStatus FIRM
+    }
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
+foreach inst $engines {
+    $inst setPlacementStatus PLACED
 }
 
 # Buffers at the SRAM pins
