@@ -114,7 +114,7 @@ clean-flow:
 CI       := build/ci
 CI_JOBS  ?= 3
 CI_CORES ?= $(shell nproc)
-CI_STEPS := signoff model flow early floorplan floorplan_fault
+CI_STEPS := signoff model flow early floorplan floorplan_fault engine_fault table_fault
 
 .PHONY: ci
 ci:
@@ -165,6 +165,24 @@ $(CI)/floorplan_fault.pass: $(CI)/flow.pass
 	$(OPENROAD_PY) tests/faults/moved_pin.py $(BUILD)/4_1_scan.odb $(CI)/moved_pin.def > $(CI)/floorplan_fault.log 2>&1
 	! $(OPENROAD_PY) scripts/check_floorplan.py $(CI)/moved_pin.def >> $(CI)/floorplan_fault.log 2>&1
 	grep -qE '^FAIL  pin sides +1 of [0-9]+ pins off their side: adc_beam\[0\] north' $(CI)/floorplan_fault.log
+	@touch $@
+
+# A register of ramp engine 2 moved into the north half of the core must fail
+# the engine rule on that register alone
+$(CI)/engine_fault.pass: $(CI)/flow.pass
+	$(OPENROAD_PY) tests/faults/moved_engine_register.py $(BUILD)/4_1_scan.odb $(CI)/moved_engine_register.def > $(CI)/engine_fault.log 2>&1
+	! $(OPENROAD_PY) scripts/check_floorplan.py $(CI)/moved_engine_register.def >> $(CI)/engine_fault.log 2>&1
+	grep -qE '^FAIL  engines +1 of [0-9]+ ramp engine registers away from their tables \(.*\): g_ramp\[2\]\.u_ramp\.count\[0\][^ ]* at [0-9.]+, [0-9.]+ um, [0-9.]+ um from the pin edge of ramp table 2, at most [0-9.]+$$' $(CI)/engine_fault.log
+	grep -qx '[0-9]* passed, 1 failed' $(CI)/engine_fault.log
+	@touch $@
+
+# Ramp table 3 lifted off the south core edge, with the cells in front of it,
+# must fail the row rule on that table alone
+$(CI)/table_fault.pass: $(CI)/flow.pass
+	$(OPENROAD_PY) tests/faults/lifted_table.py $(BUILD)/4_1_scan.odb $(CI)/lifted_table.def > $(CI)/table_fault.log 2>&1
+	! $(OPENROAD_PY) scripts/check_floorplan.py $(CI)/lifted_table.def >> $(CI)/table_fault.log 2>&1
+	grep -qE '^FAIL  ramp rows +ramp table 3 stands [0-9.]+ um off the south core edge$$' $(CI)/table_fault.log
+	grep -qx '[0-9]* passed, 1 failed' $(CI)/table_fault.log
 	@touch $@
 
 # ---------------------------------------------------------------------------

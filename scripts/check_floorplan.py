@@ -6,16 +6,22 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow"))
+import engines  # noqa: E402
+
 SETTINGS = "flow/settings.mk"
 DEFAULT_DATABASE = "build/kenitra_bpc/4_1_scan.odb"
 
 # Targets of the specification
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 2.0
-RAMP_CHANNEL_UM = 90.0
-RAMP_UNDER_UM = 40.0
-GRID_ROUNDING_UM = 0.42
 PIN_CHANNEL_UM = 40.0
+EDGE_PIN_PITCH_UM = 4.8
+ENGINE_SPAN_UM = 20.0
+# The engine regions are dropped after global placement, and buffering,
+# legalization and timing repair then move an engine's cells a little further
+# from its table. This allowance goes on top of the region's depth.
+LEGALIZATION_UM = 40.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CORE_CHAINS = 8
 LINK_CHAINS = 1
@@ -24,8 +30,9 @@ RAMP_MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 HISTORY_MACRO = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SINE_MACRO = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
-# Ramp tables and history face down to the logic below them
-PLANNED_PIN_SIDE = {RAMP_MACRO: "south", HISTORY_MACRO: "south"}
+# History faces down to the logic below it, the ramp tables face the core from their rows
+PLANNED_PIN_SIDE = {HISTORY_MACRO: "south"}
+ROW_PIN_SIDE = {"north": "south", "south": "north"}
 
 SOUTH_PORTS = {"clk", "rst_n", "link_clk", "link_rst_n", "tck", "trst_n", "tms", "tdi", "tdo",
                "test_mode", "scan_en"}
@@ -139,14 +146,23 @@ def pin_side(inst):
     return min(distances, key=distances.get)
 
 
+def ramp_rows(settings):
+    return {side: settings.get(f"RAMP_{side.upper()}", "").split() for side in ROW_PIN_SIDE}
+
+
 def check_settings(settings):
     failures = []
     if abs(float(settings.get("UTILIZATION", "0")) * 100 - UTILIZATION_PCT) > 1e-6:
         failures.append(f"UTILIZATION {settings.get('UTILIZATION')}")
-    if float(settings.get("RAMP_CHANNEL", "0")) < RAMP_CHANNEL_UM:
-        failures.append(f"RAMP_CHANNEL {settings.get('RAMP_CHANNEL')}")
-    if float(settings.get("RAMP_UNDER", "0")) < RAMP_UNDER_UM:
-        failures.append(f"RAMP_UNDER {settings.get('RAMP_UNDER')}")
+    rows = ramp_rows(settings)
+    for side, slots in rows.items():
+        if len(slots) != 4 or slots.count("-") != 1:
+            failures.append(f"RAMP_{side.upper()} '{' '.join(slots)}' is not three tables and a gap")
+    tables = sorted(slot for slots in rows.values() for slot in slots if slot != "-")
+    if tables != [str(index) for index in range(6)]:
+        failures.append(f"ramp rows name tables {' '.join(tables)}, planned 0 to 5 once each")
+    if not 0 < float(settings.get("ENGINE_REGION_FILL", "0")) <= 1:
+        failures.append(f"ENGINE_REGION_FILL {settings.get('ENGINE_REGION_FILL')}")
     if float(settings.get("MACRO_HALO", "0")) <= 0:
         failures.append(f"MACRO_HALO {settings.get('MACRO_HALO')}")
     layers = re.match(r"(\w+)-(\w+)$", settings.get("ROUTE_LAYERS", ""))
@@ -154,8 +170,9 @@ def check_settings(settings):
         failures.append(f"ROUTE_LAYERS {settings.get('ROUTE_LAYERS')}")
     report("settings", not failures,
            "; ".join(failures) if failures else
-           f"utilization {settings['UTILIZATION']}, ramp channels {settings['RAMP_CHANNEL']} and "
-           f"{settings['RAMP_UNDER']} um, halo {settings['MACRO_HALO']} um, signals on {settings['ROUTE_LAYERS']}")
+           f"utilization {settings['UTILIZATION']}, ramp rows {settings['RAMP_NORTH']} north and "
+           f"{settings['RAMP_SOUTH']} south, engine regions filled to {settings['ENGINE_REGION_FILL']}, "
+           f"halo {settings['MACRO_HALO']} um, signals on {settings['ROUTE_LAYERS']}")
 
 
 def check_utilization(block, macros, cells, scale):
@@ -188,40 +205,117 @@ def check_keepouts(macros, cells, settings, scale):
            + (": " + ", ".join(intruders[:5]) if intruders else ""))
 
 
-def check_channels(macros, scale):
-    ramps = sorted((inst for inst in macros if inst.getMaster().getName() == RAMP_MACRO),
-                   key=lambda inst: inst.getBBox().yMin())
-    columns = []
-    for inst in ramps:
-        box = inst.getBBox()
-        for column in columns:
-            other = column[0].getBBox()
-            if box.xMin() < other.xMax() and other.xMin() < box.xMax():
-                column.append(inst)
-                break
-        else:
-            columns.append([inst])
+def ramp_tables(macros):
+    return {engines.engine_of(inst): inst for inst in macros if inst.getMaster().getName() == RAMP_MACRO}
+
+
+def label(name):
+    return name.replace("\\", "")
+
+
+def check_rows(block, tables, settings, scale):
+    core = block.getCoreArea()
+    tile = float(settings["ROUTING_TILE"]) * scale
     failures = []
+    offsets = []
     gaps = []
-    for column in columns:
-        for lower, upper in zip(column, column[1:]):
-            gap = (upper.getBBox().yMin() - lower.getBBox().yMax()) / scale
-            gaps.append(gap)
-            if gap < RAMP_CHANNEL_UM - GRID_ROUNDING_UM:
-                failures.append(f"{lower.getName()} to {upper.getName()} {gap:.2f} um")
-        lowest = column[0].getBBox()
-        for other in macros:
-            box = other.getBBox()
-            if box.yMax() <= lowest.yMin() and box.xMin() < lowest.xMax() and lowest.xMin() < box.xMax():
-                under = (lowest.yMin() - box.yMax()) / scale
-                if under < RAMP_UNDER_UM - GRID_ROUNDING_UM:
-                    failures.append(f"{other.getName()} {under:.2f} um under {column[0].getName()}")
-    if len(ramps) != 6 or len(columns) != 2:
-        failures.append(f"{len(ramps)} ramp tables in {len(columns)} columns, planned 6 in 2")
-    report("channels", not failures,
+    for side, slots in ramp_rows(settings).items():
+        x = core.xMin()
+        gap = None
+        for slot in slots:
+            if slot == "-":
+                gap = [x, None]
+                continue
+            table = tables.get(int(slot))
+            if table is None:
+                failures.append(f"no ramp table {slot}")
+                continue
+            box = table.getBBox()
+            if gap and gap[1] is None:
+                gap[1] = box.xMin()
+            offset = core.yMax() - box.yMax() if side == "north" else box.yMin() - core.yMin()
+            offsets.append(offset)
+            if not 0 <= offset <= tile:
+                failures.append(f"ramp table {slot} stands {offset / scale:.2f} um off the {side} core edge")
+            facing = pin_side(table)
+            if facing != ROW_PIN_SIDE[side]:
+                failures.append(f"ramp table {slot} has its pins {facing}, away from the core")
+            if box.xMin() < x:
+                failures.append(f"ramp table {slot} overlaps its western neighbour in the {side} row "
+                                f"or is out of order")
+            x = box.xMax()
+        if gap is None:
+            continue
+        if gap[1] is None:
+            gap[1] = core.xMax()
+        pins = [box for bterm in block.getBTerms() if bterm.getSigType() == "SIGNAL"
+                and expected_side(bterm.getName()) == side for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        width = (gap[1] - gap[0]) / scale
+        needed = len(pins) * EDGE_PIN_PITCH_UM
+        gaps.append(f"{side} {width:.1f} um for {len(pins)} pins")
+        if width < needed:
+            failures.append(f"the {side} gap is {width:.1f} um, {len(pins)} pins need {needed:.1f}")
+        outside = [box for box in pins if box.xMin() < gap[0] or box.xMax() > gap[1]]
+        if outside:
+            failures.append(f"{len(outside)} of {len(pins)} {side} pins lie outside the {side} gap")
+    report("ramp rows", not failures,
            "; ".join(failures) if failures else
-           f"ramp columns' inner channels {min(gaps):.2f} um at least (target {RAMP_CHANNEL_UM:.0f}), "
-           f"{RAMP_UNDER_UM:.0f} um free under each column")
+           f"{len(offsets)} tables within {max(offsets) / scale:.2f} um of their core edge, pins to the core, "
+           f"gaps {' and '.join(gaps)}")
+
+
+def check_engines(block, tables, settings, scale):
+    fill = float(settings["ENGINE_REGION_FILL"])
+    halo = float(settings["MACRO_HALO"]) * scale
+    span = ENGINE_SPAN_UM * scale
+    row_height = block.getRows()[0].getSite().getHeight()
+    north = ramp_rows(settings)["north"]
+    members = engines.members(block, tables)
+    others = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    away = []
+    counts = []
+    total = 0
+    for index, table in sorted(tables.items()):
+        box = table.getBBox()
+        width = box.xMax() - box.xMin()
+        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members[index])
+        # Region depth as the floorplan sizes it
+        depth = -(-int(area / max(fill, 0.1) / width) // row_height) * row_height
+        reach = halo + depth + LEGALIZATION_UM * scale
+        edge = box.yMin() if str(index) in north else box.yMax()
+        registers = [inst for inst in members[index] if engines.SEQUENTIAL.match(inst.getMaster().getName())]
+        misplaced = 0
+        for register in registers:
+            cell = register.getBBox()
+            x = (cell.xMin() + cell.xMax()) // 2
+            y = (cell.yMin() + cell.yMax()) // 2
+            distance = edge - y if str(index) in north else y - edge
+            problem = None
+            if distance < 0:
+                problem = f"behind ramp table {index}"
+            elif distance > reach:
+                problem = (f"{distance / scale:.1f} um from the pin edge of ramp table {index}, "
+                           f"at most {reach / scale:.1f}")
+            elif cell.xMin() < box.xMin() - span or cell.xMax() > box.xMax() + span:
+                problem = f"beside ramp table {index}, more than {ENGINE_SPAN_UM:.0f} um past its ends"
+            else:
+                near_x = min(max(x, box.xMin()), box.xMax())
+                left, right = min(x, near_x), max(x, near_x)
+                bottom, top = min(y, edge), max(y, edge)
+                for other in others:
+                    blocking = other.getBBox()
+                    if other.getName() != table.getName() and blocking.xMin() < right and left < blocking.xMax() \
+                            and blocking.yMin() < top and bottom < blocking.yMax():
+                        problem = f"behind {label(other.getName())} from ramp table {index}"
+                        break
+            if problem:
+                misplaced += 1
+                away.append(f"{label(register.getName())} at {x / scale:.1f}, {y / scale:.1f} um, {problem}")
+        counts.append(f"{index}: {len(registers) - misplaced} of {len(registers)}")
+        total += len(registers)
+    report("engines", bool(counts) and not away,
+           f"{len(away)} of {total} ramp engine registers away from their tables "
+           f"(in place by engine {', '.join(counts)})" + (": " + "; ".join(away[:5]) if away else ""))
 
 
 def check_pin_sides(block, scale):
@@ -494,7 +588,9 @@ def main():
         check_macros(block, macros, scale)
         check_supplies(block, settings, scale)
         check_keepouts(macros, cells, settings, scale)
-        check_channels(macros, scale)
+        tables = ramp_tables(macros)
+        check_rows(block, tables, settings, scale)
+        check_engines(block, tables, settings, scale)
         check_pin_sides(block, scale)
         check_orientation(block, macros, scale)
         check_layers(block)

@@ -128,7 +128,7 @@ off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants in sign-off, the model's self-test, the flow through placement and scan stitching, `signoff run --early` on the placed database, and the floorplan and scan check with its fault case |
+| `make ci` | the test command: bench, coverage and mutants in sign-off, the model's self-test, the flow through placement and scan stitching, `signoff run --early` on the placed database, and the floorplan and scan check with its three fault cases (an ADC pin on the wrong edge, a ramp engine register away from its table, a ramp table off its core edge) |
 | `make synth`, `floorplan`, `pdn`, `place`, `grt` | the flow to global route, a database per stage in `build/kenitra_bpc/` |
 | `make scan cts route final eco` | scan stitching, clock tree and repair, detailed route, final files, and the scripted ECO stages (clock tree, then timing) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, each read back by the tool that consumes it |
