@@ -267,8 +267,14 @@ covers it, or says that none does.
        ``rst_n`` is low starts nothing, because the synchronizer leaves
        reset with the run bit seen as set. The interface specification,
        section Memory BIST, now says so.
-     - ``+test=mbist``, now with a whole run started by the first DR scan
-       after a core reset (done, no fail bit, tables usable after it)
+     - ``+test=mbist``, with a whole run started by the first DR scan after
+       a core reset (done, no fail bit, tables usable after it) and a rise
+       of the run bit while ``rst_n`` is low, after which MBIST_STATUS must
+       read 0 for 2,000 cycles past the release and the tables stay usable.
+       A copy of the RTL whose MBIST input synchronizer leaves reset with
+       the run bit at 0 (``tests/faults/mbist_run_reset.patch``) fails the
+       new check, and the check of a core reset in mid-March fails on it
+       first.
    * - C8
      - A BIST run while the link reads a table. A read of ramp table 2
        decoded just before the hold rises finds ``clk_ramp`` shut, waits
@@ -282,9 +288,21 @@ covers it, or says that none does.
        interface specification, section Table access against the units,
        now gives this outcome and tells the host not to load tables while
        it starts BIST.
-     - not covered. The window is a few core cycles wide, and the bench
-       reaches it only through the TAP and the link, both asynchronous to
-       ``clk``.
+     - ``+test=mbist``, for reads of ramp table 2, of the phase history and
+       of a stopped sine table. With the core clock stopped, each read and a
+       register read behind it are offered from 16 core cycles before to 4
+       cycles after the TAP update that sets the run bit, and the clock
+       then runs on. Every point must be answered at once with the old
+       entry, refused at once with ``BUSY``, or answered after the whole run
+       with ``OK`` and the March's data, in that order along the sweep, with
+       the register read behind it. At least one point must wait for the
+       run (7, 5 and 6 do). Copies of the RTL in which a sine-table access
+       or a history read goes ahead under the hold fail it, and no other run.
+       Writes are not covered. Swept the same way, a write to ramp table 2
+       that the engine makes in the last cycle before the hold rises is
+       answered ``OK`` after the run but lost to the March, against the
+       interface specification, so that sweep runs only with
+       ``+bist_start_writes`` and this case remains open.
    * - C9
      - A core reset, or a link reset through its synchronizer, asserted
        about 0.5 ns after the edge at which ramp table 2 takes a link write.

@@ -54,6 +54,21 @@ files = ["tb/bpc_link_host.sv", "tb/bpc_tap_host.sv", "tb/bpc_adc_source.sv", "t
 inc = ["tb"]
 plusargs = ["+test=idle", "+test=write_idle"]
 
+# Faults in copies of the RTL that the mbist run must catch: table accesses
+# that go ahead under the BIST hold, and a run bit seen as risen when a core
+# reset ends
+[[fault]]
+patch = "tests/faults/sine_link_hold.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/history_read_hold.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/mbist_run_reset.patch"
+fails = "bench:run/test=mbist"
+
 # Ramp tables, phase history and quarter-wave sine
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -243,7 +243,7 @@ module kenitra_bpc_tb;
       "virus":      limit_us = 3000;
       "idle":       limit_us = 2000;
       "loop_delay": limit_us = 4000;
-      "mbist":      limit_us = 3000;
+      "mbist":      limit_us = 4000;
       default:      limit_us = 3000;
     endcase
     #(limit_us * 1000.0);
