@@ -90,7 +90,7 @@
       "+test=loop_delay",
       "+test=link",
       "+test=resets",
-      "+test=mbist",
+      "+test=mbist +bist_start_writes",
       "+test=ramps",
       "+test=detector",
       "+test=filter",

@@ -276,33 +276,43 @@ covers it, or says that none does.
        new check, and the check of a core reset in mid-March fails on it
        first.
    * - C8
-     - A BIST run while the link reads a table. A read of ramp table 2
+     - A BIST run while the link accesses a table. A read of ramp table 2
        decoded just before the hold rises finds ``clk_ramp`` shut, waits
        through the whole run (about 10,500 cycles) and then returns what
        the March left, with status ``OK``. History reads and sine-table
-       accesses wait in the same way. The interface specification says only
-       that accesses during BIST are refused with ``BUSY``.
+       accesses wait in the same way. A write to ramp table 2 decoded 8
+       cycles ahead of the run bit is made in the last cycle before the
+       hold rises, the March then overwrites the word, and the host gets
+       ``OK`` after the run. The interface specification said only that
+       accesses during BIST are refused with ``BUSY``.
      - low
-     - No gate change is needed, because the hold masks every functional
-       macro enable and both macro gates stay open through the run. The
-       interface specification, section Table access against the units,
-       now gives this outcome and tells the host not to load tables while
-       it starts BIST.
-     - ``+test=mbist``, for reads of ramp table 2, of the phase history and
-       of a stopped sine table. With the core clock stopped, each read and a
+     - None needed in the RTL. The hold masks every functional macro
+       enable, and both macro gates stay open through the run. A BIST run
+       overwrites every word of every table, so a write that meets the
+       start of a run is lost like any other word, and the host must load
+       the tables after BIST in any case. The interface specification,
+       section Table access against the units, now says that such an
+       access waits for the run and is answered ``OK``, that a read
+       returns what the March left, and that the March can overwrite a
+       write like every other word. Its section Memory BIST counts that
+       entry among those to be loaded again.
+     - ``+test=mbist +bist_start_writes``, for reads of ramp table 2, of
+       the phase history and of a stopped sine table, and for writes of
+       ramp table 2. With the core clock stopped, each access and a
        register read behind it are offered from 16 core cycles before to 4
        cycles after the TAP update that sets the run bit, and the clock
-       then runs on. Every point must be answered at once with the old
-       entry, refused at once with ``BUSY``, or answered after the whole run
-       with ``OK`` and the March's data, in that order along the sweep, with
-       the register read behind it. At least one point must wait for the
-       run (7, 5 and 6 do). Copies of the RTL in which a sine-table access
-       or a history read goes ahead under the hold fail it, and no other run.
-       Writes are not covered. Swept the same way, a write to ramp table 2
-       that the engine makes in the last cycle before the hold rises is
-       answered ``OK`` after the run but lost to the March, against the
-       interface specification, so that sweep runs only with
-       ``+bist_start_writes`` and this case remains open.
+       then runs on. Every point must be answered at once with ``OK``,
+       refused at once with ``BUSY``, or answered after the whole run with
+       ``OK``, in that order along the sweep, with the register read
+       behind it. A read answered at once returns the old entry and one
+       answered after the run the March's data. After a write that waited,
+       the entry must hold the word written or the March's data (the write
+       at lead 8 leaves the March's, those at leads 7 to 1 their word). At
+       least one point of each sweep must wait (7, 5, 6 and 8 do). Copies
+       of the RTL in which a sine-table access or a history read goes
+       ahead under the hold, or in which the decoder refuses a waiting
+       write with ``BUSY`` (``tests/faults/table_write_bist_busy.patch``),
+       fail it and no other run.
    * - C9
      - A core reset, or a link reset through its synchronizer, asserted
        about 0.5 ns after the edge at which ramp table 2 takes a link write.

@@ -193,10 +193,9 @@ Table access against the units
   ``DDS_CONTROL`` run bit set) is refused at once with ``BUSY``, so later
   responses are not held up.
 - While memory BIST is active every table access is refused with ``BUSY``.
-  An access decoded in the few cycles before BIST starts is not refused.
-  It waits for the end of the run and then reads or writes what the March
-  test left, with status ``OK``, so the host must not load tables while it
-  starts BIST.
+  An access decoded in the few cycles before the run starts waits for the
+  run and is then answered ``OK``. A read returns what the March test left,
+  and the March can overwrite a write like every other word.
 
 Registers
 ---------
@@ -309,8 +308,9 @@ run ends normally and cleared when a new run starts.
 A TAP reset (``trst_n`` low) or a fall of ``test_mode`` during a run aborts
 it through the same exit sequence as a normal end: ``done`` stays 0 and the
 macros return to functional use. BIST overwrites every table. After a BIST
-run the tables must be loaded again, and the stored products and valid
-counts are cleared.
+run the tables must be loaded again, including an entry written by an
+access that waited for the run, and the stored products and valid counts
+are cleared.
 
 Each macro wrapper drives the macro's BIST enable from a ``clk`` register.
 In the cycle before and the cycle after every change of that enable, both

@@ -55,19 +55,23 @@ inc = ["tb"]
 plusargs = ["+test=idle", "+test=write_idle"]
 
 # Faults in copies of the RTL that the mbist run must catch: table accesses
-# that go ahead under the BIST hold, and a run bit seen as risen when a core
-# reset ends
+# that go ahead under the BIST hold, a run bit seen as risen when a core reset
+# ends, and a write refused when BIST starts while it waits
 [[fault]]
 patch = "tests/faults/sine_link_hold.patch"
-fails = "bench:run/test=mbist"
+fails = "bench:run/test=mbist,bist_start_writes"
 
 [[fault]]
 patch = "tests/faults/history_read_hold.patch"
-fails = "bench:run/test=mbist"
+fails = "bench:run/test=mbist,bist_start_writes"
 
 [[fault]]
 patch = "tests/faults/mbist_run_reset.patch"
-fails = "bench:run/test=mbist"
+fails = "bench:run/test=mbist,bist_start_writes"
+
+[[fault]]
+patch = "tests/faults/table_write_bist_busy.patch"
+fails = "bench:run/test=mbist,bist_start_writes"
 
 # Ramp tables, phase history and quarter-wave sine
 [[macro]]
