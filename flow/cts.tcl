@@ -28,11 +28,13 @@ clock_tree_synthesis -clk_nets [join $nets] \
 # Balance of the free and gated trees
 # The builder times each listed net on its own, so a gated tree and the free
 # tree beside it come out with different depths. Buffers at the root go in
-# front of the early trees: one first, to measure a buffer's delay, then as
-# many as each tree's lag behind the latest rounds to.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
+# front of the early trees, one per round to every tree that lags the latest
+# tree's first reading by more than most of a buffer's delay, since that
+# delay depends on the wire from the root to each tree. The target stays at
+# that first reading: taken afresh each round, it crept up by 0.8 ns in 24
+# rounds as trees overshot it in turn. Counts taken from one buffer's delay had let
+# the filter's trees overshoot each other (spread of tree means 0.34, then
+# 0.64 and 1.19 ns), and every other tree was then padded to meet them.
 # Register clock pins below an instance of the structure, by their timing names
 proc registers_below {inst} {
     set found {}
@@ -102,31 +104,25 @@ foreach name $roots {
     set location [[[$root getFirstOutput] getInst] getLocation]
     set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
 
-    set early [lindex [lsort -real -stride 2 -index 1 $means] 0]
-    delay_tree [$block findInst $early] $location
-    estimate_parasitics -placement
-    set after [tree_means $tops]
-    set step [expr {[dict get $after $early] - [dict get $means $early]}]
-    set means $after
-    if {$step < 1e-11} continue
-
-    for {set round 1} {$round <= 3} {incr round} {
-        set latest [tcl::mathfunc::max {*}[dict values $means]]
-        set added 0
-        dict for {top mean} $means {
-            set count [expr {round(($latest - $mean) / $step)}]
-            for {set buffer 0} {$buffer < $count} {incr buffer} {
-                delay_tree [$block findInst $top] $location
-                incr added
-            }
+    set step 0.1e-9
+    set added 0
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    for {set round 1} {$round <= 24} {incr round} {
+        set lagging [dict filter $means script {top mean} {expr {$latest - $mean > 0.6 * $step}}]
+        if {![dict size $lagging]} break
+        dict for {top mean} $lagging {
+            delay_tree [$block findInst $top] $location
+            incr added
         }
         estimate_parasitics -placement
-        set means [tree_means $tops]
-        set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-        puts [format "clock balance: %s round %d, %d buffers of %.3f ns, spread of tree means %.3f ns" \
-                  $name $round $added [expr {$step * 1e9}] [expr {$spread * 1e9}]]
-        if {!$added} break
+        set after [tree_means $tops]
+        set steps [lsort -real [lmap top [dict keys $lagging] {expr {[dict get $after $top] - [dict get $means $top]}}]]
+        set step [tcl::mathfunc::max 0.02e-9 [lindex $steps [expr {[llength $steps] / 2}]]]
+        set means $after
     }
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+    puts [format "clock balance: %s, %d buffers in %d rounds, spread of tree means %.3f ns" \
+              $name $added [expr {$round - 1}] [expr {$spread * 1e9}]]
 }
 
 # Fanout limit on every clock net

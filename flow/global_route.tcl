@@ -4,6 +4,25 @@ load_stage $::env(STAGE_IN)
 read_constraints
 set_thread_count $::env(ROUTE_THREADS)
 
+# Legalization after a repair
+# The SRAM pin buffers are FIRM so that repair keeps them, but repair may
+# still size them up over a neighbour, which a legalizer that leaves FIRM
+# cells alone cannot clear (DPL-0033 at the global route's repair). They are
+# released for the legalization and fixed again after it.
+proc legalize {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match macro_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend held $inst
+        }
+    }
+    detailed_placement -max_displacement $::env(PLACE_DISPLACEMENT)
+    foreach inst $held {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # Layers and capacity
 # Signals stay on Metal2 to Metal5, with Metal1 left to the cells' pins. The
 # reductions keep Metal2 mostly for pin access, where the detailed router
@@ -44,14 +63,14 @@ puts "6_1_grt: $overflow congested edges"
 if {$overflow == 0} {
     global_route -start_incremental
     repair_nets
-    detailed_placement -max_displacement $::env(PLACE_DISPLACEMENT)
+    legalize
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     report_slack 6_1_grt_after_design_repair
 
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GROUTE_REPAIR_TNS)
-    detailed_placement -max_displacement $::env(PLACE_DISPLACEMENT)
+    legalize
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/6_1_grt.repair.congestion.rpt
     check_placement
     estimate_parasitics -global_routing
