@@ -521,7 +521,7 @@ the engines are fixed and the rest of the block is placed timing-driven
 around them. Without regions the timing-driven placer drew every engine
 several hundred microns into the core, engine 4 to x = 1,509 um against a
 table that ends at 799 um, and engines 0, 2 and 3 around the history
-macros (runs/floorplan_trials.rst).
+macros (run record Floorplan trials: ramp tables in rows).
 
 Floorplan
 =========

@@ -180,21 +180,27 @@ halo_dbu = to_dbu(float(env["MACRO_HALO"]))
 # Every table faces the open core, with its pins towards the middle. Each row
 # leaves one gap for the pins of its edge: the link in the north, the clock
 # and test pins in the south.
+# Neighbouring tables stand apart, since the SRAMs' wells and buried n-layer
+# reach their edges: at 0.32 um apart they broke NBL.c, NBL.d and NW.b1.
 rows = {"north": env["RAMP_NORTH"].split(), "south": env["RAMP_SOUTH"].split()}
+spacing = to_dbu(float(env["RAMP_SPACING"]), 0.48)
 ramp_boxes = {}
 gaps = {}
 for side, slots in rows.items():
     facing_side = "south" if side == "north" else "north"
     width, height = footprint(ramp_master, facing(ramp_master, facing_side))
     tables = [int(slot) for slot in slots if slot != "-"]
-    spare = (core[2] - core[0]) - len(tables) * (width + to_dbu(0.48))
+    neighbours = sum(1 for left, right in zip(slots, slots[1:]) if "-" not in (left, right))
+    spare = (core[2] - core[0]) - len(tables) * (width + to_dbu(0.48)) - neighbours * spacing
     gap = spare // max(1, slots.count("-"))
     x = core[0]
-    for slot in slots:
+    for index, slot in enumerate(slots):
         if slot == "-":
             gaps[side] = (x, x + gap)
             x += gap
             continue
+        if index and slots[index - 1] != "-":
+            x += spacing
         y = core[3] - height if side == "north" else core[1]
         ramp_boxes[int(slot)] = place(ramp[int(slot)], x, y, facing_side)
         x = ramp_boxes[int(slot)].xMax()

@@ -40,6 +40,7 @@ CORE_MARGIN       := 15.12
 RAMP_NORTH        := 4 - 0 1
 RAMP_SOUTH        := 5 - 2 3
 ENGINE_REGION_FILL := 0.5
+RAMP_SPACING      := 10.08
 # The history row sits below the core's middle, and its two macros stand
 # apart, because the west-east traffic passes between the row and the lowest
 # ramp tables and the south-north traffic between the two macros. At 227 um
@@ -50,7 +51,7 @@ SINE_EAST_GAP     := 110
 SINE_GAP          := 12
 MACRO_HALO        := 10
 ROUTING_TILE      := 7.2
-FLOORPLAN_VARS    := LOGIC_AREA_UM2 UTILIZATION ASPECT_RATIO CORE_MARGIN RAMP_NORTH RAMP_SOUTH ENGINE_REGION_FILL \
+FLOORPLAN_VARS    := LOGIC_AREA_UM2 UTILIZATION ASPECT_RATIO CORE_MARGIN RAMP_NORTH RAMP_SOUTH ENGINE_REGION_FILL RAMP_SPACING \
                      HISTORY_GAP HISTORY_DROP SINE_EAST_GAP SINE_GAP MACRO_HALO ROUTING_TILE DONT_USE TIE_HI TIE_LO
 
 # Power grid

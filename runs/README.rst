@@ -326,6 +326,36 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Closure trials after release 1.0, Integrated passes
+   * - rows without engine regions
+     - acfe9d9 with ``ENGINE_REGION_FILL`` 0
+     - sign-off of ``7_eco`` in its own build (SIGNOFF OPEN: setup, port register skew, clock fanout)
+     - -0.869 (sign-off)
+     - -20.76
+     - met (sign-off)
+     - 0
+     - not recorded
+     - 50.2% after placement
+     - Floorplan trials: ramp tables in rows, Routed pass of the rows without regions
+   * - rows with engine regions, first balance
+     - 53149b9
+     - global route
+     - -0.747 (flow)
+     - -36.5
+     - -0.901 (slow, before hold repair)
+     - 0
+     - not run
+     - not recorded
+     - Floorplan trials: ramp tables in rows, Results
+   * - rows with engine regions, fixed balance target
+     - e8f3296
+     - global route
+     - -0.587 (flow)
+     - -13.8
+     - -0.421 (slow, before hold repair)
+     - 0
+     - not run
+     - not recorded
+     - Floorplan trials: ramp tables in rows, Results
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

@@ -16,6 +16,9 @@ DEFAULT_DATABASE = "build/kenitra_bpc/4_1_scan.odb"
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 PIN_CHANNEL_UM = 40.0
+# The SRAMs' wells and buried n-layer reach their edges: two ramp tables
+# 0.32 um apart broke NBL.c, NBL.d and NW.b1 in sign-off's DRC
+MACRO_SPACING_UM = 10.0
 EDGE_PIN_PITCH_UM = 4.8
 ENGINE_SPAN_UM = 20.0
 # The engine regions are dropped after global placement, and buffering,
@@ -388,6 +391,11 @@ def check_macros(block, macros, scale):
             if (box.xMin() < near.xMax() and near.xMin() < box.xMax()
                     and box.yMin() < near.yMax() and near.yMin() < box.yMax()):
                 problems.append(f"{name} overlaps {other.getName()}")
+            else:
+                apart = max(near.xMin() - box.xMax(), box.xMin() - near.xMax(),
+                            near.yMin() - box.yMax(), box.yMin() - near.yMax()) / scale
+                if apart < MACRO_SPACING_UM:
+                    problems.append(f"{name} stands {apart:.2f} um from {other.getName()}")
     counts = {}
     for macro in macros:
         counts[macro.getMaster().getName()] = counts.get(macro.getMaster().getName(), 0) + 1
@@ -395,7 +403,8 @@ def check_macros(block, macros, scale):
     if counts != planned:
         problems.append(f"macros {counts}, planned {planned}")
     report("macros", not problems,
-           "; ".join(problems) if problems else f"{len(macros)} macros fixed inside the core, apart")
+           "; ".join(problems) if problems else f"{len(macros)} macros fixed inside the core, "
+           f"at least {MACRO_SPACING_UM:.0f} um apart")
 
 
 def check_supplies(block, settings, scale):

@@ -16,18 +16,22 @@ also open. Both stand in [signoff/pending](signoff/pending) with their
 figures and causes.
 
 The main branch has moved on from release 1.0 (17d35ec) with fixes at the
-causes its records name, each judged after the clock tree and at the global
-route but not yet routed in detail (runs/closure_trials.rst): synthesis
-without the generic ABC pass, which rebuilt the carry trees for area
-(setup at global route -2.203 to -0.650 ns on the release's RTL), a third
-register stage in the frequency sum (loop delay 65 cycles), repair of
-electrical limits and setup on the global route's parasitics, and root
-clock gates for the ramp tables and the history macros (idle 18.63% to
-16.88% after the tree, on placement-estimated parasitics). With the new
-RTL the global route overflows at the east ramp column (183 without the
-macro gates, 713 with them), which the next pass must clear before it
-routes. The figures below are those of
-release 1.0.
+causes its records name (runs/closure_trials.rst): synthesis without the
+generic ABC pass, which rebuilt the carry trees for area, a third register
+stage in the frequency sum (loop delay 65 cycles), repair of electrical
+limits and setup on the global route's parasitics, and root clock gates
+for the ramp tables and the history macros. Its floorplan now places the
+six ramp tables in a north and a south row with their pins towards the
+core, and each ramp engine in a region in front of its own table
+(run record Floorplan trials: ramp tables in rows). That cleared the global route's overflow at
+the old ramp column (713 congested edges to 0). With the regions the
+global route reads -0.587 ns after its repair. The same rows without
+regions were routed and signed off in their own build: the route
+converged in 25 minutes, and sign-off read setup at -0.869 ns inside a
+ramp engine that had spread over 1.1 mm, with hold, IR (VDD 0.68%, VSS
+0.59%), routing, LVS and gate simulation passing and idle at 16.36%. No
+release has been made from the main branch yet. The figures below are
+those of release 1.0.
 
 ![Released layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
 
@@ -130,6 +134,7 @@ off.
 | --- | --- |
 | `make ci` | the test command: bench, coverage and mutants in sign-off, the model's self-test, the flow through placement and scan stitching, `signoff run --early` on the placed database, and the floorplan and scan check with its three fault cases (an ADC pin on the wrong edge, a ramp engine register away from its table, a ramp table off its core edge) |
 | `make synth`, `floorplan`, `pdn`, `place`, `grt` | the flow to global route, a database per stage in `build/kenitra_bpc/` |
+| `make ramp-counts`, `mouths`, `congestion` | the nets and cells each ramp table needs at its pin edge, the global route's use in front of each table and in each row gap, and a congestion map of the global route |
 | `make scan cts route final eco` | scan stitching, clock tree and repair, detailed route, final files, and the scripted ECO stages (clock tree, then timing) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, each read back by the tool that consumes it |
 | `make checks`, `check-faults` | the project's own checks (scan shift, reset X, idle power, clock report) and the fault case of each |
