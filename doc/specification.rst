@@ -508,9 +508,11 @@ pins towards the core. The north row holds tables 4, 0 and 1 from west to
 east, and the south row tables 5, 2 and 3, turned by 180 degrees. Table 4
 (the LO frequency) sits in the north-west corner above the LO, tables 0 to
 3 lie in the eastern two thirds near their DDS channels, and table 5 (the
-loop schedule) in the south-west corner. Each row leaves one gap of 405 um
-at x = 799 to 1205 um, which holds the link pins in the north and the
-clock, reset and test pins in the south. Nothing routes behind a table,
+loop schedule) in the south-west corner. Each row leaves one gap of 395 um
+at x = 799 to 1195 um, which holds the link pins in the north and the
+clock, reset and test pins in the south. Neighbouring tables stand 10 um
+apart, because the SRAMs' wells and buried n-layer reach their edges and
+two tables 0.32 um apart broke the kit's NBL.c, NBL.d and NW.b1 rules. Nothing routes behind a table,
 since its back faces the die edge.
 
 Each engine and its wrapper are placed in a region in front of their own

@@ -229,6 +229,8 @@ static IR at 67.3 mW                  VDD 0.68% (8.16 mV, east edge),
                                       VSS 0.59% (7.12 mV, a ramp clock
                                       buffer near the history macros)
 routing, antenna, LVS, gate sim       pass
+DRC, sign-off                         NBL.c and NBL.d (8 markers each),
+                                      NW.b1 (4), all at x = 1,989.9 um
 ====================================  ==================================
 
 The flow's timing of the ECO'd database and sign-off's agree to the
@@ -253,6 +255,14 @@ g_ramp[4] frequency.increment[19] to frequency.stepped[44]    -0.735   3.819   3
 g_ramp[4] frequency.increment[19] to frequency.stepped[40]    -0.609   3.819   3.133
 g_ramp[4] frequency.increment[16] to frequency.stepped[43]    -0.576   3.804   3.136
 ============================================================  =======  ======  =======
+
+The DRC markers lie where ramp tables 0 and 1, and 2 and 3, stood side
+by side 0.32 um apart. The SRAMs' wells and buried n-layer reach their
+edges, so two of them that close leave too narrow a p-well between them.
+The tables of a row now stand 10.08 um apart (``RAMP_SPACING``), taken
+from the row's gap (395.5 um left for the pins), and the floorplan check
+holds every two macros at least 10 um apart. On the trial databases it
+fails with "g_ramp[0] ... stands 0.32 um from g_ramp[1] ...".
 
 The port register skew comes from ``g_ramp[5].u_ramp.link_wanted``, whose
 clock arrives at 4.145 ns against a mean of 3.359 ns. The clock ECO found
