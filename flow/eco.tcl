@@ -101,6 +101,17 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_mode func
 report_slack 7_1_eco_repaired
 
+# SRAM pin buffers that the repair resized are FIRM, and the legalizer leaves
+# FIRM cells where they are, so a larger one stayed over its neighbour
+# (DPL-0033 on the routed rows). They are legalized with the other new cells.
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match macro_buffer_* $name] && [$inst getPlacementStatus] eq "FIRM"
+        && [dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 eco_finish $before 7_1_eco
 
 # Timing of the routed result on its own extraction, for the log: the ECO's

@@ -269,3 +269,28 @@ clock arrives at 4.145 ns against a mean of 3.359 ns. The clock ECO found
 two registers late and cannot advance them. Two clock buffers were left
 with nine loads each (``clkbuf_1_1_0_clk_ramp_table_registers``,
 ``clkbuf_4_0_0_clk_root_free_regs``).
+
+Main branch with spaced tables, and the routed regions
+------------------------------------------------------
+
+The main branch's configuration (regions, fixed balance target, tables
+10.08 um apart; 305a35d) was rebuilt from the floorplan at 3 threads. It
+passed the floorplan check (11 of 11, every engine register in front of its
+table), read -0.064 ns of setup and +0.046 ns of hold after the tree's
+repair, -1.557 ns at the global route with no congested edge, and -2.891 ns
+after the electrical repair there. The setup repair on the global route
+then stopped with GRT-0229 ("Vertical edge usage exceeds the maximum
+allowed", usage 65533 at gcell 114, 140), an unsigned wrap in the router's
+incremental update, so this build has no global route database. It is a
+failure of the tool's incremental mode, not a judged result, and it has not
+been run again.
+
+The regioned trial with a fixed target (table spacing 0.32 um) was routed
+in detail: 24,822 violations after the first iteration and 0 after the
+route and its antenna rounds (1,556 s at 12 threads), then the clock ECO.
+The timing ECO estimated -0.453 ns after its repair, and its legalization
+then failed (DPL-0033, 20 overlaps), because SRAM pin buffers that the
+repair had resized are FIRM and the legalizer does not move them. The ECO
+now releases such buffers before it legalizes, and its rerun on the same
+clock ECO database had not finished when this record was written, so the
+regioned pass has no sign-off yet.

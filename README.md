@@ -25,7 +25,12 @@ six ramp tables in a north and a south row with their pins towards the
 core, and each ramp engine in a region in front of its own table
 (run record Floorplan trials: ramp tables in rows). That cleared the global route's overflow at
 the old ramp column (713 congested edges to 0). With the regions the
-global route reads -0.587 ns after its repair. The same rows without
+global route reads -0.587 ns after its repair, and the regioned pass was
+routed in detail to 0 violations, but its timing ECO has not yet finished
+(its legalization failed once on resized SRAM pin buffers, since fixed).
+The main branch's last change, 10 um between neighbouring ramp tables to
+clear DRC, has been placed and built through the tree, and its global
+route's repair stopped on a router error (GRT-0229). The same rows without
 regions were routed and signed off in their own build: the route
 converged in 25 minutes, and sign-off read setup at -0.869 ns inside a
 ramp engine that had spread over 1.1 mm, with hold, IR (VDD 0.68%, VSS
