@@ -36,10 +36,13 @@ proc set_mode {mode} {
 # constant alone, so the case analysis is lifted for the test controls,
 # which reach every scan flop. The cells' fanout limit of 8 is given to the
 # resizer, which otherwise left a repair buffer with 11 loads.
-proc repair_nets {} {
+proc repair_nets {{length ""}} {
+    if {$length eq ""} {
+        set length $::env(MAX_WIRE_LENGTH)
+    }
     unset_case_analysis [get_ports {scan_en test_mode}]
     set_max_fanout 8 [current_design]
-    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+    repair_design -max_wire_length $length -slew_margin $::env(SLEW_MARGIN) \
         -cap_margin $::env(CAP_MARGIN)
     set_mode func
 }
@@ -108,6 +111,10 @@ proc report_clocks {stage} {
 # link FIFO's gated clock, and the hand-built root drives 9 loads. Loads of
 # a clock net beyond the cells' limit of 8 are split into groups by halving
 # the longer side of their box, and each group gets a buffer at its centre.
+# Nets inside the tree keep one load free: they are the long ones, and the
+# antenna repair after the route put a diode on three of them, which took
+# them to 9 and 10 loads at sign-off. A split that leaves a driver with more
+# groups than the limit is split again.
 proc clock_groups {pins limit} {
     if {[llength $pins] <= $limit} {
         return [list $pins]
@@ -160,33 +167,123 @@ proc clock_network_nets {ports} {
 
 proc split_clock_fanout {limit ports} {
     set split 0
-    foreach net [clock_network_nets $ports] {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set box [$iterm getBBox]
-            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
-        if {[llength $loads] <= $limit} continue
-        foreach group [clock_groups $loads $limit] {
-            set names {}
-            set sum_x 0
-            set sum_y 0
-            foreach load $group {
-                set iterm [lindex $load 0]
-                lappend names [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                incr sum_x [lindex $load 1]
-                incr sum_y [lindex $load 2]
+    for {set round 1} {$round <= 4} {incr round} {
+        set before $split
+        foreach net [clock_network_nets $ports] {
+            set loads {}
+            set leaf 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+                    set leaf 1
+                }
+                set box [$iterm getBBox]
+                lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
-            set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
-                               [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $names -location $location \
-                -buffer_name clock_fanout_buffer -net_name clock_fanout
-            incr split
+            set most [expr {$leaf ? $limit : $limit - 1}]
+            if {[llength $loads] <= $most} continue
+            foreach group [clock_groups $loads $most] {
+                set names {}
+                set sum_x 0
+                set sum_y 0
+                foreach load $group {
+                    set iterm [lindex $load 0]
+                    lappend names [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                    incr sum_x [lindex $load 1]
+                    incr sum_y [lindex $load 2]
+                }
+                set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+                                   [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $names -location $location \
+                    -buffer_name clock_fanout_buffer -net_name clock_fanout
+                incr split
+            }
+            puts "clock fanout: [$net getName] had [llength $loads] loads"
         }
-        puts "clock fanout: [$net getName] had [llength $loads] loads"
+        if {$split == $before} break
     }
     puts "clock fanout: $split buffers"
+}
+
+# Registers on port paths
+# Clock pins of the registers that capture from an input port or launch to
+# an output port. The clock ports themselves and the asynchronous reset,
+# whose paths end at every register's reset pin, are left out.
+proc port_register_clock_pins {} {
+    set found {}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {rst_n trst_n}} {
+            lappend inputs $port
+        }
+    }
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
+        set name [get_full_name $pin]
+        if {![regexp {^(.*)/D$} $name -> inst]} continue
+        dict set found "$inst/CLK" 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+        set name [get_full_name $pin]
+        if {[regexp {/CLK$} $name]} {
+            dict set found $name 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# Clock loads and port registers after the tree
+# The largest load count of any clock net, against the cells' limit of 8, and
+# the slow-corner clock arrival of each register on a port path against the
+# mean of the clock's registers, which sign-off holds within 500 ps. Both are
+# reported ahead of the route, since the clock report fails every unrouted
+# database and the clock ECO sees the port registers only once routed.
+proc report_tree {stage} {
+    set file [open $::env(REPORTS)/$stage.tree.txt w]
+    set loads {}
+    foreach net [clock_network_nets {clk link_clk tck}] {
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr count
+            }
+        }
+        lappend loads [list [$net getName] $count]
+    }
+    set loads [lsort -integer -decreasing -index 1 $loads]
+    set over [llength [lmap entry $loads {expr {[lindex $entry 1] > 8 ? 1 : [continue]}}]]
+    set line [format "clock loads: largest %d on %s (limit 8), %d nets over 8" [lindex $loads 0 1] \
+                  [lindex $loads 0 0] $over]
+    puts $file $line
+    puts "$stage: $line"
+    foreach entry $loads {
+        if {[lindex $entry 1] > 8} {
+            puts $file [format "  %-60s %d" {*}$entry]
+        }
+    }
+
+    set arrivals {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        dict set arrivals [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set offsets {}
+    foreach pin [port_register_clock_pins] {
+        if {[dict exists $arrivals $pin]} {
+            lappend offsets [list $pin [expr {[dict get $arrivals $pin] - $mean}]]
+        }
+    }
+    set offsets [lsort -real -index 1 $offsets]
+    set line [format "port registers: %d on clk, mean register arrival %.3f ns, earliest %+.3f, latest %+.3f ns from it (limit 0.5)" \
+                  [llength $offsets] $mean [lindex $offsets 0 1] [lindex $offsets end 1]]
+    puts $file $line
+    puts "$stage: $line"
+    foreach entry $offsets {
+        if {abs([lindex $entry 1]) > 0.3} {
+            puts $file [format "  %-70s %+.3f" {*}$entry]
+        }
+    }
+    close $file
 }
 
 # Worst setup and hold slack at each macro's inputs and on its read paths

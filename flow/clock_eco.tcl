@@ -108,32 +108,6 @@ proc fix_clock_slews {ports limit diameter} {
     return $total
 }
 
-# Registers on port paths
-# Clock pins of the registers that capture from an input port or launch to
-# an output port. The clock ports themselves and the asynchronous reset,
-# whose paths end at every register's reset pin, are left out.
-proc port_register_clock_pins {} {
-    set found {}
-    set inputs {}
-    foreach port [all_inputs -no_clocks] {
-        if {[get_full_name $port] ni {rst_n trst_n}} {
-            lappend inputs $port
-        }
-    }
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
-        set name [get_full_name $pin]
-        if {![regexp {^(.*)/D$} $name -> inst]} continue
-        dict set found "$inst/CLK" 1
-    }
-    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
-        set name [get_full_name $pin]
-        if {[regexp {/CLK$} $name]} {
-            dict set found $name 1
-        }
-    }
-    return [dict keys $found]
-}
-
 # Slow-corner arrival of each register clock pin of a clock, and their mean
 # over all its registers, macros left out as sign-off leaves them out
 proc clock_eco_arrivals {clock} {

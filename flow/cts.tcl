@@ -1,5 +1,6 @@
 # Clock trees of kenitra_bpc below the trunks and root gates
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/clock_eco.tcl
 
 # The tree builder is given the slow corner alone: with two loaded it takes a
 # dummy load from the second library, which has no master (CTS-0118).
@@ -24,6 +25,65 @@ clock_tree_synthesis -clk_nets [join $nets] \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
     -repair_clock_nets \
     -apply_ndr none
+
+# Long tree wires
+# The builder left tree nets up to 1,400 um long on one buf_8, where the
+# engines' free tree spans both ramp rows. Routed, such a wire was far slower
+# than its estimate: a port register of engine 5 came out 1.17 ns after the
+# mean register arrival, where the tree stage had it within 0.2 ns. Loads
+# of a tree buffer farther than CLOCK_WIRE_LIMIT from it are grouped by
+# place, and each group is reached through buffers at most that far apart.
+# The hand-built trunks and root branches are left as they are.
+proc shorten_clock_wires {limit} {
+    set reach [ord::microns_to_dbu $limit]
+    set added 0
+    set nets 0
+    foreach net [clock_network_nets {clk link_clk tck}] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        set box [$driver getBBox]
+        set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($x - $from_x) + abs($y - $from_y) > $reach} {
+                lappend far [list $iterm $x $y 0.0]
+            }
+        }
+        if {![llength $far]} continue
+        incr nets
+        foreach group [clock_eco_groups $far $reach] {
+            lassign [clock_eco_centre $group] to_x to_y
+            set to_x [ord::microns_to_dbu $to_x]
+            set to_y [ord::microns_to_dbu $to_y]
+            set count [expr {int(ceil(double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $reach))}]
+            set pins [lmap sink $group {clock_eco_pin [lindex $sink 0]}]
+            for {set step $count} {$step >= 1} {incr step -1} {
+                set x [expr {$from_x + ($to_x - $from_x) * $step / $count}]
+                set y [expr {$from_y + ($to_y - $from_y) * $step / $count}]
+                set first [lindex $group 0 0]
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name clock_repeater -net_name clock_repeater
+                set repeater [[[$first getNet] getFirstOutput] getInst]
+                if {$step > 1} {
+                    set input [$repeater findITerm A]
+                    set first $input
+                    set group [list [list $input]]
+                    set pins [list [clock_eco_pin $input]]
+                }
+                incr added
+            }
+        }
+    }
+    puts [format "clock wires: %d buffers on %d nets with loads over %.0f um from their driver" $added $nets $limit]
+}
+
+shorten_clock_wires $::env(CLOCK_WIRE_LIMIT)
 
 # Balance of the free and gated trees
 # The builder times each listed net on its own, so a gated tree and the free
@@ -203,8 +263,12 @@ if {[dict get $means $early] < $edge} {
 # suits their read paths. The history macros' write port, whose address and
 # enables come through the slot arbitration, missed setup by 1.5 ns after the
 # tree while its read data had 1.4 ns to spare. A port whose inputs miss
-# setup gets delay buffers at its clock pin until its inputs meet or its
-# outputs would keep less than MACRO_SKEW_RESERVE.
+# setup gets delay buffers at its clock pin until its inputs meet, or until
+# its inputs and outputs miss by the same amount with MACRO_SKEW_RESERVE
+# more kept on the outputs, which lose about that much more than the inputs
+# on the way to the global route. Stopping with the reserve on the outputs
+# alone left the history's write port at -0.71 ns there with its read data
+# at +0.17 ns.
 proc port_slack {inst port direction} {
     set worst 1e9
     foreach pin [get_pins "[$inst getName]/${port}_*"] {
@@ -236,12 +300,12 @@ foreach inst [$block getInsts] {
         if {[$inst findITerm ${port}_CLK] eq "NULL"} continue
         set inputs [port_slack $inst $port input]
         set outputs [port_slack $inst $port output]
-        if {$inputs >= 0 || $outputs - $reserve <= 0} continue
+        if {$inputs >= 0 || $outputs - $reserve <= $inputs} continue
         delay_macro_clock $inst $port 1
         estimate_parasitics -placement
         set step [expr {[port_slack $inst $port input] - $inputs}]
         if {$step <= 0.001} continue
-        set count [expr {int(min(-$inputs, $outputs - $reserve) / $step) - 1}]
+        set count [expr {int(min(-$inputs, ($outputs - $reserve - $inputs) / 2) / $step + 0.5) - 1}]
         delay_macro_clock $inst $port $count
         estimate_parasitics -placement
         puts [format "macro skew: %s %s, %d buffers of %.3f ns, inputs %.3f -> %.3f ns, outputs %.3f -> %.3f ns" \
@@ -252,5 +316,7 @@ foreach inst [$block getInsts] {
 
 detailed_placement -max_displacement $::env(PLACE_DISPLACEMENT)
 check_placement
+estimate_parasitics -placement
+report_tree 5_1_cts
 report_cts -out_file $::env(REPORTS)/5_1_cts.cts.txt
 write_db $::env(STAGE_OUT)

@@ -9,4 +9,5 @@ source $::env(FLOW_DIR)/eco_common.tcl
 set before [eco_load 7_0_clock]
 fix_port_register_skew clk $::env(PORT_SKEW_TARGET)
 fix_clock_slews {clk link_clk tck} $::env(CLOCK_SLEW_LIMIT) $::env(CTS_CLUSTER_DIAMETER)
+report_tree 7_0_clock
 eco_finish $before 7_0_clock

@@ -41,12 +41,16 @@ estimate_parasitics -global_routing
 report_slack 6_1_grt_before_repair
 
 # Congested edges, one entry each in the router's report
-set overflow 0
-if {[file exists $congestion]} {
-    set channel [open $congestion]
-    set overflow [regexp -all -line {^violation type:} [read $channel]]
+proc congested_edges {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
     close $channel
+    return $count
 }
+set overflow [congested_edges $congestion]
 puts "6_1_grt: $overflow congested edges"
 
 # Repair on the global route's parasitics
@@ -60,24 +64,44 @@ puts "6_1_grt: $overflow congested edges"
 # every one of them, and repairs on two such routes (overflow 183 and 713) had
 # made no progress after 15 to 37 minutes. The repair is then left to the
 # ECO, as before.
+# The resizer reroutes the nets it changes in an incremental session of its
+# own. Run inside a second one, the router's edge usage wrapped below zero
+# (GRT-0229, usage 65533 on the spaced tables), so the repairs run outside,
+# each legalization has a session to itself, and the design is routed afresh
+# at the end.
+# The routed lengths are known here, so wires are buffered only beyond the
+# length the resizer gives as the fastest repeater spacing (RSZ-0065, about
+# 1,480 um). At the tree stage's 400 um the repair put 2,575 buffers on 1,027
+# nets and took the worst slack from -1.56 to -2.89 ns.
 if {$overflow == 0} {
+    repair_nets $::env(GROUTE_WIRE_LENGTH)
     global_route -start_incremental
-    repair_nets
     legalize
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     report_slack 6_1_grt_after_design_repair
 
-    global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GROUTE_REPAIR_TNS)
+    global_route -start_incremental
     legalize
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/6_1_grt.repair.congestion.rpt
+    global_route -end_incremental -allow_congestion
     check_placement
+
+    set congestion $::env(REPORTS)/6_1_grt.repair.congestion.rpt
+    file delete -force $congestion
+    global_route -congestion_report_file $congestion -allow_congestion
     estimate_parasitics -global_routing
+    set overflow [congested_edges $congestion]
+    puts "6_1_grt: $overflow congested edges after the repair"
+} else {
+    puts "6_1_grt: repair left to the ECO, $overflow congested edges"
 }
 report_slack 6_1_grt
 report_clocks 6_1_grt
+report_tree 6_1_grt
 report_macros 6_1_grt
+report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0 -format json > $::env(REPORTS)/6_1_grt.setup.json
 
 # Antennas are repaired after the detailed route, where each round reroutes
 # only the nets that get a diode.
