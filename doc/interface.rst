@@ -181,6 +181,31 @@ address, a 16-bit number that the DDS reads as signed (see the specification).
 Table access against the units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The decoder issues one table access at a time, an entry at a time, and
+holds the request until the table acknowledges it. The acknowledge and the
+read word of every table pass a register beside the decoder, because they
+come from tables on all sides of the die. Counted from the clock edge that
+issues an access, a read word enters the response encoder after the number
+of core cycles below, when the table's port is free. That is one cycle more
+than in release 1.0, and a write likewise frees the decoder for the next
+entry one cycle later, while it still reaches the table on the same edge
+as before. The order and outcome of every access are unchanged, including
+multi-entry accesses, accesses that wait for a BIST run and accesses cut by
+a reset.
+
+====================  ===========  =======================================
+table                 readback     when the port is busy
+====================  ===========  =======================================
+ramp, 0 to 5          5 cycles     up to 2 more behind an engine fetch
+phase history         4 cycles     more while a decimator write or a
+                                   filter read of the same address goes
+                                   first
+sine, 8 to 11         5 cycles     refused while the channel runs
+====================  ===========  =======================================
+
+At the link these cycles hardly show, because a ramp entry takes four link
+words, about 10 core cycles, to send.
+
 - Ramp tables: an engine's fetch has priority, and a link access waits for a
   free cycle, at most 2 cycles. A link write to an entry that a running
   engine has not fetched yet is used by the engine; one to an entry already

@@ -49,6 +49,7 @@ module bpc_dds #(
   logic        link_request;
   logic        link_wanted;
   logic        link_issued;
+  logic        link_answered;
   logic        link_go;
   logic        handshake_clk;
 
@@ -168,15 +169,19 @@ module bpc_dds #(
     .gated_clk   (handshake_clk)
   );
 
+  // tbl_req stays high for a cycle after the acknowledge, while the decoder
+  // registers it, and link_answered covers that cycle
   always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_wanted <= 1'b0;
-      link_issued <= 1'b0;
-      tbl_ack     <= 1'b0;
+      link_wanted   <= 1'b0;
+      link_issued   <= 1'b0;
+      tbl_ack       <= 1'b0;
+      link_answered <= 1'b0;
     end else begin
-      link_wanted <= (link_wanted & ~link_go) | (link_request & ~link_wanted & ~link_issued & ~tbl_ack);
-      link_issued <= link_go;
-      tbl_ack     <= link_issued;
+      link_wanted   <= (link_wanted & ~link_go) | (link_request & ~link_wanted & ~link_issued & ~tbl_ack & ~link_answered);
+      link_issued   <= link_go;
+      tbl_ack       <= link_issued;
+      link_answered <= tbl_ack;
     end
   end
 

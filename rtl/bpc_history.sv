@@ -81,6 +81,7 @@ module bpc_history
   logic       read_issued_macro;
   logic       read_returned;
   logic       read_returned_macro;
+  logic       read_answered;
 
   logic [1:0]       port_a_enable;
   logic             port_a_write;
@@ -170,19 +171,23 @@ module bpc_history
   assign read_macro = tbl_addr[0];
   assign read_address = {tbl_addr[9:6], tbl_addr[5:1]};
   assign read_collision = filter_read & (filter_address[read_macro] == read_address);
-  assign read_now = link_read & ~read_issued & ~read_returned & ~candidate & ~mbist_hold & ~read_collision;
+  assign read_now = link_read & ~read_issued & ~read_returned & ~read_answered & ~candidate & ~mbist_hold & ~read_collision;
 
+  // The decoder drops tbl_req one cycle after read_returned, since it
+  // registers the acknowledge, so read_answered holds off that cycle.
   always_ff @(posedge clk_hist or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 1'b0;
       read_issued_macro <= 1'b0;
       read_returned <= 1'b0;
       read_returned_macro <= 1'b0;
+      read_answered <= 1'b0;
     end else begin
       read_issued <= read_now;
       read_issued_macro <= read_macro;
       read_returned <= read_issued;
       read_returned_macro <= read_issued_macro;
+      read_answered <= read_returned;
     end
   end
 

@@ -4,6 +4,8 @@
 // A malformed request is dropped up to its last-flagged word and counted. Good
 // requests drive the register bus, the table bus and the event strobes, and
 // hand a response header, plus any read data, to the encoder in request order.
+// Table answers come from eleven sources across the die and are registered
+// here before the sequencer or the encoder sees them.
 module bpc_packet_decoder (
   input  logic        clk,
   input  logic        rst_n,
@@ -104,6 +106,9 @@ module bpc_packet_decoder (
   logic [1:0]  entry_words_minus_one;
   logic [63:0] entry_next;
   logic        read_op;
+
+  logic        tbl_ack_returned;
+  logic [63:0] tbl_rdata_returned;
 
   // input register
   assign word_take = word_valid & ((state == STATE_HEADER)
@@ -211,8 +216,8 @@ module bpc_packet_decoder (
       response_words = 3'd2;
       response_last = remaining == 8'd0;
     end else begin
-      response_valid = (state == STATE_TABLE_READ) & tbl_ack;
-      response_data = tbl_rdata;
+      response_valid = (state == STATE_TABLE_READ) & tbl_ack_returned;
+      response_data = tbl_rdata_returned;
       response_words = {1'b0, entry_words_minus_one} + 3'd1;
       response_last = remaining == 8'd0;
     end
@@ -270,6 +275,19 @@ module bpc_packet_decoder (
       entry_data <= '0;
     end else begin
       entry_data <= entry_next;
+    end
+  end
+
+  // Table answers. The sources hold tbl_ack for one cycle and keep their read
+  // words at zero otherwise, so both registers simply follow the bus. Every
+  // source guards its access for the extra cycle in which tbl_req stays high.
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_ack_returned <= 1'b0;
+      tbl_rdata_returned <= '0;
+    end else begin
+      tbl_ack_returned <= tbl_ack;
+      tbl_rdata_returned <= tbl_rdata;
     end
   end
 
@@ -389,7 +407,7 @@ module bpc_packet_decoder (
         end
 
         STATE_TABLE_WRITE: begin
-          if (tbl_ack) begin
+          if (tbl_ack_returned) begin
             tbl_req <= 1'b0;
             ramp_tbl_req <= 1'b0;
             address <= address + 10'd1;
@@ -430,7 +448,7 @@ module bpc_packet_decoder (
             tbl_req <= 1'b1;
             ramp_tbl_req <= ramp_table;
           end
-          if (tbl_ack) begin
+          if (tbl_ack_returned) begin
             tbl_req <= 1'b0;
             ramp_tbl_req <= 1'b0;
             address <= address + 10'd1;

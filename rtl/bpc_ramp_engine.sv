@@ -56,6 +56,7 @@ module bpc_ramp_engine #(
   logic        link_request;
   logic        link_wanted;
   logic        link_issued;
+  logic        link_answered;
   logic        link_go;
 
   logic        engine_read;
@@ -269,15 +270,20 @@ module bpc_ramp_engine #(
   // link access in free cycles
   assign link_request = tbl_req & (tbl_target == TARGET);
 
+  // The decoder registers tbl_ack before it drops tbl_req, so the request is
+  // still high in the cycle after the acknowledge, and link_answered keeps
+  // that cycle from starting the access again.
   always_ff @(posedge clk_ramp or negedge rst_n) begin
     if (!rst_n) begin
-      link_wanted <= 1'b0;
-      link_issued <= 1'b0;
-      tbl_ack     <= 1'b0;
+      link_wanted   <= 1'b0;
+      link_issued   <= 1'b0;
+      tbl_ack       <= 1'b0;
+      link_answered <= 1'b0;
     end else begin
-      link_wanted <= (link_wanted & ~link_go) | (link_request & ~link_wanted & ~link_issued & ~tbl_ack);
-      link_issued <= link_go;
-      tbl_ack     <= link_issued;
+      link_wanted   <= (link_wanted & ~link_go) | (link_request & ~link_wanted & ~link_issued & ~tbl_ack & ~link_answered);
+      link_issued   <= link_go;
+      tbl_ack       <= link_issued;
+      link_answered <= tbl_ack;
     end
   end
 
