@@ -27,6 +27,22 @@
         expect_equal($sformatf("%s, table %0d entry %0d", what, target, address + i), entries[i], wanted[i]);
   endtask
 
+  // a ramp table read checked entry by entry, down to its final word and last flag
+  task automatic check_ramp_read(input int target, input int address, input logic [63:0] wanted[$], input string what);
+    logic [16:0] request[$];
+    logic [16:0] response[$];
+    request = '{word(header(OP_TABLE_READ, 4'(target), wanted.size()), 1'b0), word(16'(address), 1'b1)};
+    exchange(request, response, $sformatf("%s, table %0d read at %0d", what, target, address));
+    check_response(response, OP_TABLE_READ, ST_OK, wanted.size(), 4 * wanted.size(), what);
+    foreach (wanted[i])
+      if (4 * i + 4 < response.size())
+        expect_equal($sformatf("%s, table %0d entry %0d", what, target, address + i),
+                     {response[4 * i + 1][15:0], response[4 * i + 2][15:0], response[4 * i + 3][15:0], response[4 * i + 4][15:0]},
+                     wanted[i]);
+    if (response.size() == 4 * wanted.size() + 1)
+      expect_equal($sformatf("%s, final word", what), response[response.size() - 1], {1'b1, wanted[wanted.size() - 1][15:0]});
+  endtask
+
   task automatic run_link();
     logic [31:0] values[$];
     logic [31:0] wanted[$];
@@ -40,6 +56,7 @@
     int          address;
     int          not_tables[5] = '{7, 12, 13, 14, 15};
     int          prescales[3] = '{0, 3, 1};
+    int          south_row[3] = '{2, 3, 5};
 
     reset_all();
     discards = 0;
@@ -140,6 +157,65 @@
     image[2][255] = entries[0];
     table_write(2, 255, entries, ST_OK);
     check_table(2, 255, entries, "last ramp entry");
+
+    // South-row tables while their engines fetch. Every entry is a one-tick
+    // segment, so at prescale 7 each engine reads its table every 8 cycles for
+    // about 2,000 cycles, and link accesses keep meeting those reads.
+    write1(REG_RAMP_PRESCALE, 32'd7);
+    foreach (south_row[n]) begin
+      int t;
+      t = south_row[n];
+      entries.delete();
+      for (int i = 0; i < 256; i++) begin
+        image[t][i] = random64();
+        image[t][i][63:48] = 16'd1;
+        entries.push_back(image[t][i]);
+      end
+      table_write(t, 0, entries, ST_OK);
+    end
+    send_event(EV_RAMP_START, 8'h2C);
+    for (int n = 0; n < 6; n++) begin
+      int t;
+      int count;
+      t = south_row[n % 3];
+      count = $urandom_range(2, 6);
+      address = $urandom_range(0, 256 - count);
+      entries.delete();
+      for (int i = 0; i < count; i++)
+        entries.push_back(image[t][address + i]);
+      check_ramp_read(t, address, entries, "multi-entry read while the engine fetches");
+      count = $urandom_range(1, 5);
+      address = $urandom_range(0, 256 - count);
+      entries.delete();
+      for (int i = 0; i < count; i++) begin
+        image[t][address + i] = random64();
+        image[t][address + i][63:48] = 16'd1;
+        entries.push_back(image[t][address + i]);
+      end
+      build_table_write(request, t, address, entries);
+      exchange(request, response, "table write ending while the engine fetches");
+      expect_equal($sformatf("response to a %0d-entry write of table %0d while its engine fetches", count, t),
+                   response.size() == 1 ? response[0] : 17'hx, {1'b1, header(OP_TABLE_WRITE, ST_OK, count)});
+    end
+    check_register(REG_RAMP_STATUS, 32'h2C);
+    send_event(EV_RAMP_STOP, 8'h2C);
+    write1(REG_RAMP_PRESCALE, 32'd3);
+    foreach (south_row[n]) begin
+      int t;
+      t = south_row[n];
+      table_read(t, 0, 256, entries, ST_OK);
+      for (int i = 0; i < 256 && i < entries.size(); i++)
+        if (entries[i] !== image[t][i]) begin
+          fail($sformatf("table %0d entry %0d after writes during fetches is %h, expected %h", t, i, entries[i], image[t][i]));
+          break;
+        end
+      image[t][0] = 64'h0;
+      image[t][1] = 64'h0;
+      table_write(t, 0, '{64'h0, 64'h0}, ST_OK);
+    end
+    send_event(EV_RAMP_START, 8'h2C);
+    wait_cycles(20);
+    check_register(REG_RAMP_STATUS, 32'h0);
 
     // sine tables of stopped channels
     for (int k = 0; k < 4; k++) begin

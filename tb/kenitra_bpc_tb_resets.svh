@@ -187,6 +187,7 @@
     int          sent;
     int          cut_after;
     int          needed[2];
+    int          address;
     bit          done;
 
     reset_all();
@@ -298,6 +299,50 @@
       expect_equal("ID behind a cut response", {response[1][15:0], response[2][15:0]}, ID_VALUE);
     link.stall_percent = 0;
     check_register(REG_LINK_DISCARDS, 32'h0);
+
+    // Core reset inside a multi-entry read of a south-row table, at a few
+    // cycles' spread around a response word, so that some resets meet an
+    // access on its way to the table or back. A clean read and write follow.
+    for (int round = 0; round < 6; round++) begin
+      entries.delete();
+      for (int i = 0; i < 64; i++)
+        entries.push_back(pattern_entry(3, i, 1'b0));
+      request = '{word(header(OP_TABLE_READ, 4'd3, 64), 1'b0), word(16'd0, 1'b1)};
+      send_request(request);
+      cut_after = $urandom_range(5, 200);
+      wait (link.received.size() >= cut_after);
+      wait_cycles($urandom_range(0, 11));
+      #($urandom_range(1, 8000) * 1.0ps);
+      rst_n = 1'b0;
+      #($urandom_range(30, 300) * 1.0ns);
+      rst_n = 1'b1;
+      take_response(response, "south-row table read cut by a core reset");
+      if (response.size() < 2 || response.size() >= 258) begin
+        fail($sformatf("south-row table read cut by a core reset has %0d words", response.size()));
+      end else begin
+        expect_equal("header of a cut south-row read", response[0], {1'b0, header(OP_TABLE_READ, ST_OK, 64)});
+        for (int i = 1; i + 1 < response.size(); i++)
+          expect_equal($sformatf("cut south-row response word %0d", i), response[i],
+                       {1'b0, entries[(i - 1) / 4][16 * (3 - (i - 1) % 4) +: 16]});
+        expect_equal("abort word of a cut south-row read", response[response.size() - 1], {1'b1, 16'hFF00});
+      end
+      wait_ready(2000);
+      address = $urandom_range(0, 90);
+      request = '{word(header(OP_TABLE_READ, 4'd3, 6), 1'b0), word(16'(address), 1'b1)};
+      exchange(request, response, "south-row table read after a core reset in mid-access");
+      check_response(response, OP_TABLE_READ, ST_OK, 6, 24, "south-row table read after a core reset in mid-access");
+      for (int i = 0; i < 6 && 4 * i + 4 < response.size(); i++)
+        expect_equal($sformatf("table 3 entry %0d after a core reset in mid-access", address + i),
+                     {response[4 * i + 1][15:0], response[4 * i + 2][15:0], response[4 * i + 3][15:0], response[4 * i + 4][15:0]},
+                     pattern_entry(3, address + i, 1'b0));
+      captured = pattern_entry(3, address + 5, 1'b0);
+      if (response.size() == 25)
+        expect_equal("final word of a read after a core reset in mid-access", response[24], {1'b1, captured[15:0]});
+      table_write(3, address, '{pattern_entry(3, address, 1'b1), pattern_entry(3, address + 1, 1'b1)}, ST_OK);
+      check_table(3, address, '{pattern_entry(3, address, 1'b1), pattern_entry(3, address + 1, 1'b1)},
+                  "south-row table write after a core reset in mid-access");
+      table_write(3, address, '{pattern_entry(3, address, 1'b0), pattern_entry(3, address + 1, 1'b0)}, ST_OK);
+    end
 
     // link reset in the middle of a table load: registers and signal path untouched
     write1(REG_CONTROL, 32'h4);
