@@ -73,6 +73,11 @@ fails = "bench:run/test=mbist,bist_start_writes"
 patch = "tests/faults/table_write_bist_busy.patch"
 fails = "bench:run/test=mbist,bist_start_writes"
 
+# A returned table acknowledge that is never cleared, caught by the link run
+[[fault]]
+patch = "tests/faults/table_ack_held.patch"
+fails = "bench:run/test=link"
+
 # Ramp tables, phase history and quarter-wave sine
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
