@@ -320,7 +320,10 @@ covers it, or says that none does.
        of the RTL in which a sine-table access or a history read goes
        ahead under the hold, or in which the decoder refuses a waiting
        write with ``BUSY`` (``tests/faults/table_write_bist_busy.patch``),
-       fail it and no other run.
+       fail it and no other run. Since the table acknowledge is
+       registered beside the decoder (b6d7566), every source holds off a
+       new access for the cycle after its own acknowledge, and the four
+       sweeps give the same outcomes as before.
    * - C9
      - A core reset, or a link reset through its synchronizer, asserted
        about 0.5 ns after the edge at which ramp table 2 takes a link write.

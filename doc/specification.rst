@@ -60,11 +60,20 @@ bfbb065   frequency sum's clamp stage moved into the DDS channels     sign-off o
           their own (``clk_ramp_table``, ``clk_history_macro``),      on the release (own script)
           with their wrappers' BIST registers, open through a core
           reset
+b6d7566   table acknowledge and read word registered beside the       global route of the regioned
+          packet decoder, and every table source guards the cycle     pass, worst endpoints in the
+          that this adds to its request                               decoder and encoder, engine 5's
+                                                                      acknowledge across the die
+                                                                      through 14 repair buffers
 ========  ==========================================================  ==============================
 
 Only the frequency-sum stage (8af6291) moves a latency of the Latencies
 table. It adds one cycle to both loops, which now take 65 and 43 cycles at
-N = 6 against the bound of 80. Every gate of the leaf-gate change (52b7d79)
+N = 6 against the bound of 80. The table acknowledge register (b6d7566)
+adds one core cycle to every link access to a table (interface
+specification, section Table access against the units) and nothing to the
+signal path, so the loop delay and the filter update stay at 65 and 512
+cycles in the bench. Every gate of the leaf-gate change (52b7d79)
 opens exactly when its registers can change.
 With it, 622 flops rather than 828 are clocked in the idle run, and the
 idle estimate on the synthesized netlist without a clock tree fell from
