@@ -66,9 +66,8 @@ puts "6_1_grt: $overflow congested edges"
 # ECO, as before.
 # The resizer reroutes the nets it changes in an incremental session of its
 # own. Run inside a second one, the router's edge usage wrapped below zero
-# (GRT-0229, usage 65533 on the spaced tables), so the repairs run outside,
-# each legalization has a session to itself, and the design is routed afresh
-# at the end.
+# (GRT-0229, usage 65533 on the spaced tables), so the repairs run outside
+# and each legalization has a session to itself.
 # The routed lengths are known here, so wires are buffered only beyond the
 # length the resizer gives as the fastest repeater spacing (RSZ-0065, about
 # 1,480 um). At the tree stage's 400 um the repair put 2,575 buffers on 1,027
@@ -85,11 +84,20 @@ if {$overflow == 0} {
     global_route -start_incremental
     legalize
     global_route -end_incremental -allow_congestion
-    check_placement
 
+    # The fresh route read about 0.5 ns worse than the repair's own view of
+    # its incremental routes, so the worst endpoints are repaired once more on
+    # the routes that the detailed router will follow.
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    report_slack 6_1_grt_fresh_route
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GROUTE_REPAIR_TNS)
     set congestion $::env(REPORTS)/6_1_grt.repair.congestion.rpt
     file delete -force $congestion
-    global_route -congestion_report_file $congestion -allow_congestion
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    check_placement
     estimate_parasitics -global_routing
     set overflow [congested_edges $congestion]
     puts "6_1_grt: $overflow congested edges after the repair"
