@@ -2,23 +2,6 @@
 read_db $::env(RESULTS)/3_pdn.odb
 source $::env(FLOW_DIR)/common.tcl
 
-# Routing gap between the history macros
-# The south-north traffic crosses the die in the gap between the two history
-# macros. With the table answers registered at the decoder the placer filled
-# it with 1,051 cells (834 before), and the global route overflowed at its
-# mouths (151 congested edges) with clock arrivals up to 8.8 ns. A soft
-# blockage keeps the global placer out of it; legalization and repair may
-# still use it.
-set history {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match u_history* [$inst getName]]} {
-        lappend history [$inst getBBox]
-    }
-}
-lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $history] west east
-set gap [odb::dbBlockage_create [ord::get_db_block] [$west xMax] [$west yMin] [$east xMin] [$east yMax]]
-$gap setSoft
-
 # Global placement
 # The engines are placed first, wire-length driven, inside their regions,
 # then held there while the rest is placed timing-driven. With the regions
@@ -43,6 +26,25 @@ if {[llength $engines]} {
         odb::dbRegion_destroy $region
     }
 }
+
+# Routing gap between the history macros
+# The south-north traffic crosses the die in the gap between the two history
+# macros. With the table answers registered at the decoder the placer filled
+# it with 1,051 cells (834 before), and the global route overflowed at its
+# mouths (151 congested edges) with clock arrivals up to 8.8 ns. A soft
+# blockage keeps the global placer out of it; legalization and repair may
+# still use it. It is laid after the engines are placed, since the placer
+# counts a blockage's area in every region, which overfilled engine 5's.
+set history {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_history* [$inst getName]]} {
+        lappend history [$inst getBBox]
+    }
+}
+lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $history] west east
+set gap [odb::dbBlockage_create [ord::get_db_block] [$west xMax] [$west yMin] [$east xMin] [$east yMax]]
+$gap setSoft
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 foreach inst $engines {
     $inst setPlacementStatus PLACED
