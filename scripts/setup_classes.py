@@ -120,7 +120,7 @@ def describe(check):
 def run_mode(args, mode, sdc):
     out = os.path.join(args.work, f"{mode}.json")
     env = dict(os.environ, CLASSES_DB=args.db, CLASSES_SPEF=args.spef or "", CLASSES_SDC=sdc,
-               CLASSES_JSON=out, FLOW_DIR="flow")
+               CLASSES_JSON=out, CLASSES_POWER=os.path.join(args.work, f"{mode}.power.txt"), FLOW_DIR="flow")
     log = open(os.path.join(args.work, f"{mode}.log"), "w")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                              "scripts/setup_classes.tcl"], env=env, stdout=log, stderr=subprocess.STDOUT)
@@ -150,6 +150,14 @@ def main():
         reports = {mode: run_mode(args, mode, f"constraints/{mode}.sdc") for mode in args.modes}
 
     lines = []
+    for mode in reports:
+        power = os.path.join(args.work, f"{mode}.power.txt")
+        if os.path.exists(power):
+            rows = [line.split() for line in open(power) if line.split()[:1] in (["Clock"], ["Total"])]
+            if len(rows) != 2:
+                sys.exit(f"classes: no clock and total power in {power}")
+            lines.append(f"power at slow, default activity, mode {mode}: clock network {float(rows[0][4]) * 1e3:.2f} mW "
+                         f"of {float(rows[1][4]) * 1e3:.2f} mW")
     for mode, path in reports.items():
         paths = [describe(c) for c in load(path)]
         paths.sort(key=lambda p: p["slack"])

@@ -22,6 +22,7 @@ if {$::env(CLASSES_SPEF) eq "global_route"} {
     puts "classes: parasitics estimated from placement"
 }
 
+report_power -scene slow > $::env(CLASSES_POWER)
 report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 0 -format json > $::env(CLASSES_JSON)
 puts "classes: done"
