@@ -356,6 +356,66 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Floorplan trials: ramp tables in rows, Results
+   * - rows with engine regions, fixed balance target, after the timing ECO
+     - e8f3296, ECO at 4c4a761
+     - ``7_1_eco`` rerouted and extracted
+     - -1.297 (flow)
+     - -194.1
+     - +0.035 (fast, flow)
+     - 0
+     - not run
+     - not recorded
+     - Main branch pass, Setup classes of the regioned routed pass
+   * - spaced tables, global route repaired outside the incremental mode, 400 um buffering
+     - 305a35d with the stage of 54c63fc
+     - global route
+     - -0.748 (flow)
+     - -12.7
+     - -0.491 (fast, before hold repair)
+     - 0
+     - not run
+     - not recorded
+     - Main branch pass, Global route repair and GRT-0229
+   * - spaced tables, 1,500 um buffering
+     - 305a35d with the stage of 54c63fc
+     - global route
+     - -0.614 (flow)
+     - -9.4
+     - -0.441 (slow, before hold repair)
+     - 0
+     - not run
+     - not recorded
+     - Main branch pass, Global route repair and GRT-0229
+   * - main branch, table answers registered, history gap filled
+     - 2f2efd6
+     - global route, repair left out
+     - -10.429 (flow, before repair)
+     - -4421.6
+     - -4.102 (slow, before hold repair)
+     - 151
+     - not run
+     - not recorded
+     - Main branch pass, The history gap
+   * - main branch build
+     - 7bc42d9
+     - sign-off of ``7_eco`` in its own build (SIGNOFF OPEN: setup, hold, electrical, port register skew)
+     - -0.935 (sign-off)
+     - -144
+     - -0.046 (fast, sign-off)
+     - 0
+     - 0 (3,604 s)
+     - not recorded
+     - Main branch pass, Sign-off of the main build
+   * - shallower tree trial
+     - 7bc42d9 with trunk repeaters at 600 um and larger tree buffers
+     - global route
+     - -0.160 (flow)
+     - -0.33
+     - -0.552 (fast, before hold repair)
+     - 0
+     - not run
+     - not recorded
+     - Main branch pass, Shallower tree trial
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

@@ -361,3 +361,88 @@ mean / latest register arrival  3.733 / 4.202 ns    3.735 / 4.215 ns
 port registers from the mean    -0.257 to +0.382    -0.250 to +0.264
 setup, slow                     -0.021 ns           -0.055 ns
 ==============================  ==================  ==================
+
+Sign-off of the main build
+--------------------------
+
+``signoff run signoff/kenitra_bpc.toml -j 11 --out build/signoff`` on the
+build's ``7_eco`` (commit 7bc42d9, 11 cores beside the leaf-gate trial).
+Verdict: ``SIGNOFF FAIL kenitra_bpc (not signed off): 27 passed; failed:
+clocks, electrical, record; open: slack``. The slack check is open on the
+pending list's row and holds the hold misses as well. The record check
+compares against release 1.0's figures in ``runs/signoff.csv``, which this
+run does not rewrite, so it fails on every figure that moved (cells,
+wire length, timed endpoints).
+
+==========  ===========  ===========  ===========
+worst       slow         typical      fast
+==========  ===========  ===========  ===========
+func setup  -0.935 ns    +2.205 ns    +2.755 ns
+func hold   -0.042 ns    +0.004 ns    -0.046 ns
+shift hold  -0.042 ns    +0.004 ns    -0.046 ns
+mbist setup -0.935 ns    +2.205 ns    +2.755 ns
+mbist hold  -0.042 ns    +0.004 ns    -0.046 ns
+==========  ===========  ===========  ===========
+
+- Setup: 253 endpoints in func and mbist, TNS -144 ns, worst
+  ``history_bunch[2]`` to ``u_history.valid_count[105]``. The flow's own
+  extraction of the ECO'd database read the same -0.935 ns, so the step
+  from the flow's figure to sign-off's is 0.
+- Hold: five scan-input (SCD) paths, three at slow (``g_ramp[4]``'s table
+  check to its frequency increment) and two at fast (``u_phase_gain`` to
+  ``radial_error``), by at most 46 ps. The ECO held hold 30 ps over zero on
+  its own two-corner view (ECO_HOLD_MARGIN 0.08 ns).
+- Electrical: one pin, ``place31538/X`` at 301.1 fF against 300 fF at slow.
+- Clocks: port register skew 0.870 ns at slow and 0.603 ns at typical on
+  ``g_ramp[5].u_ramp.entry[8]``, 3 of 125 port registers over 0.5 ns. The
+  register sits in engine 5's region in the south-west corner. Its branch of
+  the ramp engines' free tree climbs through five levels that all stand
+  near the die's centre and then drops 750 um to the south row through two
+  repeaters, the first fed by a 490 um wire at a 0.56 ns slew. The clock ECO
+  can only delay early registers.
+- DRC: 0 markers from the kit's decks in 3,604 s, with the ramp tables
+  10.08 um apart (the wells, front and back decks; density not checked,
+  the macros as black boxes). The NBL.c, NBL.d and NW.b1 markers of the
+  abutted tables are gone.
+- Size: 85,179 cells after synthesis with the mapper's buffers (82,202
+  without), 109,107 placed standard cells and 198 antenna diodes in
+  ``7_eco``; cell area 1.729 mm2, so 54.6% of the 5.071 mm2 core with the
+  macros; die 5.210 mm2; routed wire 6.84 m.
+- Static IR at 69.0 mW: VDD 0.66% (1.19207 V at worst), VSS 0.55%
+  (6.62 mV), against 1.6% per rail.
+- Passing: lock, design, size, bench (17 of 17), structure, placement,
+  antenna, coverage, crossings, equivalence, grid, parasitics, corners,
+  exceptions, constrained, sdc, macros, power, routing, ir, gate
+  simulation, mutants (2 of 2 items; 93.3% of the first draw caught by the
+  design's own bench alone, 100% of the control draw) and LVS (the macros
+  as black boxes).
+
+Idle power of the main build, ``make idle-power
+CHECK_SPEF=build/signoff/parasitics/typ_1p20V_25C.spef`` on the build's
+final netlist: 17.07% against 15% (idle 10.366 mW, virus 60.721 mW of
+standard-cell power). Of the idle figure the clock network takes 4.64 mW,
+the registers 4.19 mW and the logic 1.53 mW, and 676 of 11,590 registers
+keep a clock above 24 MHz in idle. The best figure stays the 16.36% of the
+rows without regions; this round made no idle rework.
+
+What limits this build, and the next steps
+------------------------------------------
+
+- Setup: the detector-to-history class (185 endpoints, -0.935 ns, TNS
+  -130 ns of the -144). ``history_bunch`` crosses 1.5 mm and then drives a
+  sixteen-way select of slot and count. A register for the history write
+  (bunch, sample and strobe) at the history's end would take the crossing
+  out of that cycle, at one more cycle from the window's last sample to the
+  history write; the loop delay (65 of 80 cycles) has room, and the filter
+  update (512 cycles, at its limit) must be measured again.
+- Port register skew: the ramp engines' free tree has its upper levels near
+  the die's centre and reaches the south row late. A root buffer for each
+  ramp row, at that row's registers, would let the builder make two compact
+  trees instead of one that spans both rows.
+- Leaf clock gates: the placer puts them beside their enable logic, up to
+  500 um from their registers (the decoder's sequence gate). The leaf-gate
+  trial moves them to their registers' centre before the tree.
+- Hold: five scan-input paths miss by up to 46 ps at sign-off, where the
+  ECO's two-corner view had 30 ps to spare; the ECO's hold margin needs to
+  cover the difference that sign-off's one-corner sessions show.
+- Electrical: one pin over its capacitance limit by 1.1 fF.

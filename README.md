@@ -17,34 +17,43 @@ figures and causes.
 
 The main branch has moved on from release 1.0 (17d35ec) with fixes at the
 causes its records name (runs/closure_trials.rst): synthesis without the
-generic ABC pass, which rebuilt the carry trees for area, a third register
-stage in the frequency sum (loop delay 65 cycles), repair of electrical
-limits and setup on the global route's parasitics, and root clock gates
-for the ramp tables and the history macros. Its floorplan now places the
-six ramp tables in a north and a south row with their pins towards the
-core, and each ramp engine in a region in front of its own table
-(run record Floorplan trials: ramp tables in rows). That cleared the global route's overflow at
-the old ramp column (713 congested edges to 0). With the regions the
-global route reads -0.587 ns after its repair, and the regioned pass was
-routed in detail to 0 violations, but its timing ECO has not yet finished
-(its legalization failed once on resized SRAM pin buffers, since fixed).
-The main branch's last change, 10 um between neighbouring ramp tables to
-clear DRC, has been placed and built through the tree, and its global
-route's repair stopped on a router error (GRT-0229). The same rows without
-regions were routed and signed off in their own build: the route
-converged in 25 minutes, and sign-off read setup at -0.869 ns inside a
-ramp engine that had spread over 1.1 mm, with hold, IR (VDD 0.68%, VSS
-0.59%), routing, LVS and gate simulation passing and idle at 16.36%. No
-release has been made from the main branch yet. The figures below are
-those of release 1.0.
+generic ABC pass, a third register stage in the frequency sum (loop delay
+65 cycles), repair on the global route's parasitics, root clock gates for
+the ramp tables and the history macros, and a floorplan with the six ramp
+tables in a north and a south row, 10.08 um apart, and each ramp engine in
+a region in front of its own table (run record Floorplan trials: ramp
+tables in rows). Since then the table answers are registered beside the
+packet decoder (readback one core cycle longer), the global route's repair
+runs outside the router's incremental mode, the history gap is kept free of
+cells, and the clock tree keeps long tree wires and antenna diodes within
+bounds (run record Main branch pass).
 
-![Released layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
+One build of the main branch at 7bc42d9 was routed and signed off in its
+own build folder. The global route after its repair read -0.144 ns with no
+congested edge, and sign-off of the ECO'd database read SIGNOFF FAIL:
+setup -0.935 ns at slow in func and mbist (253 endpoints, TNS -144 ns,
+worst from the detector's `history_bunch` across the die to the history's
+valid counts), hold -0.046 ns on five scan-input paths, one pin at
+301.1 fF against 300 fF, and port register skew 0.870 ns on engine 5's
+`entry[8]`, whose branch of the ramp tree reaches the south row late.
+Its record check fails too, since it compares with release 1.0's figures.
+DRC (0 markers with the tables 10.08 um apart), LVS, static IR (VDD 0.66%,
+VSS 0.55% at 69.0 mW), routing, antennas, gate simulation, equivalence,
+crossings, bench, coverage and mutants pass, and idle reads 17.07%. Since
+hold, the electrical limits and the clocks read worse than at release 1.0,
+no release has been made from the main branch yet, and the figures below
+are those of release 1.0.
 
-The picture is the released database `7_eco` with its cells and macros
-only, without wires, fill or the supply grid. The six ramp tables sit in
-the north corners, the two history macros in the middle and the four sine
-tables on the east edge, beside the DAC pins. The grey regions are the
-standard cells.
+![Main branch layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
+
+The picture is the main branch's signed-off build (`7_eco` at 7bc42d9)
+with its cells and macros only, without wires, fill or the supply grid. The
+six ramp tables stand in a north and a south row with their pins towards
+the core and a gap for the edge's pins in each row, the two history macros
+sit in the middle with the routing gap between them left free, and the four
+sine tables stand on the east edge, beside the DAC pins. The grey regions
+are the standard cells. Release 1.0 had its six ramp tables in the north
+corners.
 
 ## Targets and measured figures
 
