@@ -446,3 +446,45 @@ What limits this build, and the next steps
   ECO's two-corner view had 30 ps to spare; the ECO's hold margin needs to
   cover the difference that sign-off's one-corner sessions show.
 - Electrical: one pin over its capacitance limit by 1.1 fF.
+
+Mouths and clock report
+-----------------------
+
+Use of the global route in front of each ramp table and in each row's gap
+(``make mouths`` on the main build's ``6_1_grt``):
+
+::
+
+   mouth, use/capacity         Metal2            Metal3            Metal4            Metal5
+   north table 4        1114/1635   68%   1714/1962   87%    365/1635   22%    963/1962   49%
+   north gap             598/825    72%    498/935    53%    180/825    22%    178/935    19%
+   north table 0        1106/1635   68%   1787/1962   91%    364/1635   22%    804/1962   41%
+   north table 1        1115/1635   68%   1796/1962   92%    363/1635   22%   1015/1962   52%
+   south table 5        1398/1635   86%   1634/1853   88%    452/1635   28%   1019/1853   55%
+   south gap             592/825    72%    565/935    60%    206/825    25%    196/935    21%
+   south table 2        1431/1635   88%   1652/1853   89%    552/1635   34%   1477/1853   80%
+   south table 3        1434/1635   88%   1677/1853   91%    455/1635   28%    926/1853   50%
+   overflow                          0                 0                 0                 0
+
+The IR maps after the ECO (``make irmap`` on this sign-off's drop files)
+put the worst VDD drop, 7.93 mV, at (1097, 685) um below the west history
+macro, and the worst VSS rise, 6.62 mV, at (1650, 930) um just above the
+east history macro.
+
+The clock report (``make clock-report`` on ``7_eco``, its own extraction at
+nominal RC) gives the clock insertion of the register clock pins; it passes,
+since it judges structure rather than skew:
+
+::
+
+   corner clock     sinks    count  insertion min     max    skew
+   slow   clk       flops    11303          2.027   5.547   3.520
+   slow   clk       macros      28          1.870   4.203   2.333
+   slow   link_clk  flops      199          1.531   2.270   0.739
+   slow   tck       flops       88          0.856   1.255   0.399
+   fast   clk       flops    11303          0.989   2.606   1.617
+   utilization 54.6% (cells 1729029 um2, macros 1041621 um2, core 5071223 um2)
+
+The spread of 3.5 ns on ``clk`` runs from the early registers beside the
+root gates to the late south-row branches of the ramp tree and the leaf
+gates that stand away from their registers.
