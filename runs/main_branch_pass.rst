@@ -350,17 +350,40 @@ Leaf gates at their registers (trial)
 A trial from the main build's placement moves every clock gate below the
 root gates to the centre of the registers it clocks, in the trunk stage
 before the tree is built (152 gates; the root gates and the macro branch's
-gates stay at the root). It runs beside the main build's sign-off at 4
-threads through the detailed route, since the global route estimated the
-decoder's late clock well and only the routed wires showed it.
+gates stay at the root). It ran beside the main build's sign-off at 4
+threads through the detailed route and extraction, since only the routed
+wires had shown the decoder's late clock.
 
-==============================  ==================  ==================
-after the tree's repair (5_2)   main build          leaf gates moved
-==============================  ==================  ==================
-mean / latest register arrival  3.733 / 4.202 ns    3.735 / 4.215 ns
-port registers from the mean    -0.257 to +0.382    -0.250 to +0.264
-setup, slow                     -0.021 ns           -0.055 ns
-==============================  ==================  ==================
+===============================  ==================  ==================
+stage                            main build          leaf gates moved
+===============================  ==================  ==================
+after the tree's repair (5_2)    -0.021 ns, mean     -0.055 ns, mean
+                                 3.733 ns, latest    3.735 ns, latest
+                                 4.202 ns            4.215 ns
+global route after its repair    -0.144 ns, TNS      -0.108 ns, TNS
+                                 -0.29               -2.90
+routed and extracted (6_final)   -1.876 ns, TNS      -1.869 ns, TNS
+                                 -248.5, 366         -164.0, 316
+                                 endpoints           endpoints
+port registers from the mean,    -0.393 to +0.575    -0.436 to +0.718
+routed
+===============================  ==================  ==================
+
+Moving the gates took a third off the routed TNS but not the worst path,
+and the link's registers still launch 5.2 ns after the edge: the decoder's
+late clock comes from the leaf net that feeds its gate as much as from the
+gate's place. The trial's routed port registers spread further, so it does
+not go in as it stands; a gate at its registers needs its own input net
+kept short too.
+
+Both routed databases had one tree net of ``clk_sum`` with 11 loads at
+``6_final``: the detailed route's antenna repair put three diodes on it.
+The clock ECO's reroute left the final database with 8 loads at most, and
+sign-off's fanout limit passes, but one free load per inner net does not
+cover a net that takes three diodes. The tree report's list of port
+registers (117 on ``clk``) also misses some of sign-off's 125, among them
+the failing ``g_ramp[5].u_ramp.entry[8]``, so the report can read inside
+the limit where sign-off does not.
 
 Sign-off of the main build
 --------------------------
