@@ -463,8 +463,12 @@ What limits this build, and the next steps
   ramp row, at that row's registers, would let the builder make two compact
   trees instead of one that spans both rows.
 - Leaf clock gates: the placer puts them beside their enable logic, up to
-  500 um from their registers (the decoder's sequence gate). The leaf-gate
-  trial moves them to their registers' centre before the tree.
+  500 um from their registers (the decoder's sequence gate). Moving them to
+  their registers' centre cut the routed TNS by a third in the trial but
+  left the link's late launch, so the gate's input net has to be kept short
+  as well.
+- Port-register list: the tree report should use sign-off's list of port
+  registers, which has registers that the report's own search misses.
 - Hold: five scan-input paths miss by up to 46 ps at sign-off, where the
   ECO's two-corner view had 30 ps to spare; the ECO's hold margin needs to
   cover the difference that sign-off's one-corner sessions show.
