@@ -137,18 +137,18 @@ that a limit under about 1,480 um slows the wires (RSZ-0065). The stage now
 buffers only wires over 1,500 um. Both runs below started from the same tree
 (spaced tables, release RTL, 4 threads, stage before the second repair):
 
-=====================================  ===================  ===================
-global route stage                     400 um               1,500 um
-=====================================  ===================  ===================
-before repair                          -1.557 ns            -1.557 ns
-after design repair                    -2.891 ns, 2,575     -1.311 ns, 372
-                                       buffers              buffers
-setup repair's own estimate            -0.251 ns            -0.118 ns
-routed afresh                          -0.748 ns, TNS -12.7 -0.614 ns, TNS -9.4
-hold, slow / fast                      -0.405 / -0.491 ns   -0.441 / -0.421 ns
-congested edges                        0                    0
-stage time                             1,849 s              1,332 s
-=====================================  ===================  ===================
+=============================  ======================  ======================
+global route stage             400 um                  1,500 um
+=============================  ======================  ======================
+before repair                  -1.557 ns               -1.557 ns
+after design repair            -2.891 ns, 2,575        -1.311 ns, 372
+                               buffers                 buffers
+setup repair's own estimate    -0.251 ns               -0.118 ns
+routed afresh                  -0.748 ns, TNS -12.7    -0.614 ns, TNS -9.4
+hold, slow / fast              -0.405 / -0.491 ns      -0.441 / -0.421 ns
+congested edges                0                       0
+stage time                     1,849 s                 1,332 s
+=============================  ======================  ======================
 
 The fresh route reads 0.5 ns worse than the repair's incremental view, and a
 standalone fresh route of the saved database (``setup_classes.py --spef
@@ -278,24 +278,24 @@ Detailed route and ECO
 ``make eco`` on the same build folder (detailed route and ECO stages at 12
 threads):
 
-=============================  =====================================  ========
-stage                          result                                 time
-=============================  =====================================  ========
-global route                   above                                  873 s
-detailed route                 0 violations after the first pass      1,814 s
+=============================  ==========================================  ========
+stage                          result                                      time
+=============================  ==========================================  ========
+global route                   above                                       873 s
+detailed route                 0 violations after the first pass           1,814 s
                                (4,800 at 20%), antenna repair in two
                                rounds (6 nets, then 1), 0 at the end
 routed, extracted (6_final)    setup -1.876 ns (TNS -248.5, 366
                                endpoints), hold -0.702 / -0.399 ns,
                                30 slew and 16 capacitance misses
-clock ECO (7_0_clock)          8 port-skew buffers for early leaves,      570 s
+clock ECO (7_0_clock)          8 port-skew buffers for early leaves,       570 s
                                15 slew fixes; worst port register
                                +0.575 ns from the mean (late, which a
                                buffer cannot mend)
-timing ECO estimate            -1.498 ns (TNS -107.5)                 1,434 s
+timing ECO estimate            -1.498 ns (TNS -107.5)                      1,434 s
 timing ECO, rerouted and       setup -0.935 ns (TNS -148.0, 261
 extracted (7_1_eco)            endpoints), hold +0.070 / +0.030 ns
-=============================  =====================================  ========
+=============================  ==========================================  ========
 
 The global route's -0.144 ns fell to -1.876 ns once routed and extracted.
 The classes on the extracted route show why: clock arrivals that the global
@@ -397,15 +397,16 @@ compares against release 1.0's figures in ``runs/signoff.csv``, which this
 run does not rewrite, so it fails on every figure that moved (cells,
 wire length, timed endpoints).
 
-==========  ===========  ===========  ===========
-worst       slow         typical      fast
-==========  ===========  ===========  ===========
-func setup  -0.935 ns    +2.205 ns    +2.755 ns
-func hold   -0.042 ns    +0.004 ns    -0.046 ns
-shift hold  -0.042 ns    +0.004 ns    -0.046 ns
-mbist setup -0.935 ns    +2.205 ns    +2.755 ns
-mbist hold  -0.042 ns    +0.004 ns    -0.046 ns
-==========  ===========  ===========  ===========
+============  ===========  ===========  ===========
+worst         slow         typical      fast
+============  ===========  ===========  ===========
+func setup    -0.935 ns    +2.205 ns    +2.755 ns
+func hold     -0.042 ns    +0.004 ns    -0.046 ns
+shift setup   +5.965 ns    +6.951 ns    +7.441 ns
+shift hold    -0.042 ns    +0.004 ns    -0.046 ns
+mbist setup   -0.935 ns    +2.205 ns    +2.755 ns
+mbist hold    -0.042 ns    +0.004 ns    -0.046 ns
+============  ===========  ===========  ===========
 
 - Setup: 253 endpoints in func and mbist, TNS -144 ns, worst
   ``history_bunch[2]`` to ``u_history.valid_count[105]``. The flow's own
