@@ -416,6 +416,16 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Main branch pass, Shallower tree trial
+   * - leaf clock gates at their registers' centre (trial)
+     - 7bc42d9 with the gate move in the trunk stage
+     - ``6_final``, routed and extracted
+     - -1.869 (flow)
+     - -164.0
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - Main branch pass, Leaf gates at their registers (trial)
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so
