@@ -466,6 +466,16 @@ the count of markers from the kit's decks.
      - 0 (3,137 s)
      - 82,102 cells without buffers and ties, 54.5%
      - Fifth closure round, Sign-off
+   * - release 1.1, release run (``make signoff`` in a clean clone)
+     - c798cb1
+     - sign-off of ``7_eco``
+     - -0.131
+     - -2.225
+     - +0.052 (fast, scan input)
+     - 0
+     - 0 (3,714 s)
+     - 82,102 cells without buffers and ties, 54.5%
+     - Fifth closure round, Release 1.1
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

@@ -396,10 +396,31 @@ the main build at 7bc42d9. This round did no idle work.
 
 This build passes the round's acceptance: setup is the only failing check
 apart from the record, and at -0.131 ns it is better than release 1.0's
--0.978 ns. The ECO's own extraction read the same -0.131 ns. Release 1.1 is
-the release run of this commit, ``make signoff`` from a clean clone on an
-empty cache, which takes about 2 h 39 min alone and is left to the start of
-a session.
+-0.978 ns. The ECO's own extraction read the same -0.131 ns.
+
+Release 1.1
+-----------
+
+Release 1.1 is the release run of c798cb1, whose flow inputs are those of
+6b435f5: ``make signoff`` in a clean clone with the locked limits beside it
+and an empty ``build/`` link. Every stage's database came out the same as
+in the build above (the same checksum for ``1_synth.v`` through
+``6_final.odb`` and ``7_eco.odb``), and sign-off read the same figures.
+
+.. code-block:: text
+
+   OPEN  slack        55 of 57 items passed, 323 s
+   PASS  drc          3 of 3 items passed, 3714 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN kenitra_bpc (not signed off): 29 passed; open: slack;
+     not applicable: frozen, rebuilt, levels, record
+
+The verdict came after 2 h 51 min and the whole target ended after
+3 h 20 min, with bench, synthesis and placement runs sharing the machine in
+its first hour. ``make signoff`` exits with an error because sign-off is
+open and the idle check fails at 17.35%. Scan shift (9 of 9 chains), reset
+X, the clock report and the 49 view readback items pass, and each own
+check's fault case is caught.
 
 What stays open
 ---------------
