@@ -9,7 +9,7 @@ PI loop on (L-R)/(L+R), and adds both corrections to ramp-interpolated
 frequencies that drive four DDS channels and the LO. A 16-bit packet link
 configures it, a TAP runs memory BIST, and the block holds 12 SRAM macros.
 
-**The block is not signed off.** Release 1.1 (c798cb1) is the best routed
+**The block is not signed off.** Release 1.1 (bde1ee0, built from c798cb1) is the best routed
 database of the closure work, and its release run ended SIGNOFF OPEN with
 setup open by 0.131 ns at the slow corner in func and mbist. Every other
 check of the sign-off passed. Idle power, one of the project's own checks,
@@ -67,7 +67,7 @@ Every figure below comes from the release run of release 1.1, `make
 signoff` in a fresh clone of c798cb1 with the locked limits beside it and
 an empty `build/`, unless its row names another. Its sign-off run wrote
 [runs/signoff.csv](runs/signoff.csv). The commits after c798cb1 up to the
-release 1.1 commit RELCOMMIT change only documents and run records. No
+release 1.1 commit bde1ee0 change only documents and run records. No
 input of a flow stage differs, and the release run's `7_eco` is the same
 database, bit for bit, as the fifth round's own build of 6b435f5.
 
