@@ -253,6 +253,10 @@ frequency register F after a change of c_phi or c_r     change + 3
 
 So the phase loop takes N + 60 cycles (66 at N = 6) from the last window
 sample to the frequency register, and the radial loop N + 37 (43 at N = 6).
+A change of the active set reaches S five cycles after the write of
+``BUNCH_ENABLE`` or ``HARMONIC`` takes effect, one more than a new product,
+because the gain unit registers the set first (interface specification,
+section Gains and enables).
 With the DDS latency of 4 cycles, the first DAC sample that can show a new
 correction is 4 cycles later.
 

@@ -294,6 +294,26 @@ bunch's enable bit rises, its stored product and its valid-sample count are
 cleared. When the phase loop enable rises, all stored products and all
 valid-sample counts are cleared.
 
+The phase gain keeps its own registered copy of the active set, which
+follows the registers one cycle late. A write of ``BUNCH_ENABLE`` or
+``HARMONIC`` that takes effect in cycle w therefore reaches the gain unit in
+cycle w+1. From then on ``BUNCH_PRODUCT[b]`` reads with the new set and a
+filter result is stored or held at zero by it, and the sum follows through
+its four adder stages:
+
+==========================================  ==========
+register or signal                          new set in
+==========================================  ==========
+``BUNCH_PRODUCT[b]``                        w + 1
+sum S and ``PRODUCT_SUM``                   w + 5
+phase correction c_phi and ``PHASE_CORR``   w + 9
+frequency register F                        w + 12
+==========================================  ==========
+
+For example, a bunch disabled by a write that takes effect in cycle w still
+counts in S up to cycle w+4, and a DDS channel that takes the phase
+correction shows the change at its DAC from cycle w+16.
+
 Test access port
 ----------------
 

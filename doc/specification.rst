@@ -203,9 +203,11 @@ channels and the LO.
        banks of 64 x 18-bit coefficients, one waiting request
      - 32 cycles a run. Lane 0 takes even ages, lane 1 odd ages.
    * - phase gain
-     - 16 x 16-bit gains, 16 x 28-bit stored products, 32-bit sum
+     - 16 x 16-bit gains, 16 x 28-bit stored products, 32-bit sum, 16-bit
+       active mask
      - the sum is a four-stage adder tree over the stored products of the
-       active bunches, so it equals their sum by construction
+       active bunches, so it equals their sum by construction. The mask is
+       the active set registered one cycle after the register write.
    * - radial loop
      - 2 x 28-bit magnitude sums, radix-2 divider, 32-bit PI integrator
      - divider 18 cycles. An update is skipped while L+R is below
@@ -700,10 +702,14 @@ ANDed in pairs (``history_write``, ``filter_read``) or masked during BIST
 request flop for the ramp tables, set with the table request when the
 target is 0 to 5, so that sine and history accesses leave ``clk_ramp``
 shut. The gain unit settles its product sum after a change of the active
-set or of the scheduled gain, which it finds by comparing registers. Those
+set or of the scheduled gain, which it finds by comparing the decoded set
+with its registered mask and G with a registered copy. Those
 comparisons stay out of the ``clk_filt`` enable, which instead takes the
 flops that mark the only cycles in which they can turn true: a register
-access, BIST, a new product and an open ``clk_ramp``.
+access, BIST, a new product and an open ``clk_ramp``. A new set is seen in
+the cycle after the register write, in which the register access also
+opens ``clk_filt`` for the edge that loads the mask, and the settle keeps
+the gate open for the sum's stages after it.
 
 The macros take their clock from a shorter branch than the flops, so their
 clock arrives early. That early clock adds directly to the 1.5 ns read

@@ -67,6 +67,8 @@ FILTER_END_DELAY = 37
 PRODUCT_DELAY = 3
 # Stored products to the sum S
 SUM_DELAY = 4
+# Active set in the configuration registers to the gain unit's registered mask
+MASK_DELAY = 1
 # Sum S and gain G to the phase correction c_phi
 PHASE_CORR_DELAY = 4
 # Last sample of the window of bunch h-1 to the start of its radial update (+ N)
@@ -303,8 +305,8 @@ class Result:
     """Everything a run produces; per-cycle arrays are indexed by clk cycle.
 
     dac[4][n], freq[5][n] (DDS 0 to 3, then the LO), theta[n], phi[n] (LO phase of sample n),
-    ramp_values[6][n], product_sum[n] (S), phase_corr[n] (c_phi), radial_corr[n] (c_r) and
-    active[16][n].  Logs are lists of tuples in time order:
+    ramp_values[6][n], product_sum[n] (S), phase_corr[n] (c_phi), radial_corr[n] (c_r),
+    active[16][n] and gain_active[16][n], the gain unit's mask one cycle later.  Logs are lists of tuples in time order:
       windows            dict of arrays: first, last, bucket, turn, valid, processed (False
                          when dumped with the detector clock stopped), sums (n x 8, I and Q
                          of beam, gap, left, right), phase (n x 4), magnitude (n x 4)
@@ -327,7 +329,7 @@ class Result:
                 break
             if b == bunch:
                 value = stored
-        return value if self.active[bunch, cycle] else 0
+        return value if self.gain_active[bunch, cycle] else 0
 
 
 class Core:
@@ -384,6 +386,8 @@ class Core:
         self.prescale = np.maximum(register(REG_RAMP_PRESCALE, MASK16, 3), 3)
         bits = np.arange(BUNCHES)[:, None]
         self.active = (((self.bunch_enable[None, :] >> bits) & 1) == 1) & (bits < self.harmonic[None, :])
+        self.gain_active = np.zeros_like(self.active)
+        self.gain_active[:, MASK_DELAY:] = self.active[:, :-MASK_DELAY]
         disabled = 1 - (self.control & 1)
         self.disabled_prefix = np.concatenate(([0], np.cumsum(disabled)))
         enabled_prefix = np.concatenate(([0], np.cumsum(self.control & 1)))
@@ -911,7 +915,7 @@ class Core:
                 stored[bunch, cycle - n0:] = value
             self._product_changes = []
             stored_at_chunk = list(self._stored)
-            product_sum_raw[n0:n1] = (stored * self.active[:, n0:n1]).sum(axis=0)
+            product_sum_raw[n0:n1] = (stored * self.gain_active[:, n0:n1]).sum(axis=0)
             product_sum[n0:n1] = _shifted(product_sum_raw, n0, n1, SUM_DELAY)
             corr = (_shifted(product_sum, n0, n1, PHASE_CORR_DELAY)
                     * _shifted(self.phase_gain, n0, n1, PHASE_CORR_DELAY)) >> 12
@@ -1026,6 +1030,7 @@ class Core:
         result.ramp_values = self.ramp_values
         result.ramp_running = self.ramp_running
         result.active = self.active
+        result.gain_active = self.gain_active
         result.dac = self._dds(freq, ncycles)
         count = len(windows["first"])
         result.windows = {name: np.array(values) for name, values in windows.items()}

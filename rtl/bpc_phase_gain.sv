@@ -35,6 +35,7 @@ module bpc_phase_gain
 
   logic [15:0][15:0]   gain;
   logic [15:0][PW-1:0] stored;
+  logic [15:0]         active_decoded;
   logic [15:0]         active;
   logic [15:0]         stored_load;
   logic                phase_loop_enable_seen;
@@ -68,14 +69,23 @@ module bpc_phase_gain
   logic               loop_over;
   logic               loop_under;
 
-  logic [15:0] active_seen;
   logic [15:0] phase_gain_seen;
   logic        settle_start;
   logic [3:0]  settle_count;
 
-  // Active bunches
+  // Active bunches. The mask is registered because the register bank sits
+  // across the die from the pair sum. A write of BUNCH_ENABLE or HARMONIC
+  // reaches it one cycle late, on the clk_filt edge that reg_access_seen opens.
   for (genvar b = 0; b < 16; b++) begin : g_active
-    assign active[b] = bunch_enable[b] & (4'(b) <= harmonic_minus1);
+    assign active_decoded[b] = bunch_enable[b] & (4'(b) <= harmonic_minus1);
+  end
+
+  always_ff @(posedge clk_filt or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= '0;
+    end else begin
+      active <= active_decoded;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -268,15 +278,15 @@ module bpc_phase_gain
 
   // Clock request. The sum and loop-gain pipeline runs for a few cycles
   // after any change of a product, the active set or G, so S and c_phi
-  // settle even while the detector and the phase loop are off.
-  assign settle_start = (stored_load != '0) | (active != active_seen) | (phase_gain != phase_gain_seen);
+  // settle even while the detector and the phase loop are off. A new active
+  // set is found in the cycle before the mask loads it, because nothing else
+  // opens clk_filt for the pair sum's edge in the cycle after.
+  assign settle_start = (stored_load != '0) | (active_decoded != active) | (phase_gain != phase_gain_seen);
 
   always_ff @(posedge clk_filt or negedge rst_n) begin
     if (!rst_n) begin
-      active_seen <= '0;
       phase_gain_seen <= '0;
     end else begin
-      active_seen <= active;
       phase_gain_seen <= phase_gain;
     end
   end

@@ -388,7 +388,7 @@ class Scenario:
         for bunch in range(16):
             changes = [(c, v) for c, b, v in result.products if b == bunch]
             stored[bunch] = model._step_array(n, changes, 0)
-        products = stored * result.active
+        products = stored * result.gain_active
         for bunch in range(16):
             views[REG_BUNCH_PRODUCT + bunch] = products[bunch] & 0xFFFFFFFF
         views[REG_PRODUCT_SUM] = result.product_sum & 0xFFFFFFFF
