@@ -57,10 +57,12 @@ TABLE_SINE = 8
 DUMP_DELAY = 4
 # Last sample to the cycle in which the turn error is summed (+ N)
 DECIMATE_DELAY_BASE = 6
-# Last sample to the history write (+ N)
+# Last sample to the history write, in which the write takes its slot and count (+ N)
 HISTORY_WRITE_DELAY_BASE = 8
+# History write to the cycle in which port A stores its sample
+PORT_A_DELAY = 1
 # History write (the request) to the first lane read of a run on a free filter
-FILTER_START_DELAY = 1
+FILTER_START_DELAY = 2
 # First lane read of a run (ages 0 and 1) to its result y
 FILTER_END_DELAY = 37
 # Result y to the new stored product p_b (gain taken in the result cycle)
@@ -309,6 +311,8 @@ class Result:
                          when dumped with the detector clock stopped), sums (n x 8, I and Q
                          of beam, gap, left, right), phase (n x 4), magnitude (n x 4)
       history_writes     (cycle, bunch, slot, value)
+      filter_meets       (cycle, bunch, slot, kind): a write whose slot the filter reads in the
+                         cycle of the write ("write cycle", made) or in the next one ("held")
       filter_results     (end cycle, bunch, y, request cycle, start cycle)
       products           (cycle, bunch, stored p_b) at every change
       decimation_log     (cycle, window index, bunch, turn, error, closing, sample, written)
@@ -678,11 +682,17 @@ class Core:
         slot = self._write_slot[bunch]
 
         # Port A takes one write a cycle, a held write first. A write that
-        # meets the filter's read of its slot is held for a cycle.
-        if cycle < self._port_a_free or self._filter_reads(cycle, bunch, slot):
+        # meets the filter's read of its slot in the cycle in which port A
+        # stores it is held for a cycle. A run that starts in that cycle
+        # reads its own newest slots, never this one.
+        if cycle < self._port_a_free or self._filter_reads(cycle + PORT_A_DELAY, bunch, slot):
+            if cycle >= self._port_a_free:
+                self.filter_meets.append((cycle, bunch, slot, "held"))
             self._push(max(cycle + 1, self._port_a_free), _ORDER_HELD, "history", (bunch, sample))
             return
         self._port_a_free = cycle + 1
+        if self._filter_reads(cycle, bunch, slot):
+            self.filter_meets.append((cycle, bunch, slot, "write cycle"))
 
         # A clear of the bunch's count in the cycle of the write (an enable
         # that rose in this cycle) goes first, and the sample then counts as
@@ -702,23 +712,22 @@ class Core:
             self._waiting_start = None
         if self._engine_free_at <= start:
             self._engine_free_at = start + FILTER_RUN_CYCLES
-            self._push(start, _ORDER_PIPE, "filter_start", (bunch, cycle))
+            self._push(start, _ORDER_PIPE, "filter_start", (bunch, cycle, slot, self._valid_count[bunch]))
         elif self._waiting_start is None:
             start = self._engine_free_at
             self._waiting_start = start
             self._engine_free_at = start + FILTER_RUN_CYCLES
-            self._push(start, _ORDER_PIPE, "filter_start", (bunch, cycle))
+            self._push(start, _ORDER_PIPE, "filter_start", (bunch, cycle, slot, self._valid_count[bunch]))
         else:
             self.overruns.append((cycle, bunch))
             self._set_status(cycle, 0, 1)
 
-    def _filter_start(self, cycle, bunch, requested):
+    def _filter_start(self, cycle, bunch, requested, slot, count):
         if bunch == 0 and self._commit_pending:
             self._swap_coefficients(cycle)
 
-        # Newest slot and valid count as they stand when the run starts
-        slot = (self._write_slot[bunch] - 1) % HISTORY_DEPTH
-        count = min(self._valid_count[bunch], HISTORY_DEPTH)
+        # The request carries its write's slot and valid count, so a count
+        # clear between the write and the start leaves the run alone.
         samples = self.history[bunch]
         self._runs = [run for run in self._runs if run[0] + FILTER_RUN_CYCLES > cycle] + [(cycle, bunch, slot)]
         ages = [samples[(slot - age) % HISTORY_DEPTH] for age in range(count)]
@@ -863,6 +872,7 @@ class Core:
         self._radial_error = 0
         self._radial_changes = []
         self.history_writes = []
+        self.filter_meets = []
         self.filter_results = []
         self.products = []
         self.overruns = []
@@ -1033,6 +1043,7 @@ class Core:
         result.windows["phase"] = np.concatenate([p for p, _ in window_results]) if count else np.zeros((0, 4), np.int64)
         result.windows["magnitude"] = np.concatenate([m for _, m in window_results]) if count else np.zeros((0, 4), np.int64)
         result.history_writes = self.history_writes
+        result.filter_meets = self.filter_meets
         result.filter_results = self.filter_results
         result.products = self.products
         result.overruns = self.overruns

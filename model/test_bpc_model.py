@@ -403,24 +403,24 @@ def test_latencies():
     for end, bunch, value, requested, started in result.filter_results:
         index = int(np.nonzero(windows["last"] == requested - stages - 8)[0][0])
         assert windows["bucket"][index] == bunch
-        assert started >= requested + 1 and end == started + 37
-        if started != requested + 1:
+        assert started >= requested + 2 and end == started + 37
+        if started != requested + 2:
             continue
         write = requested
-        stored = [p for p in result.products if p[1] == bunch and p[0] <= write + 41]
-        if not stored or stored[-1][0] != write + 41:
+        stored = [p for p in result.products if p[1] == bunch and p[0] <= write + 42]
+        if not stored or stored[-1][0] != write + 42:
             continue
-        old = [p for p in result.products if p[1] == bunch and p[0] < write + 41]
+        old = [p for p in result.products if p[1] == bunch and p[0] < write + 42]
         step = stored[-1][2] - (old[-1][2] if old else 0)
-        assert result.product_sum[write + 45] - result.product_sum[write + 44] == step
-        assert result.product_sum[write + 44] == result.product_sum[write + 43]
+        assert result.product_sum[write + 46] - result.product_sum[write + 45] == step
+        assert result.product_sum[write + 45] == result.product_sum[write + 44]
+        assert result.phase_corr[write + 50] == (int(result.product_sum[write + 46]) * gain) >> 12
         assert result.phase_corr[write + 49] == (int(result.product_sum[write + 45]) * gain) >> 12
-        assert result.phase_corr[write + 48] == (int(result.product_sum[write + 44]) * gain) >> 12
-        lo_step = int(result.freq[4, write + 52]) - int(result.freq[4, write + 51])
-        change = (int(result.phase_corr[write + 49]) - int(result.phase_corr[write + 48])
-                  + int(result.radial_corr[write + 49]) - int(result.radial_corr[write + 48]))
+        lo_step = int(result.freq[4, write + 53]) - int(result.freq[4, write + 52])
+        change = (int(result.phase_corr[write + 50]) - int(result.phase_corr[write + 49])
+                  + int(result.radial_corr[write + 50]) - int(result.radial_corr[write + 49]))
         assert lo_step == change << 8
-        assert write + 52 - (requested - stages - 8) == model.phase_loop_delay(stages)
+        assert write + 53 - (requested - stages - 8) == model.phase_loop_delay(stages)
         checked += 1
     assert checked > 10
 
@@ -489,7 +489,7 @@ def test_edge_waiting_request():
         core._history_write(third, 3, 5)
         assert bool(core.overruns) == overrun
         starts = sorted(item[0] for item in core._queue if item[3] == "filter_start")
-        assert starts == ([101, 133] if overrun else [101, 133, 165])
+        assert starts == ([102, 134] if overrun else [102, 134, 166])
         core._history_write(140, 4, 5)
         assert core.overruns[-1] == ((131, 3) if overrun else (140, 4))
 
@@ -498,7 +498,7 @@ def test_edge_commit_mixes_banks():
     ncycles = 11000
     _, base = core_scenario(ncycles, extra=NO_LO_PHASE)
     end, bunch, value, requested, started = next(
-        f for f in base.filter_results if f[4] > 9000 and f[1] != 0 and f[4] == f[3] + 1)
+        f for f in base.filter_results if f[4] > 9000 and f[1] != 0 and f[4] == f[3] + model.FILTER_START_DELAY)
     swap = started + 5
     extra = NO_LO_PHASE + [
              (started - 3, "write", model.REG_COEFFICIENT + 0, 7000),
@@ -590,10 +590,10 @@ def test_speed():
 def test_loop_delay_prediction():
     assert model.history_write_delay(8) == 16 and model.radial_update_delay(8) == 17
     assert model.radial_delay(8) == 42
-    assert model.phase_loop_delay(8) == 68 and model.radial_loop_delay(8) == 45
-    assert model.phase_loop_delay(10) == 70 and model.radial_loop_delay(6) == 43
+    assert model.phase_loop_delay(8) == 69 and model.radial_loop_delay(8) == 45
+    assert model.phase_loop_delay(10) == 71 and model.radial_loop_delay(6) == 43
     for stages in range(6, 11):
-        assert model.phase_loop_delay(stages) == stages + 60
+        assert model.phase_loop_delay(stages) == stages + 61
         assert model.radial_loop_delay(stages) == stages + 37
     lo_word, starts, lengths = model.bucket_lengths(16, 1.4e6)
     assert set(lengths.tolist()) == {5, 6}

@@ -30,6 +30,9 @@ module bpc_fir
   output logic                   filter_read,
   output logic [8:0]             filter_address0,
   output logic [8:0]             filter_address1,
+  output logic                   filter_read_next,
+  output logic [8:0]             filter_address0_next,
+  output logic [8:0]             filter_address1_next,
   input  logic [31:0]            filter_data0,
   input  logic [31:0]            filter_data1,
   output logic                   result_valid,
@@ -68,6 +71,12 @@ module bpc_fir
   logic [5:0] odd_slot;
   logic [8:0] even_address;
   logic [8:0] odd_address;
+  logic       run_active_next;
+  logic [3:0] run_bunch_next;
+  logic [5:0] run_slot_next;
+  logic [5:0] odd_slot_next;
+  logic [8:0] even_address_next;
+  logic [8:0] odd_address_next;
 
   // Pipeline
   logic          fetch_valid;
@@ -254,6 +263,21 @@ module bpc_fir
   assign filter_read = run_active & ~mbist_hold;
   assign filter_address0 = run_slot[0] ? odd_address : even_address;
   assign filter_address1 = run_slot[0] ? even_address : odd_address;
+
+  // Reads of the next cycle, from the run state that the next edge loads.
+  // They agree with the registers even while clk_filt is shut, because its
+  // enable covers every cycle with a run, a waiting request or a request. A
+  // BIST hold that rises in the next cycle is not foreseen, which costs at
+  // most a needless hold of a history write or link read.
+  assign run_active_next = ~mbist_hold & (engine_free ? waiting | filter_request : 1'b1);
+  assign run_bunch_next = engine_free ? (waiting ? waiting_bunch : filter_bunch) : run_bunch;
+  assign run_slot_next = engine_free ? (waiting ? waiting_slot : filter_slot) : run_slot - 6'd2;
+  assign odd_slot_next = run_slot_next - 6'd1;
+  assign even_address_next = {run_bunch_next, run_slot_next[5:1]};
+  assign odd_address_next = {run_bunch_next, odd_slot_next[5:1]};
+  assign filter_read_next = run_active_next;
+  assign filter_address0_next = run_slot_next[0] ? odd_address_next : even_address_next;
+  assign filter_address1_next = run_slot_next[0] ? even_address_next : odd_address_next;
 
   // Coefficient fetch and the valid-count mask
   assign even_coefficient = active[{fetch_pair, 1'b0}];

@@ -1,10 +1,12 @@
 // Phase history: 16 bunches x 64 decimated samples in two two-port macros,
 // slot s of bunch b in macro s mod 2 at address 32 b + s / 2. The decimator
 // write is registered on entry and then takes port A first, link reads use
-// free cycles, and port B belongs to the filter. A write that meets the
-// filter's read address is held for a cycle and a link read waits, so the
-// ports never share an address. Each write advances the bunch's slot and
-// valid count and requests a filter run.
+// free cycles, and port B belongs to the filter. Port A's access is decided
+// a cycle ahead and registered at the macros. A write that meets the
+// filter's read address of the cycle in which it reaches the macro is held
+// for a cycle and a link read waits, so the ports never share an address.
+// Each write advances the bunch's slot and valid count and requests a
+// filter run, which starts once the sample is in the macro.
 module bpc_history
   import bpc_pkg::*;
 (
@@ -22,6 +24,9 @@ module bpc_history
   input  logic                    filter_read,
   input  logic [8:0]              filter_address0,
   input  logic [8:0]              filter_address1,
+  input  logic                    filter_read_next,
+  input  logic [8:0]              filter_address0_next,
+  input  logic [8:0]              filter_address1_next,
   output logic [31:0]             filter_data0,
   output logic [31:0]             filter_data1,
   output logic                    filter_request,
@@ -45,8 +50,6 @@ module bpc_history
   input  logic                    mbist_check,
   input  logic                    mbist_expect,
   output logic [1:0]              mbist_fail,
-  output logic                    write_strobe,
-  output logic                    write_held,
   output logic                    history_clock_enable,
   output logic                    memory_clock_enable
 );
@@ -60,6 +63,7 @@ module bpc_history
   logic [15:0]      bunch_enable_seen;
   logic [15:0]      clear_count;
 
+  logic                    write_strobe;
   logic [3:0]              write_bunch;
   logic [SAMPLE_WIDTH-1:0] write_sample;
 
@@ -75,6 +79,7 @@ module bpc_history
   logic                    write_collision;
   logic                    write_now;
   logic [6:0]              count_before;
+  logic [6:0]              count_after;
 
   logic       link_read;
   logic       link_read_seen;
@@ -82,23 +87,28 @@ module bpc_history
   logic [8:0] read_address;
   logic       read_collision;
   logic       read_now;
+  logic       port_a_read;
   logic       read_issued;
   logic       read_issued_macro;
   logic       read_returned;
   logic       read_returned_macro;
   logic       read_answered;
 
-  logic [1:0]       port_a_enable;
-  logic             port_a_write;
-  logic [8:0]       port_a_address;
-  logic [31:0]      port_a_data;
-  logic [1:0][31:0] port_a_dout;
-  logic [1:0][31:0] link_data;
-  logic [1:0][31:0] port_b_dout;
-  logic [1:0][8:0]  filter_address;
+  logic [1:0]              port_a_enable;
+  logic                    port_a_write;
+  logic [8:0]              port_a_address;
+  logic [SAMPLE_WIDTH-1:0] port_a_sample;
+  logic [31:0]             port_a_data;
+  logic [1:0][31:0]        port_a_dout;
+  logic [1:0][31:0]        link_data;
+  logic [1:0][31:0]        port_b_dout;
+  logic [1:0][8:0]         filter_address;
+  logic [1:0][8:0]         filter_address_next;
 
   assign filter_address[0] = filter_address0;
   assign filter_address[1] = filter_address1;
+  assign filter_address_next[0] = filter_address0_next;
+  assign filter_address_next[1] = filter_address1_next;
 
   // The detector's write crosses the die, so it is registered here before
   // it selects a slot and count.
@@ -120,7 +130,10 @@ module bpc_history
   assign candidate_sample = pending ? pending_sample : write_sample;
   assign candidate_slot = write_slot[candidate_bunch];
   assign candidate_address = {candidate_bunch, candidate_slot[5:1]};
-  assign write_collision = filter_read & (filter_address[candidate_slot[0]] == candidate_address);
+
+  // The write reaches the macro in the next cycle, so it is compared with
+  // the filter's read of that cycle.
+  assign write_collision = filter_read_next & (filter_address_next[candidate_slot[0]] == candidate_address);
   assign write_now = candidate & ~mbist_hold & ~write_collision;
 
   always_ff @(posedge clk_hist or negedge rst_n) begin
@@ -161,6 +174,7 @@ module bpc_history
   // A clear in the cycle of a write is applied first, so the new sample
   // counts as the first valid one.
   assign count_before = clear_count[candidate_bunch] ? '0 : valid_count[candidate_bunch];
+  assign count_after = (count_before == DEPTH) ? DEPTH : count_before + 7'd1;
 
   always_ff @(posedge clk_hist or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,29 +188,25 @@ module bpc_history
       end
       if (write_now) begin
         write_slot[candidate_bunch] <= candidate_slot + 6'd1;
-        valid_count[candidate_bunch] <= (count_before == DEPTH) ? DEPTH : count_before + 7'd1;
+        valid_count[candidate_bunch] <= count_after;
       end
     end
   end
-
-  // Filter request, in the cycle of the write
-  assign filter_request = write_now;
-  assign filter_bunch = candidate_bunch;
-  assign filter_slot = candidate_slot;
-  assign filter_count = (count_before == DEPTH) ? DEPTH : count_before + 7'd1;
 
   // Link reads in free port A cycles
   assign link_read = tbl_req & ~tbl_write & (tbl_target == TARGET);
   assign read_macro = tbl_addr[0];
   assign read_address = {tbl_addr[9:6], tbl_addr[5:1]};
-  assign read_collision = filter_read & (filter_address[read_macro] == read_address);
-  assign read_now = link_read & link_read_seen & ~read_issued & ~read_returned & ~read_answered & ~candidate & ~mbist_hold & ~read_collision;
+  assign read_collision = filter_read_next & (filter_address_next[read_macro] == read_address);
+  assign read_now = link_read & link_read_seen & ~port_a_read & ~read_issued & ~read_returned & ~read_answered & ~candidate & ~mbist_hold & ~read_collision;
 
   // The macro gate opens from link_read_seen rather than from the decoder's
   // request, which arrives too late for the early-clocked gate, so a read
   // goes ahead only once the request has been seen for a cycle. The decoder
   // drops tbl_req one cycle after read_returned, since it registers the
-  // acknowledge, so read_answered holds off that cycle.
+  // acknowledge, so read_answered holds off that cycle. A read that reaches
+  // the macro as the BIST hold rises is dropped by the wrapper, so it is not
+  // answered and waits for the run like a read that meets the hold.
   always_ff @(posedge clk_hist or negedge rst_n) begin
     if (!rst_n) begin
       link_read_seen <= 1'b0;
@@ -207,7 +217,7 @@ module bpc_history
       read_answered <= 1'b0;
     end else begin
       link_read_seen <= link_read;
-      read_issued <= read_now;
+      read_issued <= port_a_read & ~mbist_hold;
       read_issued_macro <= read_macro;
       read_returned <= read_issued;
       read_returned_macro <= read_issued_macro;
@@ -227,25 +237,44 @@ module bpc_history
   assign history_tbl_ack = read_returned;
   assign history_tbl_rdata = read_returned ? {32'd0, link_data[read_returned_macro]} : '0;
 
-  // Port A
-  assign port_a_write = write_now;
-  assign port_a_address = write_now ? candidate_address : read_address;
-  assign port_a_data = {{(32-SAMPLE_WIDTH){candidate_sample[SAMPLE_WIDTH-1]}}, candidate_sample};
-  assign port_a_enable[0] = write_now ? ~candidate_slot[0] : read_now & ~read_macro;
-  assign port_a_enable[1] = write_now ? candidate_slot[0] : read_now & read_macro;
+  // Port A and the filter request, registered at the macros. The access
+  // decided in one cycle is made on the edge that ends the next, and the
+  // filter's run starts after that edge.
+  always_ff @(posedge clk_hist or negedge rst_n) begin
+    if (!rst_n) begin
+      port_a_enable <= '0;
+      port_a_write <= 1'b0;
+      port_a_read <= 1'b0;
+      port_a_address <= '0;
+      port_a_sample <= '0;
+      filter_bunch <= '0;
+      filter_slot <= '0;
+      filter_count <= '0;
+    end else begin
+      port_a_enable[0] <= write_now ? ~candidate_slot[0] : read_now & ~read_macro;
+      port_a_enable[1] <= write_now ? candidate_slot[0] : read_now & read_macro;
+      port_a_write <= write_now;
+      port_a_read <= read_now;
+      port_a_address <= write_now ? candidate_address : read_address;
+      port_a_sample <= candidate_sample;
+      filter_bunch <= candidate_bunch;
+      filter_slot <= candidate_slot;
+      filter_count <= count_after;
+    end
+  end
 
-  assign write_held = pending;
+  assign port_a_data = {{(32-SAMPLE_WIDTH){port_a_sample[SAMPLE_WIDTH-1]}}, port_a_sample};
+  assign filter_request = port_a_write;
 
-  // Clock request. A detector write and its registered copy, a held write, a
-  // link read, BIST and the cycle after a register access, in which the
-  // enables seen here may change.
-  assign history_clock_enable = history_write | write_strobe | pending | link_read | link_read_seen | read_issued | read_returned | bist_active | reg_access_seen;
+  // Clock request. A detector write and its registered copy, a held write,
+  // port A's stage, a link read, BIST and the cycle after a register access,
+  // in which the enables seen here may change.
+  assign history_clock_enable = history_write | write_strobe | pending | port_a_write | link_read | link_read_seen | port_a_read | read_issued | read_returned | bist_active | reg_access_seen;
 
   // Macro clock request. Every access of either port and the whole BIST run,
-  // which also clocks the wrappers' BIST registers. Port A is used only from
-  // the registered write and the registered link request on, so the
-  // detector's strobe and the decoder's request stay out of this enable.
-  assign memory_clock_enable = write_strobe | pending | link_read_seen | filter_read | mbist_hold;
+  // which also clocks the wrappers' BIST registers. Port A is used only in
+  // the cycle of its registered access.
+  assign memory_clock_enable = port_a_write | port_a_read | filter_read | mbist_hold;
 
   // Macros
   for (genvar m = 0; m < 2; m++) begin : g_macro

@@ -503,14 +503,15 @@ module kenitra_bpc
   logic                    filter_read;
   logic [8:0]              filter_address0;
   logic [8:0]              filter_address1;
+  logic                    filter_read_next;
+  logic [8:0]              filter_address0_next;
+  logic [8:0]              filter_address1_next;
   logic [31:0]             filter_data0;
   logic [31:0]             filter_data1;
   logic                    filter_request;
   logic [3:0]              filter_bunch;
   logic [5:0]              filter_slot;
   logic [6:0]              filter_count;
-  logic                    write_strobe;
-  logic                    write_held;
   logic                    history_busy;
 
   bpc_history u_history (
@@ -528,6 +529,9 @@ module kenitra_bpc
     .filter_read          (filter_read),
     .filter_address0      (filter_address0),
     .filter_address1      (filter_address1),
+    .filter_read_next     (filter_read_next),
+    .filter_address0_next (filter_address0_next),
+    .filter_address1_next (filter_address1_next),
     .filter_data0         (filter_data0),
     .filter_data1         (filter_data1),
     .filter_request       (filter_request),
@@ -551,15 +555,13 @@ module kenitra_bpc
     .mbist_check          (mbist_check),
     .mbist_expect         (mbist_expect),
     .mbist_fail           (mbist_fail[7:6]),
-    .write_strobe         (write_strobe),
-    .write_held           (write_held),
     .history_clock_enable (history_clock_enable),
     .memory_clock_enable  (history_memory_request)
   );
 
-  // The filter request comes from the history's registered write, so the
-  // detector's own strobe is not needed to wake the filter.
-  assign history_busy = write_strobe | write_held;
+  // The filter request is a register beside port A, set in the cycle in
+  // which the write is made, so it alone wakes the filter.
+  assign history_busy = filter_request;
 
   // Filter engine
   logic                    result_valid;
@@ -568,37 +570,40 @@ module kenitra_bpc
   logic                    gain_busy;
 
   bpc_fir u_fir (
-    .clk                 (clk),
-    .clk_filt            (clk_filt),
-    .clk_bus             (clk_bus),
-    .rst_n               (core_rst_n),
-    .scan_en             (scan_en),
-    .reg_write           (reg_write),
-    .reg_read            (reg_read),
-    .reg_addr            (reg_addr),
-    .reg_wdata           (reg_wdata),
-    .fir_reg_rdata       (fir_reg_rdata),
-    .commit              (commit),
-    .commit_pending      (commit_pending),
-    .detector_enable     (detector_enable),
-    .phase_loop_enable   (phase_loop_enable),
-    .mbist_hold          (mbist_hold),
-    .filter_request      (filter_request),
-    .history_busy        (history_busy),
-    .filter_bunch        (filter_bunch),
-    .filter_slot         (filter_slot),
-    .filter_count        (filter_count),
-    .filter_read         (filter_read),
-    .filter_address0     (filter_address0),
-    .filter_address1     (filter_address1),
-    .filter_data0        (filter_data0),
-    .filter_data1        (filter_data1),
-    .result_valid        (result_valid),
-    .result_bunch        (result_bunch),
-    .result_value        (result_value),
-    .filter_overrun      (filter_overrun),
-    .gain_busy           (gain_busy),
-    .filter_clock_enable (filter_clock_request)
+    .clk                  (clk),
+    .clk_filt             (clk_filt),
+    .clk_bus              (clk_bus),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .reg_write            (reg_write),
+    .reg_read             (reg_read),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .fir_reg_rdata        (fir_reg_rdata),
+    .commit               (commit),
+    .commit_pending       (commit_pending),
+    .detector_enable      (detector_enable),
+    .phase_loop_enable    (phase_loop_enable),
+    .mbist_hold           (mbist_hold),
+    .filter_request       (filter_request),
+    .history_busy         (history_busy),
+    .filter_bunch         (filter_bunch),
+    .filter_slot          (filter_slot),
+    .filter_count         (filter_count),
+    .filter_read          (filter_read),
+    .filter_address0      (filter_address0),
+    .filter_address1      (filter_address1),
+    .filter_read_next     (filter_read_next),
+    .filter_address0_next (filter_address0_next),
+    .filter_address1_next (filter_address1_next),
+    .filter_data0         (filter_data0),
+    .filter_data1         (filter_data1),
+    .result_valid         (result_valid),
+    .result_bunch         (result_bunch),
+    .result_value         (result_value),
+    .filter_overrun       (filter_overrun),
+    .gain_busy            (gain_busy),
+    .filter_clock_enable  (filter_clock_request)
   );
 
   // Per-bunch gain and sum

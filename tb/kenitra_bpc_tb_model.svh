@@ -725,8 +725,11 @@
         play("detector_long");
         play("history_fast");
         play("history_drain");
+        read_at_history_write();
         bist_at_history_write();
-        reset_at_history_write();
+        read_at_bist_start();
+        reset_at_history_write(0);
+        reset_at_history_write(1);
         source.stop();
       end
       "filter": begin
@@ -744,11 +747,110 @@
 
   // BIST started around a registered write of bunch 3. The run bit is set with the core clock stopped `lead`
   // cycles ahead of the write's cycle, and a fall of test_mode aborts the run 40 cycles later, before the
-  // March reaches the bunch's addresses. The write must either be made ahead of the BIST hold or be dropped
-  // together with its slot, which the bunch's next write shows. Along the sweep the outcome may change only
-  // once, from made to dropped, and both must occur, so one lead puts the hold's rise in the write's cycle.
+  // March reaches the bunch's addresses. The write is made ahead of the BIST hold (m), takes its slot but
+  // loses its sample when the hold rises in the next cycle, as port A would store it (s), or is dropped
+  // together with its slot (d), which the bunch's next write shows. Along the sweep the outcomes must read
+  // m, then s exactly once, then d.
   localparam int BIST_BUNCH = 3;
   localparam int BIST_LEAD_MOST = 14;
+
+  // A link read of the slot that a history write takes, offered with the core clock stopped at points from
+  // READ_LEAD_MOST cycles ahead of the write's cycle to as many behind it. Port A takes the write first, so
+  // the read must return the slot's earlier word up to some point and the new sample from there on, both
+  // must occur, and every read is answered. Writes of bunch 3 are left to the BIST starts.
+  localparam int READ_LEAD_MOST = 4;
+
+  task automatic read_at_history_write();
+    logic [63:0] entries[$];
+    logic [16:0] request[$];
+    logic [16:0] response[$];
+    logic [31:0] earlier;
+    logic [31:0] sample;
+    logic [31:0] value;
+    longint      when;
+    longint      resume;
+    int          entry;
+    string       outcomes;
+    string       what;
+
+    outcomes = "";
+    for (int lead = READ_LEAD_MOST; lead >= -READ_LEAD_MOST; lead--) begin
+      when = -1;
+      for (int e = 0; e < 192; e++)
+        foreach (history_cycle[e][i])
+          if (history_cycle[e][i] > to_model(cycle) + 200 && (when < 0 || history_cycle[e][i] < when)) begin
+            when = history_cycle[e][i];
+            entry = e;
+            sample = history_value[e][i];
+          end
+      if (when < 0) begin
+        fail($sformatf("the model has no history write left for the read led by %0d cycles", lead));
+        break;
+      end
+
+      // the slot's word ahead of the write
+      table_read(6, entry, 1, entries, ST_OK);
+      earlier = entries.size() ? entries[0][31:0] : 'x;
+      if (earlier === sample) begin
+        note($sformatf("history entry %0d already holds %h, read led by %0d cycles skipped", entry, sample, lead));
+        continue;
+      end
+
+      what = $sformatf("read of history entry %0d led by %0d cycles over its write", entry, lead);
+      request = '{word(header(OP_TABLE_READ, 4'd6, 1), 1'b0), word(16'(entry), 1'b1)};
+      resume = to_dut(when) - held_latency - lead;
+      if (cycle >= resume)
+        fail($sformatf("%s is offered too late", what));
+      while (cycle < resume)
+        @(negedge clk);
+      clk_held = 1'b1;
+      send_request(request);
+      clk_held = 1'b0;
+      take_response(response, what);
+      check_response(response, OP_TABLE_READ, ST_OK, 1, 2, what);
+      value = response.size() == 3 ? {response[1][15:0], response[2][15:0]} : 'x;
+      if (value === earlier) begin
+        outcomes = {outcomes, "o"};
+      end else if (value === sample) begin
+        outcomes = {outcomes, "n"};
+      end else begin
+        fail($sformatf("%s returns %h, neither the earlier %h nor the new %h", what, value, earlier, sample));
+        outcomes = {outcomes, "x"};
+      end
+    end
+    note($sformatf("history reads against a write, leads %0d to %0d: %s", READ_LEAD_MOST, -READ_LEAD_MOST, outcomes));
+    if (!read_order(outcomes))
+      fail($sformatf("history reads around a write gave %s; they must read o, then n, both at least once", outcomes));
+  endtask
+
+  // o at least once, then n to the end
+  function automatic bit read_order(input string outcomes);
+    int k;
+    k = 0;
+    while (k < outcomes.len() && outcomes[k] == "o")
+      k++;
+    if (k == 0 || k >= outcomes.len())
+      return 1'b0;
+    while (k < outcomes.len() && outcomes[k] == "n")
+      k++;
+    return k == outcomes.len();
+  endfunction
+
+  // m at least once, then exactly one s, then d at least once
+  function automatic bit sweep_order(input string outcomes);
+    int k;
+    k = 0;
+    while (k < outcomes.len() && outcomes[k] == "m")
+      k++;
+    if (k == 0 || k >= outcomes.len() || outcomes[k] != "s")
+      return 1'b0;
+    k++;
+    if (k >= outcomes.len())
+      return 1'b0;
+    while (k < outcomes.len() && outcomes[k] == "d")
+      k++;
+    return k == outcomes.len();
+  endfunction
 
   task automatic bist_at_history_write();
     longint      when[$];
@@ -820,6 +922,10 @@
         if (dropped > 0)
           fail($sformatf("history write made with BIST started %0d cycles ahead, after one dropped with less", lead));
         slot = (slot + 2) % 64;
+      end else if (first !== sample[next] && second === sample[next + 1]) begin
+        outcomes = {outcomes, "s"};
+        dropped++;
+        slot = (slot + 2) % 64;
       end else if (first === sample[next + 1]) begin
         outcomes = {outcomes, "d"};
         dropped++;
@@ -832,14 +938,117 @@
       next += 2;
     end
     note($sformatf("history write against a BIST start, leads 0 to %0d: %s", outcomes.len() - 1, outcomes));
-    if (outcomes.len() == 0 || outcomes[0] != "m" || dropped == 0)
-      fail($sformatf("BIST starts around a history write gave %s; both outcomes must occur", outcomes));
+    if (!sweep_order(outcomes))
+      fail($sformatf("BIST starts around a history write gave %s; it must read m, then s once, then d", outcomes));
   endtask
 
-  // A core reset that comes and goes with the clock stopped in the cycle of a registered history write. Test
-  // mode bypasses the reset synchronizer, so no clock edge falls inside the reset, and the write must be
-  // gone afterwards: no filter run, no cycles counted.
-  task automatic reset_at_history_write();
+  // A link read of a history entry of bunch 15, offered with the core clock stopped `lead` cycles ahead of a
+  // BIST start that a fall of test_mode aborts 40 cycles later, before the March reaches the bunch. Just
+  // before, port A reads another word of the same macro, so a read that the BIST hold cuts off at the macro
+  // and is answered all the same returns that word. Each read must be answered with the entry's own word
+  // before the run (b) or after it (w), or refused (r), and along the leads the outcome may only move from
+  // b to w to r, with b and w both seen.
+  localparam int READ_BIST_LEAD_MOST = 14;
+
+  task automatic read_at_bist_start();
+    logic [63:0] entries[$];
+    logic [63:0] captured;
+    logic [16:0] request[$];
+    logic [16:0] response[$];
+    logic [31:0] own;
+    logic [31:0] other;
+    logic [31:0] value;
+    longint      sent;
+    longint      answered;
+    int          entry;
+    string       outcomes;
+    string       what;
+
+    // an entry whose word differs from that of the same slot of bunch 14
+    entry = -1;
+    for (int slot = 0; slot < 64 && entry < 0; slot++) begin
+      table_read(6, 64 * 15 + slot, 1, entries, ST_OK);
+      own = entries.size() ? entries[0][31:0] : 'x;
+      table_read(6, 64 * 14 + slot, 1, entries, ST_OK);
+      other = entries.size() ? entries[0][31:0] : 'x;
+      if (own !== other)
+        entry = 64 * 15 + slot;
+    end
+    if (entry < 0) begin
+      fail("bunches 14 and 15 hold the same words, so a stale read cannot be told apart");
+      return;
+    end
+
+    tap_instruction(IR_MBIST_CTRL);
+    outcomes = "";
+    for (int lead = READ_BIST_LEAD_MOST; lead >= 0; lead--) begin
+      what = $sformatf("read of history entry %0d led by %0d core cycles over the run bit", entry, lead);
+      table_read(6, entry - 64, 1, entries, ST_OK);
+      request = '{word(header(OP_TABLE_READ, 4'd6, 1), 1'b0), word(16'(entry), 1'b1)};
+      tap_dr(64'h0, 2, captured);
+      @(negedge clk);
+      clk_held = 1'b1;
+      send_request(request);
+      if (lead > 0)
+        clock_step(lead);
+      #5.0;
+      test_mode = 1'b1;
+      tap_dr(64'h1, 2, captured);
+      sent = cycle;
+      clk_held = 1'b0;
+      wait_cycles(40);
+      @(negedge clk);
+      clk_held = 1'b1;
+      #5.0;
+      test_mode = 1'b0;
+      #5.0;
+      clk_held = 1'b0;
+      take_response(response, what);
+      answered = response_cycles.size() ? response_cycles[$] : cycle;
+      wait_cycles(200);
+      if (response.size() && response[0][11:8] == ST_BUSY) begin
+        check_response(response, OP_TABLE_READ, ST_BUSY, 1, 0, what);
+        outcomes = {outcomes, "r"};
+        continue;
+      end
+      check_response(response, OP_TABLE_READ, ST_OK, 1, 2, what);
+      value = response.size() == 3 ? {response[1][15:0], response[2][15:0]} : 'x;
+      if (value !== own) begin
+        fail($sformatf("%s returns %h, the entry holds %h and the word read before it is %h", what, value, own, other));
+        outcomes = {outcomes, "x"};
+      end else begin
+        outcomes = {outcomes, answered - sent < 30 ? "b" : "w"};
+      end
+    end
+    note($sformatf("history reads against a BIST start, leads %0d to 0: %s", READ_BIST_LEAD_MOST, outcomes));
+    if (!bist_read_order(outcomes))
+      fail($sformatf("history reads around a BIST start gave %s; they must read b, then w, then r", outcomes));
+  endtask
+
+  // b at least once, then w at least once, then r to the end
+  function automatic bit bist_read_order(input string outcomes);
+    int k;
+    int from;
+    k = 0;
+    while (k < outcomes.len() && outcomes[k] == "b")
+      k++;
+    if (k == 0)
+      return 1'b0;
+    from = k;
+    while (k < outcomes.len() && outcomes[k] == "w")
+      k++;
+    if (k == from)
+      return 1'b0;
+    while (k < outcomes.len() && outcomes[k] == "r")
+      k++;
+    return k == outcomes.len();
+  endfunction
+
+  // A core reset that comes and goes with the clock stopped in the cycle of a registered history write
+  // (after 0) or in the next cycle, in which port A stores the sample (after 1). Test mode bypasses the reset
+  // synchronizer, so no clock edge falls inside the reset, and the write must be gone afterwards: no filter
+  // run, no cycles counted.
+  task automatic reset_at_history_write(input int after);
     longint now;
     longint target;
     now = to_model(cycle);
@@ -852,7 +1061,7 @@
       fail("no history write is left for the reset in the cycle of a write");
       return;
     end
-    while (cycle < to_dut(target))
+    while (cycle < to_dut(target) + after)
       @(negedge clk);
     clk_held = 1'b1;
     #5.0;

@@ -1070,8 +1070,15 @@ def history_fast():
     base_setup(s, 1, gains=gains, coefficients=coefficients, control=0x3, dds=dds_control(run=0xF))
     s.run_model()
     writes = [(c - s.align, b, slot) for c, b, slot, _ in s.result.history_writes if c > s.align]
-    held = [c for c, *_ in s.result.history_writes if (c - s.align) % 32 != writes[0][0] % 32]
-    assert held, "no write of history_fast meets the filter's read of its slot"
+
+    # The bunch's second write meets the last read of the first run in the cycle after it is issued, when
+    # port A would store it, so it is held. Issued again, it meets that read in its own cycle and goes
+    # ahead. The next write of the bunch follows it.
+    meets = [(c - s.align, kind) for c, _, _, kind in s.result.filter_meets if c > s.align]
+    held = [c for c, kind in meets if kind == "held"]
+    both = [c for c, kind in meets if kind == "write cycle" and c - 1 in held]
+    assert both, "no write of history_fast meets the filter's read in its cycle and in the next"
+    assert any(c > both[0] for c, *_ in writes), "no write follows the held write"
 
     # every sample of slots 0 to 31 and 32 to 63, read once the last of them is written
     s.reads_in_order = True
@@ -1112,6 +1119,10 @@ def history_drain():
     s.run_model()
     assert drained + s.align in [c for c, *_ in s.result.history_writes], "the drained write must be made"
     assert any(requested == drained + s.align for _, _, _, requested, _ in s.result.filter_results)
+
+    # The drained write is read back while nothing else clocks the history macros.
+    slot = next(slot for c, b, slot, _ in s.result.history_writes if c - s.align == drained and b == 0)
+    s.history_read(drained + 100, slot, 1)
 
     # on again after 3000 quiet cycles; the first writes after it are read back
     turn = int(s.replica[2][drained + 3000]) + 1
