@@ -260,15 +260,13 @@ if {[dict get $means $early] < $edge} {
 
 # Useful skew at the macros
 # The macro branch clocks every macro about 1.1 ns before the registers, which
-# suits their read paths. The history macros' write port, whose address and
-# enables come through the slot arbitration, missed setup by 1.5 ns after the
-# tree while its read data had 1.4 ns to spare. A port whose inputs miss
-# setup gets delay buffers at its clock pin until its inputs meet, or until
+# suits their read paths. A port whose inputs still miss setup after the
+# tree gets delay buffers at its clock pin until its inputs meet, or until
 # its inputs and outputs miss by the same amount with MACRO_SKEW_RESERVE
 # more kept on the outputs, which lose about that much more than the inputs
-# on the way to the global route. Stopping with the reserve on the outputs
-# alone left the history's write port at -0.71 ns there with its read data
-# at +0.17 ns.
+# on the way to the global route. The history's port A took 14 and 15
+# buffers while its address and enables came through the slot arbitration in
+# the macro's own cycle, and its read data then missed by the same amount.
 proc port_slack {inst port direction} {
     set worst 1e9
     foreach pin [get_pins "[$inst getName]/${port}_*"] {
