@@ -696,6 +696,7 @@ module kenitra_bpc_tb;
   `include "kenitra_bpc_tb_mbist.svh"
   `include "kenitra_bpc_tb_model.svh"
   `include "kenitra_bpc_tb_write_idle.svh"
+  `include "kenitra_bpc_tb_active_set.svh"
 
   bit started;
 

@@ -262,5 +262,6 @@
     check_dacs(cycle - 1);
     note($sformatf("write_idle: correction %h, write latency %0d cycles, %0d DAC samples checked a channel",
                    correction, marker_latency, dac_next - channel_start));
+    check_active_set();
     source.stop();
   endtask
