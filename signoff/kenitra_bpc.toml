@@ -102,6 +102,12 @@ fails = "bench:run/test=detector"
 patch = "tests/faults/history_macro_link_read.patch"
 fails = "bench:run/test=detector"
 
+# The phase gain's registered active mask held at its reset value, caught by
+# the write_idle run
+[[fault]]
+patch = "tests/faults/gain_mask_hold.patch"
+fails = "bench:run/test=write_idle"
+
 # Ramp tables, phase history and quarter-wave sine
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
