@@ -56,9 +56,12 @@ covers it, or says that none does.
      - high
      - Each product p_b is stored, and S is an adder tree over the stored
        products of the active bunches, so it equals their sum by
-       construction two cycles after any change. An inactive bunch reads
-       zero, and a bunch whose enable rises starts from zero.
-     - ``+test=filter`` with a gain write and a lowered h in mid-run
+       construction, four cycles after a new product and five after a
+       write of ``BUNCH_ENABLE`` or ``HARMONIC`` (42bd15d). An inactive
+       bunch reads zero, and a bunch whose enable rises starts from zero.
+     - ``+test=filter`` with a gain write and a lowered h in mid-run,
+       ``+test=write_idle`` with a bunch disabled and h lowered, timed at
+       the frequency register
    * - R5
      - ``tdo`` launched on the falling edge at 25 ns and checked against the
        next rising edge with a 25 ns output delay had to arrive before its

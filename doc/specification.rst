@@ -73,6 +73,11 @@ b6d7566   table acknowledge and read word registered beside the       global rou
 0710bd8   history link read made one cycle after the table request,   class u_link.u_decoder ->
           whose registered copy (``link_read_seen``) opens            u_gate_history_macro,
           ``clk_history_macro`` in place of the decoded request       -0.681 ns
+42bd15d   phase gain's active mask registered on ``clk_filt``, one    class table of the fifth
+          cycle after a ``BUNCH_ENABLE`` or ``HARMONIC`` write; the   round's sign-off (run record
+          settle starts from the decoded set against the mask         Fifth closure round):
+                                                                      u_config -> u_phase_gain, 3
+                                                                      endpoints, -0.131 ns
 ========  ==========================================================  ==============================
 
 Two of these changes move a latency of the Latencies table. The
@@ -82,7 +87,9 @@ take 66 and 43 cycles at N = 6 against the bound of 80. The table
 acknowledge register (b6d7566) adds one core cycle to every link access to
 a table (interface specification, section Table access against the units),
 and the registered link request of the history adds one more to a history
-read. Neither touches the signal path. The bench measures a loop delay of
+read. Neither touches the signal path. The gain's mask register (42bd15d)
+adds one cycle between a write of ``BUNCH_ENABLE`` or ``HARMONIC`` and the
+product sum, and none to either loop. The bench measures a loop delay of
 66 cycles and a filter update of 512 cycles. Every gate of the leaf-gate
 change (52b7d79) opens exactly when its registers can change.
 With it, 622 flops rather than 828 are clocked in the idle run, and the

@@ -164,6 +164,6 @@
     wait_cycles(200);
     check_register(REG_PRODUCT_SUM, 32'h0);
     check_register(REG_BUNCH_PRODUCT, 32'h0);
-    note($sformatf("active set: write latency %0d cycles, corrections %h, %h and %h", latency, correction[0],
-                   correction[1], correction[2]));
+    note($sformatf("active set: write latency %0d cycles, corrections %h, %h and %h, %0d cycles from the marker",
+                   latency, correction[0], correction[1], correction[2], cycle - channel_start));
   endtask
