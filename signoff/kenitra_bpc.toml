@@ -78,20 +78,29 @@ fails = "bench:run/test=mbist,bist_start_writes"
 patch = "tests/faults/table_ack_held.patch"
 fails = "bench:run/test=link"
 
-# Faults in the history's registered write and link request that the detector
-# run must catch: the registered write left out of each of the three clock
-# requests that must cover it, the write strobe kept through a core reset, and
-# the macro clock opened without the registered link request
+# Faults in the history's registered write, port A's stage and the filter's
+# next read that the detector run must catch: each clock request that must
+# cover the registered write or the stage left without it, the write strobe
+# and the stage's write kept through a core reset, a write compared with the
+# filter's read of the wrong cycle, and a read answered as the BIST hold rises
 [[fault]]
 patch = "tests/faults/history_clock_strobe.patch"
 fails = "bench:run/test=detector"
 
 [[fault]]
-patch = "tests/faults/history_macro_strobe.patch"
+patch = "tests/faults/history_clock_stage.patch"
 fails = "bench:run/test=detector"
 
 [[fault]]
-patch = "tests/faults/filter_wake_strobe.patch"
+patch = "tests/faults/history_macro_write.patch"
+fails = "bench:run/test=detector"
+
+[[fault]]
+patch = "tests/faults/history_macro_read.patch"
+fails = "bench:run/test=detector"
+
+[[fault]]
+patch = "tests/faults/filter_wake_request.patch"
 fails = "bench:run/test=detector"
 
 [[fault]]
@@ -99,7 +108,19 @@ patch = "tests/faults/history_strobe_reset.patch"
 fails = "bench:run/test=detector"
 
 [[fault]]
-patch = "tests/faults/history_macro_link_read.patch"
+patch = "tests/faults/history_stage_reset.patch"
+fails = "bench:run/test=detector"
+
+[[fault]]
+patch = "tests/faults/history_stale_collision.patch"
+fails = "bench:run/test=detector"
+
+[[fault]]
+patch = "tests/faults/filter_next_slot.patch"
+fails = "bench:run/test=detector"
+
+[[fault]]
+patch = "tests/faults/history_read_bist.patch"
 fails = "bench:run/test=detector"
 
 # Ramp tables, phase history and quarter-wave sine

@@ -724,12 +724,13 @@
         play("detector_stale");
         play("detector_long");
         play("history_fast");
+        reset_at_history_write(1);
+        source.stop();
         play("history_drain");
         read_at_history_write();
         bist_at_history_write();
         read_at_bist_start();
         reset_at_history_write(0);
-        reset_at_history_write(1);
         source.stop();
       end
       "filter": begin

@@ -1086,6 +1086,9 @@ def history_fast():
     for cycle, bunch, slot in writes:
         if slot % 32 == 31 and cycle + 300 < s.length:
             s.history_read(cycle + 3, 64 * bunch + slot - 31, 32)
+
+    # The detector runs on past the end, so that the bench can place a core reset at a later write.
+    s.tail = 1200
     s.run_model()
     return [s]
 
