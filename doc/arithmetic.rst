@@ -121,10 +121,15 @@ decimated sample is written to slot s = w_b, which lies in history macro
 v_b = min(v_b + 1, 64). Reset, a BIST run, a rise of the phase loop enable
 and a rise of the bunch's enable bit set v_b to 0 (w_b is kept).
 
-Port A makes one write a cycle. A write that meets the filter's read of its
-own slot is held for one cycle and made in the next, ahead of any newer
-write, and its filter request moves with it. A write in a cycle in which
-the BIST hold is high is dropped, and w_b stays as it was.
+Port A makes one write a cycle. A write takes its slot and count in the
+cycle of the write, and port A stores the sample on the edge that ends the
+next cycle. A write whose slot the filter reads in that next cycle is held
+for one cycle and made in the next, ahead of any newer write, and its
+filter request moves with it. A filter read of the slot in the cycle of the
+write itself does not hold it. A write in a cycle in which the BIST hold is
+high is dropped, and w_b stays as it was. A write in the cycle before the
+hold rises keeps its slot, but the hold keeps its sample out of the macro.
+The BIST run clears every valid count, so no filter run reads that slot.
 
 Filter
 ------
@@ -132,8 +137,8 @@ Filter
 Each history write of bunch b requests a filter run. Runs take 32 cycles on
 two lanes and go in request order. One request can wait while a run is in
 progress; a request that finds one already waiting is dropped and sets the
-sticky filter overrun bit. The run for bunch b, whose newest sample is in
-slot s0 with valid count v, computes::
+sticky filter overrun bit. The run for bunch b, whose write put its sample
+in slot s0 and left the valid count at v, computes::
 
     y = sum over a = 0..63 of C[a] * x(a)
 
@@ -240,18 +245,19 @@ event                                                   cycle
 ======================================================  ================
 window dumped to the vector CORDIC (beam phasor)        c0 + 4
 history write of a closing window                       c0 + N + 8
-filter run of that write reads ages 2k and 2k+1         write + 1 + k
-filter result y                                         write + 38
-stored product p_b and ``BUNCH_PRODUCT[b]``             write + 41
-sum S and ``PRODUCT_SUM``                               write + 45
-phase correction c_phi                                  write + 49
+sample stored by port A                                 write + 1
+filter run of that write reads ages 2k and 2k+1         write + 2 + k
+filter result y                                         write + 39
+stored product p_b and ``BUNCH_PRODUCT[b]``             write + 42
+sum S and ``PRODUCT_SUM``                               write + 46
+phase correction c_phi                                  write + 50
 radial update of a turn (window of bunch h-1)           c0 + N + 9
 ``STATUS`` bit 1 (``RADIAL_MIN`` read in c0 + N + 11)    c0 + N + 12
 radial correction c_r and ``RADIAL_ERROR``              c0 + N + 34
 frequency register F after a change of c_phi or c_r     change + 3
 ======================================================  ================
 
-So the phase loop takes N + 60 cycles (66 at N = 6) from the last window
+So the phase loop takes N + 61 cycles (67 at N = 6) from the last window
 sample to the frequency register, and the radial loop N + 37 (43 at N = 6).
 With the DDS latency of 4 cycles, the first DAC sample that can show a new
 correction is 4 cycles later.
@@ -261,6 +267,8 @@ Edge rules
 
 - A valid-count clear and a history write of the same bunch in the same
   cycle apply the clear first, so the count becomes 1.
+- A filter run uses the slot and valid count of its write, so a clear in a
+  later cycle, even before the run starts, leaves that run alone.
 - A filter request arriving in the cycle in which the waiting request starts
   its run becomes the waiting request and is not an overrun.
 - A filter run that has started when the phase loop enable rises still

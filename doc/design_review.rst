@@ -9,8 +9,9 @@ the plan. Rows R1 to R12 come from that review. Rows S1 to S6 were found by
 working further cases through the revised plan, and their fixes are part of
 the specification and the interface specification. Rows C1 to C10 come
 from a review of the changed Clock structure section after the post-freeze
-changes. Each row names the testbench run (``+test=NAME``) or flow run that
-covers it, or says that none does.
+changes. Rows H1 to H3 come from a review of the register stage at the
+history macros' port A (5f62901). Each row names the testbench run
+(``+test=NAME``) or flow run that covers it, or says that none does.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,9 @@ covers it, or says that none does.
        registered write (``write_strobe``) instead of ``history_write``,
        and the macro gate takes the registered link request
        (``link_read_seen``) instead of the decoded table request, so only
-       ``clk_hist`` keeps a decode.
+       ``clk_hist`` keeps a decode. Since 5f62901 the macro gate takes port
+       A's registered write and read bits instead, and the filter's wake
+       the registered filter request.
      - sign-off setup timing at slow, in which the enable pin of every gate
        cell is an endpoint
    * - C4
@@ -363,3 +366,49 @@ covers it, or says that none does.
      - the own scan shift simulation through all nine chains of the final
        netlist (``make scan-shift``) and the floorplan check, which fails on
        a flop outside the chains. Table contents after scan are not checked.
+   * - H1
+     - A register stage at port A moves the write of bunch b, slot s from
+       cycle t to t+1, but a filter request in cycle t starts the run at
+       t+1 with a first read of the same address on port B. Both ports
+       meet on one edge, the run reads the 64-sample-old word as the
+       newest, and the collision checks still compare with the filter's
+       address of cycle t.
+     - high
+     - The filter request, bunch, slot and count are registered with port
+       A, so the run starts at t+2. Writes and link reads are compared
+       with the address that the filter reads in the cycle in which they
+       reach the macro, which the filter gives a cycle ahead.
+     - ``+test=detector`` (``history_fast``: a write whose slot the filter
+       reads in the cycle after its issue is held, and goes ahead when
+       issued again in the cycle of that read; ``no_collision`` in the
+       SRAM models, products against the model; a link read swept across
+       a write). Fault copies with the compare on the current address or
+       with the filter's next slot not advanced fail it.
+   * - H2
+     - With the filter idle, none of the macro clock's terms is high in the
+       stage's cycle, so the slot and count advance with no edge to write
+       the sample, and with the phase loop off the filter's wake misses the
+       registered request.
+     - high
+     - The stage's write and read bits open ``clk_hist`` and
+       ``clk_history_macro``, and the registered request is the filter's
+       wake.
+     - ``+test=detector`` (``history_drain``: a write made with the filter
+       idle and the detector and phase loop off is counted in
+       ``FILTER_RUNS`` and read back; after ``history_fast``, a core reset
+       in the stage's cycle leaves no run). Fault copies without each of these terms, or with
+       the stage's write bit kept through a reset, fail it.
+   * - H3
+     - A BIST hold that rises in the stage's cycle. The wrapper keeps the
+       access from the macro, but a write has already taken its slot and
+       a link read would be answered with the word that port A read last.
+     - medium
+     - The write keeps its slot and loses its sample, and BIST clears every
+       valid count, so no run reads that slot (specification, Arithmetic,
+       History). A link read met by the hold at the macro is not answered
+       and waits for the run.
+     - ``+test=detector`` (BIST started at one-cycle steps before a write
+       must give made, then slot kept without its sample once, then
+       dropped; a history read swept across a BIST start must be answered
+       with its own word before or after the run, or refused). A fault copy
+       that answers the cut read fails it.

@@ -515,8 +515,9 @@ These notes describe release 1.0 (commit 17d35ec). The RTL after it adds
 a third register stage to the frequency sum, so a correction reaches the
 DDS frequency registers one cycle later, and puts the ramp tables and the
 history macros behind root clock gates of their own. It also registers the
-history's write at its input, which brings the loop delay to 66 cycles, and
-makes a history read over the link one core cycle longer. No routed database of that RTL exists yet, so none of its figures
+history's write at its input and port A's access at the history macros,
+which brings the loop delay to 67 cycles, and makes a history read over the
+link two core cycles longer. No routed database of that RTL exists yet, so none of its figures
 appear here.
 
 The block has not been signed off. The RTL was frozen at commit da22b45,

@@ -189,8 +189,9 @@ issues an access, a read word enters the response encoder after the number
 of core cycles below, when the table's port is free. That is one cycle more
 than in release 1.0, and a write likewise frees the decoder for the next
 entry one cycle later, while it still reaches the table on the same edge
-as before. A phase history read takes one more cycle again, because the
-history registers the request before it opens its macro clock. The order and outcome of every access are unchanged, including
+as before. A phase history read takes two more cycles, because the
+history registers the request before it opens its macro clock and
+registers port A's access at the macros. The order and outcome of every access are unchanged, including
 multi-entry accesses, accesses that wait for a BIST run and accesses cut by
 a reset.
 
@@ -198,7 +199,7 @@ a reset.
 table                 readback     when the port is busy
 ====================  ===========  =======================================
 ramp, 0 to 5          5 cycles     up to 2 more behind an engine fetch
-phase history         5 cycles     more while a decimator write or a
+phase history         6 cycles     more while a decimator write or a
                                    filter read of the same address goes
                                    first
 sine, 8 to 11         5 cycles     refused while the channel runs
@@ -214,7 +215,10 @@ words, about 10 core cycles, to send.
   segment is free.
 - Phase history: decimator writes have priority on port A, and link reads
   wait for a cycle in which port A is free and port B (the filter) does not
-  read the same address. Reads never change the history.
+  read the same address in the cycle in which the read reaches the macro,
+  one cycle after it is chosen. A read chosen just before the BIST hold
+  rises is not made, and waits for the run like the other accesses below.
+  Reads never change the history.
 - Sine tables: a link access to the table of a running channel (its
   ``DDS_CONTROL`` run bit set) is refused at once with ``BUSY``, so later
   responses are not held up.

@@ -73,17 +73,26 @@ b6d7566   table acknowledge and read word registered beside the       global rou
 0710bd8   history link read made one cycle after the table request,   class u_link.u_decoder ->
           whose registered copy (``link_read_seen``) opens            u_gate_history_macro,
           ``clk_history_macro`` in place of the decoded request       -0.681 ns
+5f62901   port A of the history macros registered at the macros       class table of the fifth
+          (address, enables, write data), with the filter request,    round's sign-off (run record
+          bunch, slot and count beside it. Writes and link reads      Fifth closure round):
+          are compared with the filter's read of the next cycle,      u_history macros' port A read
+          which the filter gives a cycle ahead. The stage's bits      data, 39 endpoints, -0.105 ns;
+          open ``clk_hist``, ``clk_history_macro`` and the filter's   the macros' clock delayed
+          wake                                                        1.6 ns for port A's inputs
 ========  ==========================================================  ==============================
 
-Two of these changes move a latency of the Latencies table. The
+Three of these changes move a latency of the Latencies table. The
 frequency-sum stage (8af6291) adds one cycle to both loops, and the
-history's input register (0710bd8) adds one more to the phase loop, so the loops now
-take 66 and 43 cycles at N = 6 against the bound of 80. The table
-acknowledge register (b6d7566) adds one core cycle to every link access to
-a table (interface specification, section Table access against the units),
-and the registered link request of the history adds one more to a history
-read. Neither touches the signal path. The bench measures a loop delay of
-66 cycles and a filter update of 512 cycles. Every gate of the leaf-gate
+history's input register (0710bd8) and port A's register (5f62901) add one
+each to the phase loop, so the loops now take 67 and 43 cycles at N = 6
+against the bound of 80. The filter still counts 32 read cycles a run, so
+a round of 16 bunches still takes 512 cycles. The table acknowledge
+register (b6d7566) adds one core cycle to every link access to a table
+(interface specification, section Table access against the units), and the
+registered link request and port A's register of the history add one more
+each to a history read. Neither touches the signal path. The bench
+measures a loop delay of 67 cycles and a filter update of 512 cycles. Every gate of the leaf-gate
 change (52b7d79) opens exactly when its registers can change.
 With it, 622 flops rather than 828 are clocked in the idle run, and the
 idle estimate on the synthesized netlist without a clock tree fell from
@@ -297,8 +306,11 @@ Memories
      - phase history
      - Slot s of bunch b is in macro s mod 2 at address 32b + s/2. Port A
        takes decimator writes (priority) and link reads, port B takes FIR
-       reads. A link read waits until port B is not reading the same
-       address, so one address is never on both ports in one cycle.
+       reads. Port A's access is chosen a cycle ahead and registered at
+       the macros. A write whose address port B reads in the cycle in
+       which the write reaches the macro is held for a cycle, and a link
+       read waits in the same case, so one address is never on both ports
+       in one cycle.
    * - 4
      - RM_IHPSG13_1P_512x16_c2_bm_bist
      - quarter-wave sine, one per DDS channel
@@ -384,8 +396,9 @@ both paths.
    * - ADC register, LO multiply (2 stages), integrator dump
      - 4
    * - vector CORDIC of beam and gap (fold, 6 stages, output), phase
-       difference, 8-turn sum, history input register and history write
-     - 10
+       difference, 8-turn sum, history input register, history write and
+       port A's register
+     - 11
    * - filter run: 32 read cycles, data register, multiply and accumulate,
        lane sum
      - 38
@@ -395,7 +408,7 @@ both paths.
    * - frequency sum (three stages) into the DDS frequency register
      - 3
    * - total
-     - 66
+     - 67
 
 .. list-table:: Radial path at N = 6
    :header-rows: 1
@@ -606,8 +619,8 @@ root, and each is open only while the units behind it have work.
    * - ``clk_filt``
      - FIR engine, active coefficient bank, throughput counters, gain
        multiply, stored products, product sum and loop gain
-     - the detector or the phase loop is enabled, a history write is
-       offered or held, a filter run or a gain update is in flight, BIST is
+     - the detector or the phase loop is enabled, the history requests a
+       filter run, a filter run or a gain update is in flight, BIST is
        active, a commit is pending, a register is written or was accessed
        in the cycle before, or ``clk_ramp`` was open in the cycle before
    * - ``clk_rad``
@@ -618,11 +631,12 @@ root, and each is open only while the units behind it have work.
      - an engine runs or starts, or a link access to a ramp table (targets
        0 to 5) is open
    * - ``clk_hist``
-     - history input register, write, slot and count logic, link reads of
-       the history
+     - history input register, write, slot and count logic, port A's
+       register, link reads of the history
      - the detector or the input register offers a history write or one is
-       held, a link read of the history is open or was open at the last
-       edge, BIST is active, or in the cycle after a register access
+       held, port A's register holds a write or a link read, a link read
+       of the history is open or was open at the last edge, BIST is
+       active, or in the cycle after a register access
    * - ``clk_bus``
      - register banks and read data registers
      - a register is written or read, and in the cycle after
@@ -636,8 +650,7 @@ root, and each is open only while the units behind it have work.
        the core is in reset or left it at the last edge
    * - ``clk_history_macro``
      - the two history macros and their wrappers' BIST registers
-     - the input register offers a history write or one is held, a link
-       read of the history was open at the last edge, the filter reads,
+     - port A's register holds a write or a link read, the filter reads,
        BIST is active, or the core is in reset or left it at the last edge
 
 The ungated branch feeds only what must run while idle: the LO
@@ -729,17 +742,34 @@ t, ``ramp_awake`` opens the gate for the edge that ends cycle t+1, and the
 earliest table access is made in that cycle.
 
 The history gate works the same way for port A. Apart from the filter's
-read, an AND of two flops, and the BIST hold, its enable takes only flops
-of the history itself. The detector's write strobe crosses about
-1.5 mm and the link's table request comes from decoder registers that are
-clocked late in the tree, so the history registers both before they reach
-port A. A decimator write is taken into the history's input register
-(``write_strobe``) and written in the next cycle, or later if it is held.
-A link read is made only once the history has seen the request for a
-cycle (``link_read_seen``). The gate then opens from those registers. For
-example, a link read of the history that the decoder issues in cycle t
-sets ``link_read_seen`` for cycle t+1, which opens the gate for the edge
-that ends t+1, and the read is made on that edge if port A is free.
+read, an AND of two flops, and the BIST hold, its enable takes only port
+A's register. The detector's write strobe crosses about 1.5 mm and the
+link's table request comes from decoder registers that are clocked late
+in the tree, so the history registers both before it chooses port A's
+access. A decimator write is taken into the history's input register
+(``write_strobe``) and decided in the next cycle, or later if it is held.
+A link read is decided only once the history has seen the request for a
+cycle (``link_read_seen``). The decision is registered at the macros
+(``port_a_write``, ``port_a_read`` and the address, enables and sample
+beside them), and the gate opens from those two bits for exactly the
+edge that makes the access. For example, a link read of the history that
+the decoder issues in cycle t sets ``link_read_seen`` for t+1, is decided
+in t+1 if port A is free, and is made on the edge that ends t+2, for
+which ``port_a_read`` opens the gate.
+
+The filter's run of a write starts in the cycle after the macro takes
+the sample, so its first read is that word. The filter request, with its
+bunch, slot and count, is therefore a register beside port A's, and it
+alone wakes ``clk_filt``. Because the access reaches the macro a cycle
+after it is decided, the history compares it with the address that port B
+reads in that later cycle. The filter gives that address from the state
+its next edge loads (its run state, the waiting request and the
+registered request). Those registers do not change while ``clk_filt`` is
+shut, and its enable covers every cycle with a run, a waiting request or
+a request, so the address given is the one read. A BIST hold that rises
+in the access's cycle is not foreseen. It can only hold a write or a link
+read for no reason, and the hold then drops them as it does every
+access.
 
 A core reset clears BIST_EN in every wrapper at once. With the clock
 stopped, the macro would see the next access as the first edge after a
@@ -751,14 +781,16 @@ the controller's hold, which rises two edges before the wrappers set
 BIST_EN and falls two edges after they clear it, so the macros also see
 the quiet edges on either side of every change of BIST_EN.
 
-Port A of each history macro, which takes the writes, is the exception. Its
-address and enables come through the slot arbitration from registers that
-are clocked about 1.7 ns after the macro, and after the tree they missed
-setup by up to 1.5 ns while the port's read data kept 1.4 ns. The flow
-therefore delays that port's clock with a chain of buffers at its clock pin
-until its inputs meet setup or its read paths would keep less than 0.4 ns
-(8 and 11 buffers of about 0.115 ns in the second routed pass). Any other
-macro port whose inputs miss setup after the tree gets the same treatment.
+Port A of each history macro used to be the exception. Its address,
+enables and write data came through the held-write choice, the slot
+select and the compare with the filter's address from registers clocked
+about 1.7 ns after the macro, so the flow delayed the macros' clock by
+1.6 ns (14 and 15 buffers in the fifth round's build) until those inputs
+met setup, and the port's read data then missed by the same amount. Port
+A's inputs now come straight from registers beside the macros, like the
+other macro inputs, and need no clock delay. Any macro port whose inputs
+still miss setup after the tree gets a chain of buffers at its clock pin
+until they meet setup or its read paths would keep less than 0.4 ns.
 
 Every driven SRAM pin has a buffer of its own beside the macro edge, placed
 after global placement and held FIRM. The pins allow 0.595 ns of slew at
