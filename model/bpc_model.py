@@ -57,16 +57,20 @@ TABLE_SINE = 8
 DUMP_DELAY = 4
 # Last sample to the cycle in which the turn error is summed (+ N)
 DECIMATE_DELAY_BASE = 6
-# Last sample to the history write (+ N)
+# Last sample to the history write, in which the write takes its slot and count (+ N)
 HISTORY_WRITE_DELAY_BASE = 8
+# History write to the cycle in which port A stores its sample
+PORT_A_DELAY = 1
 # History write (the request) to the first lane read of a run on a free filter
-FILTER_START_DELAY = 1
+FILTER_START_DELAY = 2
 # First lane read of a run (ages 0 and 1) to its result y
 FILTER_END_DELAY = 37
 # Result y to the new stored product p_b (gain taken in the result cycle)
 PRODUCT_DELAY = 3
 # Stored products to the sum S
 SUM_DELAY = 4
+# Active set in the configuration registers to the gain unit's registered mask
+MASK_DELAY = 1
 # Sum S and gain G to the phase correction c_phi
 PHASE_CORR_DELAY = 4
 # Last sample of the window of bunch h-1 to the start of its radial update (+ N)
@@ -303,12 +307,14 @@ class Result:
     """Everything a run produces; per-cycle arrays are indexed by clk cycle.
 
     dac[4][n], freq[5][n] (DDS 0 to 3, then the LO), theta[n], phi[n] (LO phase of sample n),
-    ramp_values[6][n], product_sum[n] (S), phase_corr[n] (c_phi), radial_corr[n] (c_r) and
-    active[16][n].  Logs are lists of tuples in time order:
+    ramp_values[6][n], product_sum[n] (S), phase_corr[n] (c_phi), radial_corr[n] (c_r),
+    active[16][n] and gain_active[16][n], the gain unit's mask one cycle later.  Logs are lists of tuples in time order:
       windows            dict of arrays: first, last, bucket, turn, valid, processed (False
                          when dumped with the detector clock stopped), sums (n x 8, I and Q
                          of beam, gap, left, right), phase (n x 4), magnitude (n x 4)
       history_writes     (cycle, bunch, slot, value)
+      filter_meets       (cycle, bunch, slot, kind): a write whose slot the filter reads in the
+                         cycle of the write ("write cycle", made) or in the next one ("held")
       filter_results     (end cycle, bunch, y, request cycle, start cycle)
       products           (cycle, bunch, stored p_b) at every change
       decimation_log     (cycle, window index, bunch, turn, error, closing, sample, written)
@@ -327,7 +333,7 @@ class Result:
                 break
             if b == bunch:
                 value = stored
-        return value if self.active[bunch, cycle] else 0
+        return value if self.gain_active[bunch, cycle] else 0
 
 
 class Core:
@@ -384,6 +390,8 @@ class Core:
         self.prescale = np.maximum(register(REG_RAMP_PRESCALE, MASK16, 3), 3)
         bits = np.arange(BUNCHES)[:, None]
         self.active = (((self.bunch_enable[None, :] >> bits) & 1) == 1) & (bits < self.harmonic[None, :])
+        self.gain_active = np.zeros_like(self.active)
+        self.gain_active[:, MASK_DELAY:] = self.active[:, :-MASK_DELAY]
         disabled = 1 - (self.control & 1)
         self.disabled_prefix = np.concatenate(([0], np.cumsum(disabled)))
         enabled_prefix = np.concatenate(([0], np.cumsum(self.control & 1)))
@@ -678,11 +686,17 @@ class Core:
         slot = self._write_slot[bunch]
 
         # Port A takes one write a cycle, a held write first. A write that
-        # meets the filter's read of its slot is held for a cycle.
-        if cycle < self._port_a_free or self._filter_reads(cycle, bunch, slot):
+        # meets the filter's read of its slot in the cycle in which port A
+        # stores it is held for a cycle. A run that starts in that cycle
+        # reads its own newest slots, never this one.
+        if cycle < self._port_a_free or self._filter_reads(cycle + PORT_A_DELAY, bunch, slot):
+            if cycle >= self._port_a_free:
+                self.filter_meets.append((cycle, bunch, slot, "held"))
             self._push(max(cycle + 1, self._port_a_free), _ORDER_HELD, "history", (bunch, sample))
             return
         self._port_a_free = cycle + 1
+        if self._filter_reads(cycle, bunch, slot):
+            self.filter_meets.append((cycle, bunch, slot, "write cycle"))
 
         # A clear of the bunch's count in the cycle of the write (an enable
         # that rose in this cycle) goes first, and the sample then counts as
@@ -702,23 +716,22 @@ class Core:
             self._waiting_start = None
         if self._engine_free_at <= start:
             self._engine_free_at = start + FILTER_RUN_CYCLES
-            self._push(start, _ORDER_PIPE, "filter_start", (bunch, cycle))
+            self._push(start, _ORDER_PIPE, "filter_start", (bunch, cycle, slot, self._valid_count[bunch]))
         elif self._waiting_start is None:
             start = self._engine_free_at
             self._waiting_start = start
             self._engine_free_at = start + FILTER_RUN_CYCLES
-            self._push(start, _ORDER_PIPE, "filter_start", (bunch, cycle))
+            self._push(start, _ORDER_PIPE, "filter_start", (bunch, cycle, slot, self._valid_count[bunch]))
         else:
             self.overruns.append((cycle, bunch))
             self._set_status(cycle, 0, 1)
 
-    def _filter_start(self, cycle, bunch, requested):
+    def _filter_start(self, cycle, bunch, requested, slot, count):
         if bunch == 0 and self._commit_pending:
             self._swap_coefficients(cycle)
 
-        # Newest slot and valid count as they stand when the run starts
-        slot = (self._write_slot[bunch] - 1) % HISTORY_DEPTH
-        count = min(self._valid_count[bunch], HISTORY_DEPTH)
+        # The request carries its write's slot and valid count, so a count
+        # clear between the write and the start leaves the run alone.
         samples = self.history[bunch]
         self._runs = [run for run in self._runs if run[0] + FILTER_RUN_CYCLES > cycle] + [(cycle, bunch, slot)]
         ages = [samples[(slot - age) % HISTORY_DEPTH] for age in range(count)]
@@ -863,6 +876,7 @@ class Core:
         self._radial_error = 0
         self._radial_changes = []
         self.history_writes = []
+        self.filter_meets = []
         self.filter_results = []
         self.products = []
         self.overruns = []
@@ -911,7 +925,7 @@ class Core:
                 stored[bunch, cycle - n0:] = value
             self._product_changes = []
             stored_at_chunk = list(self._stored)
-            product_sum_raw[n0:n1] = (stored * self.active[:, n0:n1]).sum(axis=0)
+            product_sum_raw[n0:n1] = (stored * self.gain_active[:, n0:n1]).sum(axis=0)
             product_sum[n0:n1] = _shifted(product_sum_raw, n0, n1, SUM_DELAY)
             corr = (_shifted(product_sum, n0, n1, PHASE_CORR_DELAY)
                     * _shifted(self.phase_gain, n0, n1, PHASE_CORR_DELAY)) >> 12
@@ -1026,6 +1040,7 @@ class Core:
         result.ramp_values = self.ramp_values
         result.ramp_running = self.ramp_running
         result.active = self.active
+        result.gain_active = self.gain_active
         result.dac = self._dds(freq, ncycles)
         count = len(windows["first"])
         result.windows = {name: np.array(values) for name, values in windows.items()}
@@ -1033,6 +1048,7 @@ class Core:
         result.windows["phase"] = np.concatenate([p for p, _ in window_results]) if count else np.zeros((0, 4), np.int64)
         result.windows["magnitude"] = np.concatenate([m for _, m in window_results]) if count else np.zeros((0, 4), np.int64)
         result.history_writes = self.history_writes
+        result.filter_meets = self.filter_meets
         result.filter_results = self.filter_results
         result.products = self.products
         result.overruns = self.overruns
