@@ -476,6 +476,26 @@ the count of markers from the kit's decks.
      - 0 (3,714 s)
      - 82,102 cells without buffers and ties, 54.5%
      - Fifth closure round, Release 1.1
+   * - sixth round build, global route
+     - 6c23e25
+     - global route, after its repair
+     - -0.372 (flow)
+     - -13.0
+     - -0.662 (slow, before the ECO)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, The build
+   * - sixth round build, signed off in its own folder
+     - 6c23e25
+     - sign-off of ``7_eco``
+     - -0.317
+     - -2.284
+     - +0.060 (fast)
+     - 0
+     - running at the time of this record
+     - 82,435 cells without buffers and ties
+     - Sixth closure round, Sign-off
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

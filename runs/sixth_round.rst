@@ -1,0 +1,201 @@
+Sixth closure round: release 1.1, the history's port A and the gain's active mask
+=================================================================================
+
+Release 1.1 is the release run of the fifth round's commit (run record
+Fifth closure round, section Release 1.1). It read setup -0.131 ns at slow
+in func and mbist on two classes, each within one cycle of a single unit,
+and passed every other check of the sign-off. This round takes both
+classes out at their cause in the RTL and builds the main branch once
+more.
+
+The two changes
+---------------
+
+Port A of both history macros took its address, enables and write data in
+one cycle from the held-write mux, the 16-way slot select, the 9-bit
+compare with the filter's read address and ``write_now``. The tree
+therefore delayed the macros' clock by 1.6 ns (14 and 15 buffers) to meet
+setup at port A, and the read data lost the same amount (39 endpoints,
+-0.105 ns). Port A's access is now decided a cycle ahead and registered
+beside the macros, with the filter request, its bunch, slot and count
+registered with it (5f62901). The collision checks compare with the
+filter's read of the cycle in which the access reaches the macro, which
+the filter gives a cycle ahead. The loop delay grows from 66 to 67 cycles
+and history readback from 5 to 6 cycles; the filter update stays at 512
+cycles.
+
+The phase gain decoded its active mask every cycle from the register bank,
+868 um away, and fed it to the pair sum's adders in the same cycle (3
+endpoints, -0.131 ns). The mask is now a register on ``clk_filt``
+(42bd15d), so a write of ``BUNCH_ENABLE`` or ``HARMONIC`` reaches the
+product sum one cycle later. In the fifth round's sign-off every path from
+``harmonic_minus1`` or ``bunch_enable`` with less than +0.3 ns of slack
+ended in the phase gain (12 endpoints, -0.13 to +0.27 ns), so the radial
+loop and the detector kept their own decode.
+
+The merged RTL passes the bench (17 of 17), coverage (98.8% of lines,
+96.2% of branches), both mutant draws (30 of 30, 20 of 20) and all 16
+fault patches, in ``signoff run --only
+lock,design,bench,coverage,mutants,faults`` at ``-j 4``.
+
+The build
+---------
+
+The build is the main branch with both changes (6c23e25 on main; its flow
+inputs are those of 98301bf, where it was built), at the Makefile's pinned
+thread counts. Synthesis gives 85,408 cells, 82,435 without the mapper's
+buffers.
+
+The tree now delays no macro port: every port's inputs met setup after
+the tree, so ``macro skew`` added no buffer (the fifth round's build added
+14 and 15 at the history's port A). Port A's slack at the global route,
+after its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - history macro
+     - inputs, setup (ns)
+     - inputs, hold
+     - read data, setup
+     - read data, hold
+   * - 0, fifth round (6b435f5)
+     - +0.232
+     - -0.005
+     - -0.099
+     - +1.408
+   * - 0, this build
+     - +1.571
+     - +0.402
+     - +1.863
+     - +1.047
+   * - 1, fifth round (6b435f5)
+     - +0.282
+     - +0.096
+     - -0.128
+     - +1.515
+   * - 1, this build
+     - +1.014
+     - +0.569
+     - +1.696
+     - +1.133
+
+Setup and hold at slow in func through the flow, from the flow's own
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ns)
+     - hold WNS / TNS (ns)
+     - fifth round, setup
+   * - after the tree's repair
+     - -0.013 / -0.013
+     - +0.062 / 0
+     - -0.197 / -5.6
+   * - global route, before repair
+     - -6.235 / -1245.7
+     - -0.593 / -52.8
+     - -4.397 / -452.4
+   * - global route, after repair
+     - -0.372 / -13.0
+     - -0.662 / -56.0
+     - -0.358 / -4.1
+   * - routed and extracted
+     - -0.515 / -45.2
+     - -0.902 / -99.1
+     - -0.719 / -3.3
+   * - after the clock ECO
+     - -0.554 / -6.8
+     - -0.903 / -88.6
+     - not recorded
+   * - timing ECO, its estimate
+     - -0.053 / -0.1
+     - +0.089 / 0
+     - not recorded
+   * - timing ECO, routed and extracted
+     - -0.316 / -2.3
+     - +0.088 / 0
+     - -0.131 / -2.2
+
+The global route had 0 congested edges before and after its repair, but
+its setup after the repair, -0.372 ns, is 0.014 ns worse than the fifth
+round's -0.358 ns, so the round's first gate was missed by that margin. Its
+class table (after repair, slow, func) no longer holds either class of
+release 1.1:
+
+.. code-block:: text
+
+   launching unit     capturing unit          count   worst      TNS launch capture
+   u_link             u_config                    2  -0.372    -0.55  5.202   3.882
+   u_fir              u_history                 150  -0.198   -12.40  5.715   4.050
+   g_ramp[1].u_ramp   u_link.u_decoder            1  -0.082    -0.08  4.835   4.648
+   u_fir              u_gate_history_macro        1  -0.020    -0.02  5.715   1.294
+
+The new ``u_fir -> u_history`` class is the collision compare against the
+filter's next read address. It is launched by the filter's registers,
+whose clock arrived 1.7 ns after the history's at this route, and the
+timing ECO closed it. Hold after the route was much worse than in the
+fifth round (-0.902 ns, 610 endpoints at slow), on registers that the tree
+clocks late (the phase gain's sums, the radial sums, the decoder); the
+timing ECO repaired all of it.
+
+Sign-off
+--------
+
+``signoff run signoff/kenitra_bpc.toml -j 11 --out build/signoff`` on
+``7_eco`` in the build's own folder:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 484 s
+   OPEN  slack        55 of 57 items passed, 498 s
+     fail setup/func/slow_1p08V_125C: -0.31649 ns (at least 0),
+       bunch_enable[15]$_DFF_PN0_/Q to u_radial.left_sum[27]$_DFFE_PN0P_/D;
+       18 of 24805 endpoints miss, by 2.284 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast (ns)
+     - hold slow / typical / fast (ns)
+   * - func
+     - -0.317 / +2.221 / +2.788
+     - +0.088 / +0.087 / +0.060
+   * - shift
+     - +2.708 / +4.866 / +6.093
+     - +0.088 / +0.087 / +0.060
+   * - mbist
+     - -0.317 / +2.221 / +2.788
+     - +0.088 / +0.087 / +0.060
+
+Hold keeps at least +0.060 ns in every mode and corner. The class table on
+sign-off's slow extraction (``scripts/setup_classes.py``):
+
+.. code-block:: text
+
+   launching unit   capturing unit          count   worst      TNS launch capture  span um
+   u_config         u_radial                   16  -0.317    -2.10  4.760   4.860      189
+   u_mbist          u_gate_history_macro        1  -0.112    -0.11  4.625   1.340     1027
+   u_fir            u_fir                       1  -0.067    -0.07  5.432   4.929      370
+
+Both classes of release 1.1 are gone. The worst class is now the radial
+loop's own decode of the active set: ``bunch_active =
+bunch_enable[radial_bunch] & (radial_bunch <= harmonic_minus1)`` gates the
+28-bit left and right magnitude sums in the same cycle (7.9 ns of cells).
+In the fifth round's sign-off these paths had more than +0.3 ns, so the
+mask was not registered there. The next is ``bist_active`` into the
+history macro gate's enable, 1 mm across the die to the early-clocked
+gate.
+
+What stays open
+---------------
+
+* Setup at slow, -0.317 ns in func and mbist on 18 endpoints. The radial
+  loop's active decode is the cause of 16 of them; a registered mask in
+  the radial loop, as in the phase gain, is the fix at the cause. The
+  gate's enable from ``bist_active`` needs a flop beside the gate.
+* Release 1.2 is not made, since setup does not pass and the build does
+  not improve on release 1.1.

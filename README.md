@@ -34,6 +34,16 @@ free tree. Two classes remain open: from the register bank's
 and the history macros' read data (39 endpoints, -0.105 ns), whose clock
 the tree delays by 1.6 ns so that the write port's inputs meet setup.
 
+The main branch has moved on from release 1.1 (run record Sixth closure
+round). The history's port A is registered beside its macros, so the tree
+no longer delays the macros' clock (loop delay 67 cycles, history readback
+6 cycles), and the phase gain registers its active mask (a write of
+`BUNCH_ENABLE` or `HARMONIC` reaches the product sum one cycle later). Both
+classes of release 1.1 are gone in its build at 6c23e25, but that build's
+sign-off reads setup -0.317 ns at slow (18 endpoints, TNS -2.284 ns) on the
+radial loop's own decode of the active set, with hold at +0.060 ns or more
+in every mode and corner. It is not a release.
+
 ![Main branch layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
 
 The picture is release 1.1 (`7_eco` of c798cb1, the same database as
