@@ -186,16 +186,36 @@ loop's own decode of the active set: ``bunch_active =
 bunch_enable[radial_bunch] & (radial_bunch <= harmonic_minus1)`` gates the
 28-bit left and right magnitude sums in the same cycle (7.9 ns of cells).
 In the fifth round's sign-off these paths had more than +0.3 ns, so the
-mask was not registered there. The next is ``bist_active`` into the
-history macro gate's enable, 1 mm across the die to the early-clocked
-gate.
+mask was not registered there. Four hold buffers sit on the worst path,
+2.76 ns of the 8.3 ns: two on ``bunch_enable[15]``'s own output
+(``hold42687`` and ``hold42636``, 1.31 ns before the net branches) and two
+inside the sum's adder (``hold42212``, ``hold42388``). Registers that the
+tree clocks late, such as the phase gain's new mask on ``clk_filt``, take
+the same ``bunch_enable`` bits through short paths, and the hold repair
+delayed the shared net rather than the short branch.
+
+.. code-block:: text
+
+     0.3785    5.1387 ^ bunch_enable[15]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     0.6579    5.7966 ^ hold42687/X (sg13g2_dlygate4sd3_1)
+     0.6477    6.4443 ^ hold42636/X (sg13g2_dlygate4sd3_1)
+     ...
+     0.6944    9.2645 v hold42212/X (sg13g2_dlygate4sd3_1)
+     ...
+     0.7615   12.0645 ^ hold42388/X (sg13g2_dlygate4sd3_1)
+               13.0456   data arrival time
+
+The next class is ``bist_active`` into the history macro gate's enable,
+1 mm across the die to the early-clocked gate.
 
 What stays open
 ---------------
 
 * Setup at slow, -0.317 ns in func and mbist on 18 endpoints. The radial
-  loop's active decode is the cause of 16 of them; a registered mask in
-  the radial loop, as in the phase gain, is the fix at the cause. The
+  loop's active decode is the cause of 16 of them, with hold buffers on
+  the shared ``bunch_enable`` net taking 1.3 ns of it. A registered mask in
+  the radial loop, as in the phase gain, takes the decode and that net out
+  of the sums' cycle. The
   gate's enable from ``bist_active`` needs a flop beside the gate.
 * Release 1.2 is not made, since setup does not pass and the build does
   not improve on release 1.1.
