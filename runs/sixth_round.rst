@@ -208,6 +208,21 @@ delayed the shared net rather than the short branch.
 The next class is ``bist_active`` into the history macro gate's enable,
 1 mm across the die to the early-clocked gate.
 
+Electrical (28 of 28), clocks (33 of 33; after the clock ECO the flow put
+the latest port register on ``clk`` 0.395 ns from the mean, against
+0.5 ns), corners, parasitics, equivalence, gate simulation, crossings,
+mutants and static IR pass. IR reads VDD 0.66% (7.94 mV) and VSS 0.58%
+(6.91 mV) at the virus run's power, against 1.6% per rail. DRC and LVS of
+this database were still running when this record was written.
+
+Idle power from ``make idle-power`` on sign-off's typical parasitics reads
+17.90% of the virus run (idle 10.915 mW, virus 60.989 mW; clock network
+5.03, registers 4.40, logic 1.49 mW of the idle figure), against 17.35% at
+release 1.1. The macro clock gate of the history now opens only for port
+A's stage, the filter's reads and BIST, but the idle figure rose with the
+clock network, which holds 516 leaf delay buffers against 420 in the fifth
+round's tree. This round did no idle work.
+
 What stays open
 ---------------
 
@@ -217,5 +232,6 @@ What stays open
   the radial loop, as in the phase gain, takes the decode and that net out
   of the sums' cycle. The
   gate's enable from ``bist_active`` needs a flop beside the gate.
+* Idle power, 17.90% against 15%.
 * Release 1.2 is not made, since setup does not pass and the build does
   not improve on release 1.1.
