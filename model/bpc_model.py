@@ -69,8 +69,10 @@ FILTER_END_DELAY = 37
 PRODUCT_DELAY = 3
 # Stored products to the sum S
 SUM_DELAY = 4
-# Active set in the configuration registers to the gain unit's registered mask
+# Active set in the configuration registers to the registered masks of the gain unit and the radial loop
 MASK_DELAY = 1
+# Decimation of a window to the radial update that adds its magnitudes
+RADIAL_SUM_DELAY = 3
 # Sum S and gain G to the phase correction c_phi
 PHASE_CORR_DELAY = 4
 # Last sample of the window of bunch h-1 to the start of its radial update (+ N)
@@ -392,6 +394,9 @@ class Core:
         self.active = (((self.bunch_enable[None, :] >> bits) & 1) == 1) & (bits < self.harmonic[None, :])
         self.gain_active = np.zeros_like(self.active)
         self.gain_active[:, MASK_DELAY:] = self.active[:, :-MASK_DELAY]
+        # The radial sums are indexed by decimation cycle, so their mask looks ahead
+        lead = RADIAL_SUM_DELAY - MASK_DELAY
+        self.radial_active = np.concatenate((self.active[:, lead:], np.repeat(self.active[:, -1:], lead, axis=1)), axis=1)
         disabled = 1 - (self.control & 1)
         self.disabled_prefix = np.concatenate(([0], np.cumsum(disabled)))
         enabled_prefix = np.concatenate(([0], np.cumsum(self.control & 1)))
@@ -656,7 +661,7 @@ class Core:
             self._radial_invalid = False
         if not valid:
             self._radial_invalid = True
-        if self.active[bunch, cycle]:
+        if self.radial_active[bunch, cycle]:
             self._radial_left += left_magnitude
             self._radial_right += right_magnitude
         if bunch == int(self.harmonic[cycle]) - 1:

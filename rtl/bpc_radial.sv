@@ -33,6 +33,8 @@ module bpc_radial
   logic radial_loop_enable_seen;
   logic restart;
 
+  logic [15:0]                active_decoded;
+  logic [15:0]                active;
   logic                       bunch_active;
   logic                       turn_first;
   logic [MAGNITUDE_WIDTH-1:0] left_term;
@@ -81,8 +83,24 @@ module bpc_radial
   assign restart = radial_loop_enable & ~radial_loop_enable_seen;
   assign radial_clock_enable = radial_loop_enable;
 
+  // Active bunches. The mask is registered because the decode from the
+  // register bank ran into the 28-bit sums in one cycle. It loads on every
+  // clk_rad edge, including the restart edge, whose own update is dropped, so
+  // every update that counts sees the set of the cycle before.
+  for (genvar b = 0; b < 16; b++) begin : g_active
+    assign active_decoded[b] = bunch_enable[b] & (4'(b) <= harmonic_minus1);
+  end
+
+  always_ff @(posedge clk_rad or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= '0;
+    end else begin
+      active <= active_decoded;
+    end
+  end
+
   // Turn sums
-  assign bunch_active = bunch_enable[radial_bunch] & (radial_bunch <= harmonic_minus1);
+  assign bunch_active = active[radial_bunch];
   assign turn_first = radial_bunch == '0;
   assign left_term = bunch_active ? radial_left : '0;
   assign right_term = bunch_active ? radial_right : '0;
