@@ -85,6 +85,11 @@ b6d7566   table acknowledge and read word registered beside the       global rou
           which the filter gives a cycle ahead. The stage's bits      data, 39 endpoints, -0.105 ns;
           open ``clk_hist``, ``clk_history_macro`` and the filter's   the macros' clock delayed
           wake                                                        1.6 ns for port A's inputs
+0a5ebdc   radial loop's active set registered on ``clk_rad``, so a    sign-off of the sixth round's
+          write of ``BUNCH_ENABLE`` or ``HARMONIC`` reaches the       build (run record Sixth
+          radial sums one cycle later                                 closure round): u_config ->
+                                                                      u_radial, 16 endpoints,
+                                                                      -0.317 ns
 ========  ==========================================================  ==============================
 
 Three of these changes move a latency of the Latencies table. The
@@ -98,7 +103,9 @@ register (b6d7566) adds one core cycle to every link access to a table
 registered link request and port A's register of the history add one more
 each to a history read. Neither touches the signal path. The gain's mask
 register (42bd15d) adds one cycle between a write of ``BUNCH_ENABLE`` or
-``HARMONIC`` and the product sum, and none to either loop. The bench
+``HARMONIC`` and the product sum, and none to either loop. The radial
+loop's mask register (0a5ebdc) likewise applies such a write to the radial
+sums one cycle later. The bench
 measures a loop delay of 67 cycles and a filter update of 512 cycles. Every gate of the leaf-gate
 change (52b7d79) opens exactly when its registers can change.
 With it, 622 flops rather than 828 are clocked in the idle run, and the

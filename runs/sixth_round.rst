@@ -230,7 +230,9 @@ What stays open
   loop's active decode is the cause of 16 of them, with hold buffers on
   the shared ``bunch_enable`` net taking 1.3 ns of it. A registered mask in
   the radial loop, as in the phase gain, takes the decode and that net out
-  of the sums' cycle. The
+  of the sums' cycle. It is on the main branch (0a5ebdc; bench 17 of 17,
+  coverage, both mutant draws), without its bench case and fault patch,
+  and not yet built. The
   gate's enable from ``bist_active`` needs a flop beside the gate.
 * Idle power, 17.90% against 15%.
 * Release 1.2 is not made, since setup does not pass and the build does

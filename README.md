@@ -42,7 +42,8 @@ no longer delays the macros' clock (loop delay 67 cycles, history readback
 classes of release 1.1 are gone in its build at 6c23e25, but that build's
 sign-off reads setup -0.317 ns at slow (18 endpoints, TNS -2.284 ns) on the
 radial loop's own decode of the active set, with hold at +0.060 ns or more
-in every mode and corner. It is not a release.
+in every mode and corner. It is not a release. The radial loop has since
+registered its active set as well (0a5ebdc), which is not built yet.
 
 ![Main branch layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
 
@@ -145,6 +146,10 @@ Known weaknesses of the verification, with their reasons:
   the term would survive every test (the design review, finding C1).
 - A table word met by a reset as it is asserted is undefined, and no test
   covers that case (the design review, finding C9).
+- The radial loop's registered active set (0a5ebdc) has no bench case
+  that times a `BUNCH_ENABLE` write against a radial update and no fault
+  patch yet, so the bench does not see its one-cycle delay; it passes the
+  bench, coverage and both mutant draws.
 - DRC runs on the kit's decks without metal density, since the flow adds
   no metal fill, and treats the SRAM macros as black boxes.
 
