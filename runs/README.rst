@@ -493,8 +493,8 @@ the count of markers from the kit's decks.
      - -2.284
      - +0.060 (fast)
      - 0
-     - running at the time of this record
-     - 82,435 cells without buffers and ties
+     - 0 (4,020 s)
+     - 82,433 logic cells, 54.8%
      - Sixth closure round, Sign-off
 
 An ECO keeps the global route of the routed database that it starts from,

@@ -211,9 +211,22 @@ The next class is ``bist_active`` into the history macro gate's enable,
 Electrical (28 of 28), clocks (33 of 33; after the clock ECO the flow put
 the latest port register on ``clk`` 0.395 ns from the mean, against
 0.5 ns), corners, parasitics, equivalence, gate simulation, crossings,
-mutants and static IR pass. IR reads VDD 0.66% (7.94 mV) and VSS 0.58%
-(6.91 mV) at the virus run's power, against 1.6% per rail. DRC and LVS of
-this database were still running when this record was written.
+mutants, faults (16 of 16), routing, antennas and static IR pass. Sign-off
+puts the latest port register on ``clk`` 0.368 ns from the mean at slow
+(0 of 128 over 0.5 ns) and the worst clock-pin slew at 110.5 ps. IR reads
+VDD 0.66% (7.94 mV) and VSS 0.58% (6.91 mV) at 69.17 mW, against 1.6% per
+rail. DRC found 0 markers (4,020 s) and LVS compared 311,685 instances,
+110,416 nets and 181 ports with 0 opens and 0 shorts. The verdict is
+
+.. code-block:: text
+
+   SIGNOFF FAIL kenitra_bpc (not signed off): 29 passed; failed: record;
+     open: slack; not applicable: frozen, rebuilt, levels
+
+where the record compares with the figures of release 1.0 that the build's
+checkout held (setup -0.978 ns, loop delay 64, cell area and others
+differ). Cells: 85,408 after synthesis, 82,433 logic cells, 109,959 placed,
+54.8% utilization.
 
 Idle power from ``make idle-power`` on sign-off's typical parasitics reads
 17.90% of the virus run (idle 10.915 mW, virus 60.989 mW; clock network
