@@ -271,10 +271,10 @@ module bpc_history
   // in which the enables seen here may change.
   assign history_clock_enable = history_write | write_strobe | pending | port_a_write | link_read | link_read_seen | port_a_read | read_issued | read_returned | bist_active | reg_access_seen;
 
-  // Macro clock request. Every access of either port and the whole BIST run,
-  // which also clocks the wrappers' BIST registers. Port A is used only in
-  // the cycle of its registered access.
-  assign memory_clock_enable = port_a_write | port_a_read | filter_read | mbist_hold;
+  // Macro clock request. Every access of either port. Port A is used only in
+  // the cycle of its registered access. The BIST run, which also clocks the
+  // wrappers' BIST registers, opens the gate from the top.
+  assign memory_clock_enable = port_a_write | port_a_read | filter_read;
 
   // Macros
   for (genvar m = 0; m < 2; m++) begin : g_macro

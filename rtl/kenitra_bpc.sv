@@ -153,6 +153,7 @@ module kenitra_bpc
   logic sum_wake;
   logic [2:0] sum_wake_seen;
   logic macro_reset_seen;
+  logic bist_hold_seen;
   logic history_memory_request;
   logic ramp_table_clock_enable;
   logic history_macro_clock_enable;
@@ -723,6 +724,19 @@ module kenitra_bpc
   // after its clock request, so ramp_awake covers every one. BIST holds
   // clk_ramp shut but needs the tables clocked.
   assign ramp_table_clock_enable = ramp_awake | mbist_hold | macro_reset_seen;
-  assign history_macro_clock_enable = history_memory_request | macro_reset_seen;
+
+  // The history macros' gate sits on the early macro branch, a millimetre
+  // from the BIST controller, so it takes the hold from a flop of its own.
+  // The edge this skips, the one after the hold rises, makes no access and
+  // no BIST step, because the wrappers set BIST_EN an edge later.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_hold_seen <= 1'b0;
+    end else begin
+      bist_hold_seen <= mbist_hold;
+    end
+  end
+
+  assign history_macro_clock_enable = history_memory_request | bist_hold_seen | macro_reset_seen;
 
 endmodule

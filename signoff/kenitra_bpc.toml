@@ -123,6 +123,12 @@ fails = "bench:run/test=detector"
 patch = "tests/faults/history_read_bist.patch"
 fails = "bench:run/test=detector"
 
+# The history macros' gate without its registered BIST hold, caught by the
+# March's own compare
+[[fault]]
+patch = "tests/faults/history_macro_bist.patch"
+fails = "bench:run/test=mbist,bist_start_writes"
+
 # The phase gain's registered active mask held at its reset value, caught by
 # the write_idle run
 [[fault]]
