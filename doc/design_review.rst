@@ -257,7 +257,10 @@ history macros' port A (5f62901). Each row names the testbench run
      - medium
      - None needed in the RTL. The term is the controller's hold, which
        rises two edges before the wrappers set BIST_EN and falls two edges
-       after they clear it. The section now says so.
+       after they clear it. The section now says so. Since 7952ac3 the
+       history macros' gate takes the hold one edge late from
+       ``bist_hold_seen``, which still leaves a quiet edge before BIST_EN
+       is set.
      - ``+test=mbist`` (``bist_en_quiet`` at every macro port over whole
        runs and over aborts by ``trst_n`` and ``test_mode``, with table
        accesses after each)

@@ -90,6 +90,10 @@ b6d7566   table acknowledge and read word registered beside the       global rou
           radial sums one cycle later                                 closure round): u_config ->
                                                                       u_radial, 16 endpoints,
                                                                       -0.317 ns
+7952ac3   history macros' gate takes the BIST hold from a flop on     class table of the sixth
+          the ungated branch (``bist_hold_seen``)                     round's sign-off: u_mbist ->
+                                                                      u_gate_history_macro, 1
+                                                                      endpoint, -0.112 ns
 ========  ==========================================================  ==============================
 
 Three of these changes move a latency of the Latencies table. The
@@ -667,16 +671,17 @@ root, and each is open only while the units behind it have work.
    * - ``clk_history_macro``
      - the two history macros and their wrappers' BIST registers
      - port A's register holds a write or a link read, the filter reads,
-       BIST is active, or the core is in reset or left it at the last edge
+       the BIST hold was seen at the last edge, or the core is in reset or
+       left it at the last edge
 
 The ungated branch feeds only what must run while idle: the LO
 accumulator, the bucket and turn counters, the DDS channels and the DAC
 registers, the link synchronizers, the status bits of the configuration
 registers, the reset synchronizers and the MBIST input synchronizers. It
 also clocks the few flops that form the root gates' enables or watch an
-enable for its rise, such as ``sum_wake_seen``, ``ramp_awake`` and
-``macro_reset_seen``, because they must follow their inputs while the
-gates are shut. Beside the nine root gates it reaches the leaf gates below. The packet
+enable for its rise, such as ``sum_wake_seen``, ``ramp_awake``,
+``macro_reset_seen`` and ``bist_hold_seen``, because they must follow their
+inputs while the gates are shut. Beside the nine root gates it reaches the leaf gates below. The packet
 sequencer of the decoder is clocked only while a word waits or a packet is
 open, the response encoder only while it holds a response, the words of
 the transmit FIFO only while a word is pushed, and the MBIST sequencer only
@@ -796,10 +801,14 @@ stopped, the macro would see the next access as the first edge after a
 change of BIST_EN, which the kit's access rule forbids (see Memories). A
 flop that the reset sets and the first edge after it clears
 (``macro_reset_seen``) therefore keeps both macro gates open through
-every core reset and for one edge after it. In a BIST run the gates follow
-the controller's hold, which rises two edges before the wrappers set
-BIST_EN and falls two edges after they clear it, so the macros also see
-the quiet edges on either side of every change of BIST_EN.
+every core reset and for one edge after it. In a BIST run the ramp
+tables' gate follows the controller's hold, which rises two edges before
+the wrappers set BIST_EN and falls two edges after they clear it. The
+history macros' gate follows a registered copy of the hold
+(``bist_hold_seen``), which rises one edge before BIST_EN is set and falls
+three edges after it is cleared. The edge that the copy leaves out makes no
+access, because the hold already masks every functional enable. Either way
+the macros see a quiet edge on each side of every change of BIST_EN.
 
 Port A of each history macro used to be the exception. Its address,
 enables and write data came through the held-write choice, the slot
