@@ -129,6 +129,12 @@ fails = "bench:run/test=detector"
 patch = "tests/faults/gain_mask_hold.patch"
 fails = "bench:run/test=write_idle"
 
+# The radial loop's registered active mask loading only with a radial update,
+# caught by the radial run's timed BUNCH_ENABLE writes
+[[fault]]
+patch = "tests/faults/radial_mask_hold.patch"
+fails = "bench:run/test=radial"
+
 # Ramp tables, phase history and quarter-wave sine
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -929,6 +929,34 @@ def radial():
     on = safe_landing(s, updates, s.window_first(0, turn + 6), s.window_last(15, turn + 6), margin=15)
     s.at_write(on, REG_CONTROL, [0x5])
     s.run_model()
+
+    # One bunch leaves and rejoins the turn sums by writes 1 to 4 cycles after its decimation. Its
+    # magnitudes are added RADIAL_SUM_DELAY cycles after the decimation with the set of the cycle before,
+    # so the write at 3 tells the registered mask from a direct decode. The bunch whose plate ratio lies
+    # furthest from the mean moves e most.
+    ratios = [(l - r) / (l + r) for l, r in zip(left, right)]
+    bunch = max(range(16), key=lambda b: abs(ratios[b] - sum(ratios) / 16))
+    decimated = model.decimate_delay(STAGES)
+    toggles = []
+    for k, offset in enumerate((1, 2, 3, 4)):
+        first = turn + 20 + 4 * k
+        for when, value in ((first, 0xFFFF & ~(1 << bunch)), (first + 2, 0xFFFF)):
+            s.at_write(s.window_last(bunch, when) + decimated + offset, REG_BUNCH_ENABLE, [value], exact=True)
+            toggles.append((when, value, offset))
+    s.run_model()
+
+    # L of each of those turns holds exactly the bunches that the mask lets in
+    windows = s.result.windows
+    last = windows["last"] - s.align
+    for when, value, offset in toggles:
+        in_time = offset + model.MASK_DELAY <= model.RADIAL_SUM_DELAY
+        counted = in_time == (value == 0xFFFF)
+        update = s.align + s.window_last(15, when) + model.radial_delay(STAGES)
+        sums = [l for c, _, l, _, kind, _, _ in s.result.radial_log if c == update and kind == "update"]
+        in_turn = (last >= s.window_first(0, when)) & (last <= s.window_last(15, when))
+        in_turn &= (windows["bucket"] != bunch) | counted
+        assert sums == [int(windows["magnitude"][in_turn, 2].sum())], "radial sums at offset %d" % offset
+
     saturated = [c for c, v in zip(range(len(s.result.radial_corr)), s.result.radial_corr) if v == 0x7FFFFFFF]
     assert saturated and saturated[0] < s.align + s.length - 3000, "the integrator must saturate inside the run"
     return [s]
