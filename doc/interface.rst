@@ -318,6 +318,15 @@ For example, a bunch disabled by a write that takes effect in cycle w still
 counts in S up to cycle w+4, and a DDS channel that takes the phase
 correction shows the change at its DAC from cycle w+16.
 
+The radial loop keeps its own registered copy of the active set, so a
+write of ``BUNCH_ENABLE`` or ``HARMONIC`` that takes effect in cycle w
+applies to the radial updates from cycle w+1. Each bunch's magnitudes are
+added to L and R in cycle c0 + N + 9 of its own window (arithmetic
+specification, section Latencies), with the set of the cycle before. For
+example, at N = 6 a bunch disabled by a write that takes effect 14 cycles
+after the last sample of its window is left out of that turn's L and R,
+and one disabled a cycle later still counts in them.
+
 Test access port
 ----------------
 
