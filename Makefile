@@ -237,7 +237,7 @@ extract_inputs    := $(ROUTED).odb flow/extract.tcl
 extract_settings  := RCX_RULES CAP_MAX CAP_MIN
 clockeco_inputs   := $(ROUTED).odb $(ROUTED).spef $(ROUTED)_max.spef $(ROUTED)_min.spef $(SDC_FILES) \
                      flow/eco_clock.tcl flow/clock_eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
-clockeco_settings := $(KIT_VARS) $(ROUTE_VARS) $(ECO_VARS) CTS_CLUSTER_DIAMETER PLACE_DISPLACEMENT ROUTE_THREADS DONT_USE
+clockeco_settings := $(KIT_VARS) $(ROUTE_VARS) $(ECO_VARS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER PLACE_DISPLACEMENT ROUTE_THREADS DONT_USE
 clockext_inputs   := $(CLOCK_ECO).odb flow/extract.tcl
 clockext_settings := RCX_RULES CAP_MAX CAP_MIN
 eco_inputs        := $(CLOCK_ECO).odb $(CLOCK_ECO).spef $(CLOCK_ECO)_max.spef $(CLOCK_ECO)_min.spef $(SDC_FILES) \

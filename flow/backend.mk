@@ -58,10 +58,11 @@ GROUTE_WIRE_LENGTH := 1500
 # Clock ECO on the routed tree
 # Clock-pin slew is held to 150 ps at typical; the slow corner's slew is
 # about 1.4 times the typical one, so 180 ps there leaves some room. Port
-# registers may sit 500 ps from the mean arrival; leaves earlier than 300 ps
-# are delayed.
+# registers may sit 500 ps from the mean arrival. Leaves earlier than 300 ps
+# are delayed, and registers later than that move to a leaf within 400 um.
 CLOCK_SLEW_LIMIT := 0.18
 PORT_SKEW_TARGET := 0.3
+PORT_MOVE_DISTANCE := 400
 # Rerouting the repaired nets costs some of what the ECO's repair gains: the
 # third pass's ECO estimated -0.216 ns after its repair and read -0.630 ns
 # once rerouted and extracted.
@@ -70,7 +71,7 @@ ECO_SETUP_MARGIN := 0.3
 # nets the ECO read without their wires (run record Fifth closure round),
 # not from its two-corner session. The margin was kept as it was.
 ECO_HOLD_MARGIN  := 0.08
-ECO_VARS         := CLOCK_SLEW_LIMIT PORT_SKEW_TARGET ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MAX CAP_MIN
+ECO_VARS         := CLOCK_SLEW_LIMIT PORT_SKEW_TARGET PORT_MOVE_DISTANCE ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MAX CAP_MIN
 
 # Routing
 ANTENNA_MARGIN   := 10

@@ -151,7 +151,7 @@ proc clock_eco_delay {iterm count} {
 # net that clocks such a register more than TARGET early at the slow corner
 # gets delay buffers in front of its driver; the first buffer measures the
 # step for all.
-# Late registers are only reported: a buffer can't make a leaf earlier.
+# Late registers are left to fix_late_port_registers.
 proc fix_port_register_skew {clock target} {
     set ports [port_register_clock_pins]
     lassign [clock_eco_arrivals $clock] arrivals mean
@@ -204,4 +204,134 @@ proc fix_port_register_skew {clock target} {
     puts [format "port skew: %s after %d buffers, mean %.3f ns, worst port register %.3f ns from it" \
               $clock $added $mean $worst]
     return $added
+}
+
+# Late branches
+# After the global route one branch of the free tree came out 0.7 ns late:
+# three level buffers (sg13g2_buf_8) drove nets of 0.28 to 0.37 pF that span
+# the die, at 0.20 to 0.29 ns of slew. Resizing keeps the routed wires and
+# their parasitics, so each buffer on a late port register's clock path
+# whose net is slower than the limit at its sinks gets the next size up.
+proc fix_late_branches {clock target limit} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set db [ord::get_db]
+    lassign [clock_eco_arrivals $clock] arrivals mean
+    set resized {}
+    foreach pin [port_register_clock_pins] {
+        if {![dict exists $arrivals $pin]} continue
+        if {[dict get $arrivals $pin] - $mean <= $target} continue
+        set inst [sta::sta_to_db_inst [$::clock_eco_pins($pin) instance]]
+        set net [[$inst findITerm CLK] getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set source [$driver getInst]
+            if {![regexp {^(clkbuf_|clock_repeater_|clock_slew_|port_skew_)} [$source getName]]} break
+            set size [lsearch -exact $sizes [[$source getMaster] getName]]
+            if {$size < 0} break
+            if {[regexp {^clknet_[0-9]+_} [$net getName]] && $size < [llength $sizes] - 1
+                && ![dict exists $resized [$source getName]]} {
+                set slew 0.0
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set value [get_property [clock_eco_pin $iterm] slew_max]
+                    if {$value ne ""} {
+                        set slew [expr {max($slew, $value)}]
+                    }
+                }
+                if {$slew > $limit} {
+                    $source swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+                    dict set resized [$source getName] 1
+                    puts [format "late branch: %s to %s, %.3f ns of slew on %s" \
+                              [$source getName] [lindex $sizes [expr {$size + 1}]] $slew [$net getName]]
+                }
+            }
+            set net [[$source findITerm A] getNet]
+        }
+    }
+    lassign [clock_eco_arrivals $clock] arrivals mean
+    set latest -1.0
+    foreach pin [port_register_clock_pins] {
+        if {[dict exists $arrivals $pin]} {
+            set latest [expr {max($latest, [dict get $arrivals $pin] - $mean)}]
+        }
+    }
+    puts [format "late branch: %d buffers resized, latest port register %+.3f ns from the mean" [dict size $resized] $latest]
+    return [dict size $resized]
+}
+
+# Late port registers
+# A buffer can't make a leaf earlier, so a port register clocked more than
+# TARGET late moves to another leaf of the same root, one that arrives within
+# TARGET of the mean and has room under the fanout limit. After the global
+# route a branch of the free tree came out 0.7 ns late at the LO's registers
+# while leaves 170 um away stood 0.3 ns early. The leaf with the least sum
+# of its offset and its distance, counted at 1 ns a millimetre, is taken.
+proc fix_late_port_registers {clock target distance fanout} {
+    set block [ord::get_db_block]
+    lassign [clock_eco_arrivals $clock] arrivals mean
+    set leaves {}
+    foreach net [$block getNets] {
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set sinks 0
+        set offset {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr sinks
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {$offset eq "" && [dict exists $arrivals $name]} {
+                set offset [expr {[dict get $arrivals $name] - $mean}]
+            }
+        }
+        if {$offset eq ""} continue
+        lassign [[$driver getInst] getLocation] x y
+        dict lappend leaves $root [list $net $sinks $offset $x $y]
+    }
+
+    set moved 0
+    foreach pin [port_register_clock_pins] {
+        if {![dict exists $arrivals $pin]} continue
+        set off [expr {[dict get $arrivals $pin] - $mean}]
+        if {$off <= $target} continue
+        set inst [sta::sta_to_db_inst [$::clock_eco_pins($pin) instance]]
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root] || ![dict exists $leaves $root]} {
+            puts [format "late port register: %s %+.3f ns on %s, no leaf to move to" $pin $off [$net getName]]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best {}
+        foreach leaf [dict get $leaves $root] {
+            lassign $leaf candidate sinks offset lx ly
+            if {$candidate eq $net || $sinks >= $fanout || abs($offset) > $target} continue
+            set span [ord::dbu_to_microns [expr {abs($lx - $x) + abs($ly - $y)}]]
+            if {$span > $distance} continue
+            set score [expr {abs($offset) + $span / 1000.0}]
+            if {![llength $best] || $score < [lindex $best 0]} {
+                set best [list $score $candidate $offset $span]
+            }
+        }
+        if {![llength $best]} {
+            puts [format "late port register: %s %+.3f ns on %s, no leaf within %.0f um" $pin $off [$net getName] $distance]
+            continue
+        }
+        lassign $best score candidate offset span
+        $iterm disconnect
+        $iterm connect $candidate
+        set updated {}
+        foreach leaf [dict get $leaves $root] {
+            if {[lindex $leaf 0] eq $candidate} {
+                lset leaf 1 [expr {[lindex $leaf 1] + 1}]
+            }
+            lappend updated $leaf
+        }
+        dict set leaves $root $updated
+        incr moved
+        puts [format "late port register: %s %+.3f ns, from %s to %s (%+.3f ns, %.0f um)" \
+                  $pin $off [$net getName] [$candidate getName] $offset $span]
+    }
+    return $moved
 }

@@ -7,6 +7,8 @@ source $::env(FLOW_DIR)/backend.tcl
 source $::env(FLOW_DIR)/clock_eco.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
 set before [eco_load 7_0_clock]
+fix_late_branches clk $::env(PORT_SKEW_TARGET) $::env(CLOCK_SLEW_LIMIT)
+fix_late_port_registers clk $::env(PORT_SKEW_TARGET) $::env(PORT_MOVE_DISTANCE) $::env(CTS_CLUSTER_SIZE)
 fix_port_register_skew clk $::env(PORT_SKEW_TARGET)
 fix_clock_slews {clk link_clk tck} $::env(CLOCK_SLEW_LIMIT) $::env(CTS_CLUSTER_DIAMETER)
 report_tree 7_0_clock
