@@ -72,11 +72,15 @@ module bpc_fir
   logic [8:0] even_address;
   logic [8:0] odd_address;
   logic       run_active_next;
-  logic [3:0] run_bunch_next;
-  logic [5:0] run_slot_next;
-  logic [5:0] odd_slot_next;
-  logic [8:0] even_address_next;
-  logic [8:0] odd_address_next;
+  logic [3:0] start_bunch;
+  logic [5:0] start_slot;
+  logic [5:0] start_odd_slot;
+  logic [8:0] start_even_address;
+  logic [8:0] start_odd_address;
+  logic [5:0] continue_slot;
+  logic [5:0] continue_odd_slot;
+  logic [8:0] continue_even_address;
+  logic [8:0] continue_odd_address;
 
   // Pipeline
   logic          fetch_valid;
@@ -269,15 +273,27 @@ module bpc_fir
   // enable covers every cycle with a run, a waiting request or a request. A
   // BIST hold that rises in the next cycle is not foreseen, which costs at
   // most a needless hold of a history write or link read.
+  // A run that starts and a run that goes on are addressed apart and chosen
+  // last, because engine_free comes from the pair count and the history's
+  // collision compares and write enables follow in the same cycle.
   assign run_active_next = ~mbist_hold & (engine_free ? waiting | filter_request : 1'b1);
-  assign run_bunch_next = engine_free ? (waiting ? waiting_bunch : filter_bunch) : run_bunch;
-  assign run_slot_next = engine_free ? (waiting ? waiting_slot : filter_slot) : run_slot - 6'd2;
-  assign odd_slot_next = run_slot_next - 6'd1;
-  assign even_address_next = {run_bunch_next, run_slot_next[5:1]};
-  assign odd_address_next = {run_bunch_next, odd_slot_next[5:1]};
+
+  assign start_bunch = waiting ? waiting_bunch : filter_bunch;
+  assign start_slot = waiting ? waiting_slot : filter_slot;
+  assign start_odd_slot = start_slot - 6'd1;
+  assign start_even_address = {start_bunch, start_slot[5:1]};
+  assign start_odd_address = {start_bunch, start_odd_slot[5:1]};
+
+  assign continue_slot = run_slot - 6'd2;
+  assign continue_odd_slot = run_slot - 6'd3;
+  assign continue_even_address = {run_bunch, continue_slot[5:1]};
+  assign continue_odd_address = {run_bunch, continue_odd_slot[5:1]};
+
   assign filter_read_next = run_active_next;
-  assign filter_address0_next = run_slot_next[0] ? odd_address_next : even_address_next;
-  assign filter_address1_next = run_slot_next[0] ? even_address_next : odd_address_next;
+  assign filter_address0_next = engine_free ? (start_slot[0] ? start_odd_address : start_even_address)
+                                            : (run_slot[0] ? continue_odd_address : continue_even_address);
+  assign filter_address1_next = engine_free ? (start_slot[0] ? start_even_address : start_odd_address)
+                                            : (run_slot[0] ? continue_even_address : continue_odd_address);
 
   // Coefficient fetch and the valid-count mask
   assign even_coefficient = active[{fetch_pair, 1'b0}];

@@ -37,8 +37,10 @@ module bpc_radial
   logic [15:0]                active;
   logic                       bunch_active;
   logic                       turn_first;
-  logic [MAGNITUDE_WIDTH-1:0] left_term;
-  logic [MAGNITUDE_WIDTH-1:0] right_term;
+  logic [SW-1:0]              left_added;
+  logic [SW-1:0]              right_added;
+  logic [SW-1:0]              left_next;
+  logic [SW-1:0]              right_next;
   logic [SW-1:0]              left_sum;
   logic [SW-1:0]              right_sum;
   logic                       turn_bad;
@@ -99,11 +101,15 @@ module bpc_radial
     end
   end
 
-  // Turn sums
+  // Turn sums. The bunch's select and the turn's first window choose among
+  // the adders' results rather than feed them, so the 28-bit carry chains
+  // start from registers only.
   assign bunch_active = active[radial_bunch];
   assign turn_first = radial_bunch == '0;
-  assign left_term = bunch_active ? radial_left : '0;
-  assign right_term = bunch_active ? radial_right : '0;
+  assign left_added = left_sum + SW'(radial_left);
+  assign right_added = right_sum + SW'(radial_right);
+  assign left_next = turn_first ? (bunch_active ? SW'(radial_left) : '0) : (bunch_active ? left_added : left_sum);
+  assign right_next = turn_first ? (bunch_active ? SW'(radial_right) : '0) : (bunch_active ? right_added : right_sum);
 
   always_ff @(posedge clk_rad or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,8 +125,8 @@ module bpc_radial
     end else begin
       turn_closed <= radial_update & (radial_bunch == harmonic_minus1);
       if (radial_update) begin
-        left_sum <= (turn_first ? '0 : left_sum) + SW'(left_term);
-        right_sum <= (turn_first ? '0 : right_sum) + SW'(right_term);
+        left_sum <= left_next;
+        right_sum <= right_next;
         turn_bad <= (turn_first ? 1'b0 : turn_bad) | ~radial_window_valid;
       end
     end
