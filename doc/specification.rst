@@ -94,6 +94,14 @@ b6d7566   table acknowledge and read word registered beside the       global rou
           the ungated branch (``bist_hold_seen``)                     round's sign-off: u_mbist ->
                                                                       u_gate_history_macro, 1
                                                                       endpoint, -0.112 ns
+24cf9ee   filter's next read addresses formed apart for a starting    class table of the flow's
+          and a running run and chosen last, and the radial sums'     routed extraction of the build
+          selects moved behind their adders (same functions)          of 7952ac3 (run record Sixth
+                                                                      closure round): u_fir ->
+                                                                      u_history, 137 endpoints,
+                                                                      -0.293 ns; u_detector ->
+                                                                      u_radial, 13 endpoints,
+                                                                      -0.271 ns
 ========  ==========================================================  ==============================
 
 Three of these changes move a latency of the Latencies table. The
