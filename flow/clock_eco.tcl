@@ -209,15 +209,25 @@ proc fix_port_register_skew {clock target} {
 # Late branches
 # After the global route one branch of the free tree came out 0.7 ns late:
 # three level buffers (sg13g2_buf_8) drove nets of 0.28 to 0.37 pF that span
-# the die, at 0.20 to 0.29 ns of slew. Resizing keeps the routed wires and
-# their parasitics, so each buffer on a late port register's clock path
-# whose net is slower than the limit at its sinks gets the next size up.
+# the die, at 0.40 to 0.47 ns of slew at their sinks, and the decoder's
+# sequence tree launched its registers 1.3 ns after the mean through nets at
+# up to 0.92 ns. Resizing keeps the routed wires and their parasitics, so
+# each buffer on the clock path of a late port register, or of a late
+# register that launches a failing setup path, whose net is slower than the
+# limit at its sinks gets the next size up.
 proc fix_late_branches {clock target limit} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set db [ord::get_db]
     lassign [clock_eco_arrivals $clock] arrivals mean
     set resized {}
-    foreach pin [port_register_clock_pins] {
+    set late [port_register_clock_pins]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[$start instance] ne "NULL"} {
+            lappend late "[get_full_name [$start instance]]/CLK"
+        }
+    }
+    foreach pin [lsort -unique $late] {
         if {![dict exists $arrivals $pin]} continue
         if {[dict get $arrivals $pin] - $mean <= $target} continue
         set inst [sta::sta_to_db_inst [$::clock_eco_pins($pin) instance]]
