@@ -496,6 +496,26 @@ the count of markers from the kit's decks.
      - 0 (4,020 s)
      - 82,433 logic cells, 54.8%
      - Sixth closure round, Sign-off
+   * - sixth round, second build, global route
+     - 7952ac3
+     - global route, after its repair
+     - -0.138 (flow)
+     - -0.41
+     - -0.747 (slow, before the ECO)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Second build
+   * - sixth round, second build, timing ECO
+     - 7952ac3
+     - ``7_1_eco``, rerouted and extracted
+     - -0.293 (flow)
+     - -18.93
+     - -0.026 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Second build
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

@@ -236,8 +236,8 @@ A's stage, the filter's reads and BIST, but the idle figure rose with the
 clock network, which holds 516 leaf delay buffers against 420 in the fifth
 round's tree. This round did no idle work.
 
-What stays open
----------------
+What the first build left open
+------------------------------
 
 * Setup at slow, -0.317 ns in func and mbist on 18 endpoints. The radial
   loop's active decode is the cause of 16 of them, with hold buffers on
@@ -250,3 +250,89 @@ What stays open
 * Idle power, 17.90% against 15%.
 * Release 1.2 is not made, since setup does not pass and the build does
   not improve on release 1.1.
+
+Second build
+------------
+
+The second build takes both causes of the first build's sign-off out in
+the RTL. The radial loop registers its active mask on ``clk_rad``
+(0a5ebdc), and the history macros' gate takes the BIST hold from a flop
+on the ungated branch, ``bist_hold_seen`` (7952ac3), so the gate's enable
+no longer crosses 1 mm from the BIST controller in its cycle. The edge
+that the registered hold leaves out, the one after the hold rises, makes
+no access, and BIST_EN is set an edge later, so the macros still see a
+quiet edge on each side of every change of BIST_EN. The radial run gained
+timed ``BUNCH_ENABLE`` writes at 1 to 4 cycles after a bunch's decimation,
+which the RTL before 0a5ebdc fails at 3 cycles, and two fault patches
+came in (``radial_mask_hold``, ``history_macro_bist``): 18 of 18 faults
+are caught, bench 17 of 17, coverage 98.8% of lines and 96.2% of
+branches.
+
+The build (flow inputs of 7952ac3, own folder, pinned threads) gives
+85,194 cells after synthesis. The global route had 0 congested edges and
+read setup -0.138 ns (TNS -0.41 ns) at slow after its repair, against the
+first build's -0.372 ns, with hold at -0.747 ns for the ECO to repair.
+Its classes were small:
+
+.. code-block:: text
+
+   launching unit     capturing unit          count   worst      TNS launch capture
+   u_radial           u_freq_sum                  2  -0.138    -0.15  5.520   4.081
+   g_ramp[0].u_ramp   u_link.u_decoder            2  -0.090    -0.17  4.483   4.057
+   u_phase_gain       u_phase_gain                2  -0.048    -0.09  4.630   4.118
+
+Routed and extracted with the flow's slow rules, setup read -0.485 ns (TNS
+-6.47 ns). The worst class starts at the packet decoder's address
+register, whose leaf gate (``u_sequence_gate``) feeds a tree of five
+levels across the die, so it launches at 5.417 ns against a mean register
+arrival of 4.14 ns:
+
+.. code-block:: text
+
+   launching unit     capturing unit          count   worst      TNS launch capture
+   u_link             u_phase_gain               25  -0.485    -4.07  5.417   3.550
+   u_link             u_fir                       9  -0.179    -0.72  5.417   3.550
+   u_radial           u_freq_sum                  2  -0.123    -0.13  5.554   4.082
+   u_link             u_gate_filter               1  -0.118    -0.12  5.304   1.180
+   u_fir              u_history                  35  -0.096    -1.43  4.525   3.948
+
+The clock ECO then found a port register late, which it could not mend:
+``u_detector.u_lo.theta_previous[0]`` at +0.719 ns from the mean on
+``clk`` (sign-off allows 0.5 ns), with two more over +0.4 ns. Three level
+buffers of the free tree above them drove nets of 0.28 to 0.37 pF at 0.40
+to 0.47 ns of slew at their sinks. The clock ECO now resizes each buffer
+on a late port register's clock path whose net is slower than the clock
+slew limit, which keeps the routed wires, and moves a register that is
+still late to another leaf of the same root within 400 um (d9ef831). On
+this build it resized the three buffers (latest +0.569 ns) and moved
+``theta_previous[0]`` to a leaf 167 um away. On the clock ECO's own
+extraction the port registers then lie from -0.277 to +0.234 ns of the
+mean with the slow rules and from -0.256 to +0.213 ns with the nominal
+ones.
+
+The timing ECO, run on the clock ECO without that change, estimated
++0.042 ns of setup and +0.107 ns of hold after its repair, but read
+-0.293 ns (TNS -18.93 ns) and -0.026 ns of hold at fast once rerouted and
+extracted. Two of its classes lie within one unit's logic:
+
+.. code-block:: text
+
+   launching unit     capturing unit          count   worst      TNS launch capture
+   u_fir              u_history                 137  -0.293   -16.55  4.513   3.956
+   u_detector         u_radial                   13  -0.271    -1.54  4.356   4.780
+   u_link             u_phase_gain                5  -0.241    -0.68  5.382   3.537
+   u_config           u_phase_gain                2  -0.078    -0.15  4.316   4.186
+   u_config           u_radial                    1  -0.017    -0.02  4.480   4.326
+
+In the first, ``engine_free`` from the filter's pair count chose the next
+slot ahead of its decrement and of the address mux, and the history's
+collision compare, ``write_now`` and the 16 valid counts followed in the
+same cycle (6.7 ns of cells). In the second, the bunch's mask select and
+the turn's first window fed the 28-bit adders (7.8 ns). Both are now the
+same functions with the late selects behind the arithmetic (24cf9ee):
+the filter forms the next addresses of a starting and of a running run
+apart and chooses last, and the radial adders take only the registered
+sums and magnitudes. Yosys proves each module equal to its previous RTL
+(``equiv_make``, ``equiv_simple``, ``equiv_induct``), and the proof fails
+on a copy whose running slot does not advance. This build was not signed
+off.
