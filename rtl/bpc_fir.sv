@@ -30,9 +30,12 @@ module bpc_fir
   output logic                   filter_read,
   output logic [8:0]             filter_address0,
   output logic [8:0]             filter_address1,
-  output logic                   filter_read_next,
-  output logic [8:0]             filter_address0_next,
-  output logic [8:0]             filter_address1_next,
+  output logic                   filter_next_free,
+  output logic                   filter_start_read,
+  output logic [8:0]             filter_start_address0,
+  output logic [8:0]             filter_start_address1,
+  output logic [8:0]             filter_continue_address0,
+  output logic [8:0]             filter_continue_address1,
   input  logic [31:0]            filter_data0,
   input  logic [31:0]            filter_data1,
   output logic                   result_valid,
@@ -71,7 +74,6 @@ module bpc_fir
   logic [5:0] odd_slot;
   logic [8:0] even_address;
   logic [8:0] odd_address;
-  logic       run_active_next;
   logic [3:0] start_bunch;
   logic [5:0] start_slot;
   logic [5:0] start_odd_slot;
@@ -273,10 +275,11 @@ module bpc_fir
   // enable covers every cycle with a run, a waiting request or a request. A
   // BIST hold that rises in the next cycle is not foreseen, which costs at
   // most a needless hold of a history write or link read.
-  // A run that starts and a run that goes on are addressed apart and chosen
-  // last, because engine_free comes from the pair count and the history's
-  // collision compares and write enables follow in the same cycle.
-  assign run_active_next = ~mbist_hold & (engine_free ? waiting | filter_request : 1'b1);
+  // A run that starts and a run that goes on are addressed apart, and the
+  // history compares with both and chooses by engine_free last, because
+  // engine_free comes late from the run state and the history's write
+  // enables follow in the same cycle. A running run reads in the next cycle
+  // unless the BIST hold is up.
 
   assign start_bunch = waiting ? waiting_bunch : filter_bunch;
   assign start_slot = waiting ? waiting_slot : filter_slot;
@@ -289,11 +292,12 @@ module bpc_fir
   assign continue_even_address = {run_bunch, continue_slot[5:1]};
   assign continue_odd_address = {run_bunch, continue_odd_slot[5:1]};
 
-  assign filter_read_next = run_active_next;
-  assign filter_address0_next = engine_free ? (start_slot[0] ? start_odd_address : start_even_address)
-                                            : (run_slot[0] ? continue_odd_address : continue_even_address);
-  assign filter_address1_next = engine_free ? (start_slot[0] ? start_even_address : start_odd_address)
-                                            : (run_slot[0] ? continue_even_address : continue_odd_address);
+  assign filter_next_free = engine_free;
+  assign filter_start_read = ~mbist_hold & (waiting | filter_request);
+  assign filter_start_address0 = start_slot[0] ? start_odd_address : start_even_address;
+  assign filter_start_address1 = start_slot[0] ? start_even_address : start_odd_address;
+  assign filter_continue_address0 = run_slot[0] ? continue_odd_address : continue_even_address;
+  assign filter_continue_address1 = run_slot[0] ? continue_even_address : continue_odd_address;
 
   // Coefficient fetch and the valid-count mask
   assign even_coefficient = active[{fetch_pair, 1'b0}];

@@ -24,9 +24,12 @@ module bpc_history
   input  logic                    filter_read,
   input  logic [8:0]              filter_address0,
   input  logic [8:0]              filter_address1,
-  input  logic                    filter_read_next,
-  input  logic [8:0]              filter_address0_next,
-  input  logic [8:0]              filter_address1_next,
+  input  logic                    filter_next_free,
+  input  logic                    filter_start_read,
+  input  logic [8:0]              filter_start_address0,
+  input  logic [8:0]              filter_start_address1,
+  input  logic [8:0]              filter_continue_address0,
+  input  logic [8:0]              filter_continue_address1,
   output logic [31:0]             filter_data0,
   output logic [31:0]             filter_data1,
   output logic                    filter_request,
@@ -103,12 +106,19 @@ module bpc_history
   logic [1:0][31:0]        link_data;
   logic [1:0][31:0]        port_b_dout;
   logic [1:0][8:0]         filter_address;
-  logic [1:0][8:0]         filter_address_next;
+  logic [1:0][8:0]         filter_start_address;
+  logic [1:0][8:0]         filter_continue_address;
+  logic                    write_start_collision;
+  logic                    write_continue_collision;
+  logic                    read_start_collision;
+  logic                    read_continue_collision;
 
   assign filter_address[0] = filter_address0;
   assign filter_address[1] = filter_address1;
-  assign filter_address_next[0] = filter_address0_next;
-  assign filter_address_next[1] = filter_address1_next;
+  assign filter_start_address[0] = filter_start_address0;
+  assign filter_start_address[1] = filter_start_address1;
+  assign filter_continue_address[0] = filter_continue_address0;
+  assign filter_continue_address[1] = filter_continue_address1;
 
   // The detector's write crosses the die, so it is registered here before
   // it selects a slot and count.
@@ -132,8 +142,10 @@ module bpc_history
   assign candidate_address = {candidate_bunch, candidate_slot[5:1]};
 
   // The write reaches the macro in the next cycle, so it is compared with
-  // the filter's read of that cycle.
-  assign write_collision = filter_read_next & (filter_address_next[candidate_slot[0]] == candidate_address);
+  // the filter's read of that cycle, which a starting or a running run makes.
+  assign write_start_collision = filter_start_read & (filter_start_address[candidate_slot[0]] == candidate_address);
+  assign write_continue_collision = ~mbist_hold & (filter_continue_address[candidate_slot[0]] == candidate_address);
+  assign write_collision = filter_next_free ? write_start_collision : write_continue_collision;
   assign write_now = candidate & ~mbist_hold & ~write_collision;
 
   always_ff @(posedge clk_hist or negedge rst_n) begin
@@ -197,7 +209,9 @@ module bpc_history
   assign link_read = tbl_req & ~tbl_write & (tbl_target == TARGET);
   assign read_macro = tbl_addr[0];
   assign read_address = {tbl_addr[9:6], tbl_addr[5:1]};
-  assign read_collision = filter_read_next & (filter_address_next[read_macro] == read_address);
+  assign read_start_collision = filter_start_read & (filter_start_address[read_macro] == read_address);
+  assign read_continue_collision = ~mbist_hold & (filter_continue_address[read_macro] == read_address);
+  assign read_collision = filter_next_free ? read_start_collision : read_continue_collision;
   assign read_now = link_read & link_read_seen & ~port_a_read & ~read_issued & ~read_returned & ~read_answered & ~candidate & ~mbist_hold & ~read_collision;
 
   // The macro gate opens from link_read_seen rather than from the decoder's

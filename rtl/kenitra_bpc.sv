@@ -504,9 +504,12 @@ module kenitra_bpc
   logic                    filter_read;
   logic [8:0]              filter_address0;
   logic [8:0]              filter_address1;
-  logic                    filter_read_next;
-  logic [8:0]              filter_address0_next;
-  logic [8:0]              filter_address1_next;
+  logic                    filter_next_free;
+  logic                    filter_start_read;
+  logic [8:0]              filter_start_address0;
+  logic [8:0]              filter_start_address1;
+  logic [8:0]              filter_continue_address0;
+  logic [8:0]              filter_continue_address1;
   logic [31:0]             filter_data0;
   logic [31:0]             filter_data1;
   logic                    filter_request;
@@ -530,9 +533,12 @@ module kenitra_bpc
     .filter_read          (filter_read),
     .filter_address0      (filter_address0),
     .filter_address1      (filter_address1),
-    .filter_read_next     (filter_read_next),
-    .filter_address0_next (filter_address0_next),
-    .filter_address1_next (filter_address1_next),
+    .filter_next_free         (filter_next_free),
+    .filter_start_read        (filter_start_read),
+    .filter_start_address0    (filter_start_address0),
+    .filter_start_address1    (filter_start_address1),
+    .filter_continue_address0 (filter_continue_address0),
+    .filter_continue_address1 (filter_continue_address1),
     .filter_data0         (filter_data0),
     .filter_data1         (filter_data1),
     .filter_request       (filter_request),
@@ -594,9 +600,12 @@ module kenitra_bpc
     .filter_read          (filter_read),
     .filter_address0      (filter_address0),
     .filter_address1      (filter_address1),
-    .filter_read_next     (filter_read_next),
-    .filter_address0_next (filter_address0_next),
-    .filter_address1_next (filter_address1_next),
+    .filter_next_free         (filter_next_free),
+    .filter_start_read        (filter_start_read),
+    .filter_start_address0    (filter_start_address0),
+    .filter_start_address1    (filter_start_address1),
+    .filter_continue_address0 (filter_continue_address0),
+    .filter_continue_address1 (filter_continue_address1),
     .filter_data0         (filter_data0),
     .filter_data1         (filter_data1),
     .result_valid         (result_valid),
