@@ -102,6 +102,12 @@ b6d7566   table acknowledge and read word registered beside the       global rou
                                                                       -0.293 ns; u_detector ->
                                                                       u_radial, 13 endpoints,
                                                                       -0.271 ns
+2873e46   history compares with the filter's starting and running     class table of the flow's
+          reads of the next cycle apart and chooses by the filter's   routed extraction of the build
+          ``engine_free`` last (same function)                        of 24cf9ee (run record Sixth
+                                                                      closure round): u_fir ->
+                                                                      u_history, 63 endpoints,
+                                                                      -0.303 ns
 ========  ==========================================================  ==============================
 
 Three of these changes move a latency of the Latencies table. The
