@@ -149,8 +149,9 @@ proc clock_eco_delay {iterm count} {
 # mean register arrival at every corner, since the port budgets count from
 # that mean. Leaves of the register-bus tree came out 0.75 ns early. A leaf
 # net that clocks such a register more than TARGET early at the slow corner
-# gets delay buffers in front of its driver; the first buffer measures the
-# step for all.
+# gets delay buffers in front of its driver. One buffer goes on each such
+# net first and measures that net's step, since a buffer in front of a
+# large driver delays it by twice as much as one in front of a small one.
 # Late registers are left to fix_late_port_registers.
 proc fix_port_register_skew {clock target} {
     set ports [port_register_clock_pins]
@@ -174,23 +175,20 @@ proc fix_port_register_skew {clock target} {
     }
     puts [format "port skew: %s mean %.3f ns, %d port registers, %d leaves early by more than %.3f ns, %d registers late" \
               $clock $mean [llength $ports] [dict size $leaves] $target $late]
+    dict for {net entry} $leaves {
+        clock_eco_delay [lindex $entry 0] 1
+    }
+    set measured [lindex [clock_eco_arrivals $clock] 0]
     set added 0
-    set step 0.0
     dict for {net entry} $leaves {
         lassign $entry input need pin
-        set count 0
-        if {$step == 0.0} {
-            set before [dict get $arrivals $pin]
-            clock_eco_delay $input 1
-            set step [expr {[dict get [lindex [clock_eco_arrivals $clock] 0] $pin] - $before}]
-            if {$step < 0.01} {
-                error "port skew: a delay buffer moved $pin by [format %.3f $step] ns"
-            }
-            set count 1
+        set step [expr {[dict get $measured $pin] - [dict get $arrivals $pin]}]
+        if {$step < 0.01} {
+            error "port skew: a delay buffer moved $pin by [format %.3f $step] ns"
         }
-        set more [expr {max(0, int(ceil($need / $step)) - $count)}]
+        set more [expr {max(0, int(ceil($need / $step)) - 1)}]
         clock_eco_delay $input $more
-        incr count $more
+        set count [expr {$more + 1}]
         incr added $count
         puts [format "port skew: %s, %d buffers of %.3f ns for %.3f ns" $net $count $step $need]
     }
