@@ -243,7 +243,10 @@ clockext_settings := RCX_RULES CAP_MAX CAP_MIN
 eco_inputs        := $(CLOCK_ECO).odb $(CLOCK_ECO).spef $(CLOCK_ECO)_max.spef $(CLOCK_ECO)_min.spef $(SDC_FILES) \
                      flow/eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
 eco_settings      := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) ROUTE_THREADS DONT_USE RCX_RULES
-names_inputs      := $(BUILD)/7_1_eco.odb flow/names.tcl
+eco2_inputs       := $(BUILD)/7_1_eco.odb $(BUILD)/7_1_eco_extracted_max.spef $(BUILD)/7_1_eco_extracted_min.spef $(SDC_FILES) \
+                     flow/eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
+eco2_settings     := $(eco_settings)
+names_inputs      := $(BUILD)/7_1_eco2.odb flow/names.tcl
 names_settings    :=
 release_inputs    := $(BUILD)/7_2_names.odb $(SDC_FILES) flow/final.tcl $(BACKEND_TCL)
 release_settings  := $(KIT_VARS)
@@ -265,7 +268,8 @@ $(BUILD)/extract.hash:    $(ROUTED).odb
 $(BUILD)/clockeco.hash:   $(ROUTED).odb $(ROUTED).spef
 $(BUILD)/clockext.hash:   $(CLOCK_ECO).odb
 $(BUILD)/eco.hash:        $(CLOCK_ECO).odb $(CLOCK_ECO).spef
-$(BUILD)/names.hash:      $(BUILD)/7_1_eco.odb
+$(BUILD)/eco2.hash:       $(BUILD)/7_1_eco.odb
+$(BUILD)/names.hash:      $(BUILD)/7_1_eco2.odb
 $(BUILD)/release.hash:    $(BUILD)/7_2_names.odb
 $(BUILD)/releasegds.hash: $(RELEASE).def
 $(BUILD)/views.hash:      $(RELEASE).odb $(RELEASE).gds
@@ -372,13 +376,23 @@ $(CLOCK_ECO)_max.spef $(CLOCK_ECO)_min.spef: $(CLOCK_ECO).spef
 
 # ECO on the routed database for the last timing misses
 $(BUILD)/7_1_eco.odb: $(BUILD)/eco.hash
-	STAGE_IN=$(CLOCK_ECO).odb STAGE_OUT=$@ SPEF_SLOW=$(CLOCK_ECO)_max.spef SPEF_FAST=$(CLOCK_ECO)_min.spef \
+	STAGE_IN=$(CLOCK_ECO).odb STAGE_OUT=$@ SPEF_SLOW=$(CLOCK_ECO)_max.spef SPEF_FAST=$(CLOCK_ECO)_min.spef ECO_STAGE=7_1_eco \
 	    $(TIMED) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_eco.log
+	@test -s $@
+
+$(BUILD)/7_1_eco_extracted_max.spef $(BUILD)/7_1_eco_extracted_min.spef: $(BUILD)/7_1_eco.odb
+
+# A second round on the first round's routed extraction, whose repairs no
+# longer carry the estimates of the nets that the first one rerouted
+$(BUILD)/7_1_eco2.odb: $(BUILD)/eco2.hash
+	STAGE_IN=$(BUILD)/7_1_eco.odb STAGE_OUT=$@ SPEF_SLOW=$(BUILD)/7_1_eco_extracted_max.spef \
+	    SPEF_FAST=$(BUILD)/7_1_eco_extracted_min.spef ECO_STAGE=7_1_eco2 \
+	    $(TIMED) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_eco2.log
 	@test -s $@
 
 # Nets that share a name with a cell are renamed ahead of the release
 $(BUILD)/7_2_names.odb: $(BUILD)/names.hash
-	STAGE_IN=$(BUILD)/7_1_eco.odb STAGE_OUT=$@ \
+	STAGE_IN=$(BUILD)/7_1_eco2.odb STAGE_OUT=$@ \
 	    $(TIMED) $(OPENROAD) flow/names.tcl 2>&1 | tee $(LOGS)/7_2_names.log
 	@test -s $@
 

@@ -1,8 +1,10 @@
 # ECO of kenitra_bpc on the routed database, for the last timing misses
-# It starts from the clock-tree ECO's database and its extraction.
+# The first round starts from the clock-tree ECO's database and its
+# extraction, the second from the first round's.
 source $::env(FLOW_DIR)/backend.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
-set before [eco_load 7_1_eco]
+set stage $::env(ECO_STAGE)
+set before [eco_load $stage]
 
 # Repairs on the extracted parasitics
 # Routed around the macros, some nets carry several times the wire that
@@ -111,7 +113,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_mode shift
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_mode func
-report_slack 7_1_eco_repaired
+report_slack ${stage}_repaired
 
 # SRAM pin buffers that the repair resized are FIRM, and the legalizer leaves
 # FIRM cells where they are, so a larger one stayed over its neighbour
@@ -124,14 +126,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-eco_finish $before 7_1_eco
+eco_finish $before $stage
 
 # Timing of the routed result on its own extraction, for the log: the ECO's
 # figures above keep the old parasitics on rerouted nets. The database is
 # written first, so the extracted values stay out of it.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef_stem $::env(RESULTS)/7_1_eco_extracted
+set spef_stem $::env(RESULTS)/${stage}_extracted
 write_spef $spef_stem.spef
 adjust_rc -res_factor 1.0 -cc_factor $::env(CAP_MAX) -gndc_factor $::env(CAP_MAX)
 write_spef ${spef_stem}_max.spef
@@ -139,6 +141,6 @@ adjust_rc -res_factor 1.0 -cc_factor $::env(CAP_MIN) -gndc_factor $::env(CAP_MIN
 write_spef ${spef_stem}_min.spef
 read_spef -corner slow ${spef_stem}_max.spef
 read_spef -corner fast ${spef_stem}_min.spef
-report_slack 7_1_eco_routed
-report_electrical 7_1_eco_routed
-report_clocks 7_1_eco_routed
+report_slack ${stage}_routed
+report_electrical ${stage}_routed
+report_clocks ${stage}_routed
