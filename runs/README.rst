@@ -516,6 +516,26 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Sixth closure round, Second build
+   * - sixth round, third build, timing ECO
+     - 973d3a5
+     - ``7_1_eco``, rerouted and extracted
+     - -0.133 (flow)
+     - -0.82
+     - -0.087 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Third build
+   * - sixth round, third build, second ECO round (trial)
+     - 973d3a5 with a2ef77b's ``eco.tcl``
+     - ``7_1_eco2``, rerouted and extracted
+     - -0.038 (flow)
+     - -0.05
+     - +0.080 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Third build
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

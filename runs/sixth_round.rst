@@ -336,3 +336,66 @@ sums and magnitudes. Yosys proves each module equal to its previous RTL
 (``equiv_make``, ``equiv_simple``, ``equiv_induct``), and the proof fails
 on a copy whose running slot does not advance. This build was not signed
 off.
+
+Third build
+-----------
+
+The third build is 973d3a5: the RTL of 24cf9ee and both clock ECO changes
+(d9ef831, 973d3a5). Synthesis gives 84,977 cells. The global route had 0
+congested edges and read -0.173 ns (TNS -0.53 ns) after its repair, inside
+the detector's vector CORDIC, with hold at -0.852 ns. Routed and extracted
+with the flow's slow rules it read -0.585 ns (TNS -7.66 ns):
+
+.. code-block:: text
+
+   launching unit   capturing unit          count   worst      TNS launch capture
+   u_history        u_link.u_decoder            1  -0.585    -0.59  4.957   3.851
+   u_fir            u_history                  63  -0.303    -6.71  5.413   4.396
+   u_history        u_gate_filter               1  -0.149    -0.15  4.985   1.149
+   u_history        u_gate_history_macro        1  -0.114    -0.11  4.985   1.153
+   u_fir            u_fir                       1  -0.045    -0.05  5.376   4.780
+   u_history        u_history                   2  -0.041    -0.06  5.021   4.458
+
+The restructure of 24cf9ee removed the radial class, but the filter's
+class now starts at ``u_fir.run_active``: ``engine_free`` still ran through
+the next-address mux and the 9-bit collision compares before
+``write_now``, and the filter's clock arrives 1.0 ns after the history's.
+The clock ECO resized one buffer of the free tree (0.75 ns of slew at its
+sinks), which left the latest port register at +0.308 ns with no leaf
+within 400 um to move it to, but its early-leaf fix over-delayed
+``dac0_data``: one buffer measured 0.105 ns for every leaf, while in front
+of a larger driver a buffer adds up to 0.22 ns. The port registers came out
+from -0.433 to +0.467 ns of the mean on the slow rules and up to +0.583 ns
+on the nominal ones, over the 0.5 ns that sign-off allows.
+
+The timing ECO estimated +0.179 ns of setup and +0.080 ns of hold at fast,
+and read -0.133 ns (TNS -0.82 ns) and -0.087 ns at fast once rerouted and
+extracted:
+
+.. code-block:: text
+
+   launching unit   capturing unit          count   worst      TNS launch capture
+   u_fir            u_history                  12  -0.133    -0.71  5.397   4.391
+   u_history        u_gate_filter               1  -0.114    -0.11  4.977   1.145
+
+The hold miss is ``u_phase_gain.g_gain[0].value[2]`` on a bus-clock leaf
+gate into ``gain_picked[2]`` on ``clk_filt``, 0.67 ns later at fast, a path
+of 0.48 ns. The filter gate's enable runs from ``filter_request``, a
+register beside port A with a wide fanout, through four wire buffers and
+the gate's 15-term OR (3.3 ns of cells) to a gate clocked 3.8 ns before
+its launch.
+
+Three changes follow from it. The history now compares with a starting
+and a running filter read apart and chooses by ``engine_free`` last
+(2873e46), which Yosys proves equal to the previous RTL at the top
+(34,585 equivalence cells). The clock ECO measures each early leaf's step
+on its own net (ad87a09), which on this build's ``6_final`` leaves the
+port registers from -0.296 to +0.290 ns of the mean. A second timing ECO
+round works from the first round's routed extraction (a2ef77b).
+
+The second round was tried on this build's ``7_1_eco`` outside the
+Makefile (the same ``eco.tcl`` with ``ECO_STAGE=7_1_eco2``, 12 threads). It
+touched 152 nets, estimated +0.310 ns and +0.080 ns, and read -0.038 ns
+(TNS -0.05 ns) and +0.080 ns of hold at fast once rerouted and extracted.
+Its port registers stay as the clock ECO left them (+0.549 ns on the slow
+rules at ``7_1_eco``), so this build was not signed off.
