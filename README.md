@@ -37,13 +37,18 @@ the tree delays by 1.6 ns so that the write port's inputs meet setup.
 The main branch has moved on from release 1.1 (run record Sixth closure
 round). The history's port A is registered beside its macros, so the tree
 no longer delays the macros' clock (loop delay 67 cycles, history readback
-6 cycles), and the phase gain registers its active mask (a write of
-`BUNCH_ENABLE` or `HARMONIC` reaches the product sum one cycle later). Both
-classes of release 1.1 are gone in its build at 6c23e25, but that build's
-sign-off reads setup -0.317 ns at slow (18 endpoints, TNS -2.284 ns) on the
-radial loop's own decode of the active set, with hold at +0.060 ns or more
-in every mode and corner. It is not a release. The radial loop has since
-registered its active set as well (0a5ebdc), which is not built yet.
+6 cycles). The phase gain and the radial loop register their active masks
+(a write of `BUNCH_ENABLE` or `HARMONIC` reaches the product sum and the
+radial sums one cycle later), the history macros' gate takes the BIST
+hold from a flop of its own, and the filter's next reads and the radial
+sums keep their late selects behind the arithmetic. The clock ECO now
+resizes slow branches above late registers, moves a late port register to
+a nearby leaf and measures each early leaf's delay step on its own net,
+and a second timing ECO round works from the first round's routed
+extraction. No build of these changes has been signed off yet: the last
+one read -0.038 ns at slow after a trial second ECO round, with hold at
++0.080 ns, but its port registers reached +0.549 ns of the mean. None of
+them is a release.
 
 ![Main branch layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
 
