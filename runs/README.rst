@@ -536,6 +536,26 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Sixth closure round, Third build
+   * - sixth round, fourth build, global route
+     - a2ef77b
+     - global route, after its repair
+     - -0.688 (flow)
+     - -1.05
+     - -0.866 (slow, before the ECO)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Fourth build
+   * - sixth round, fourth build, routed
+     - a2ef77b
+     - ``6_final``, extracted
+     - -0.942 (flow)
+     - -2.36
+     - -0.945 (slow, before the ECO)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Fourth build
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

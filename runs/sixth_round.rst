@@ -244,8 +244,8 @@ What the first build left open
   the shared ``bunch_enable`` net taking 1.3 ns of it. A registered mask in
   the radial loop, as in the phase gain, takes the decode and that net out
   of the sums' cycle. It is on the main branch (0a5ebdc; bench 17 of 17,
-  coverage, both mutant draws), without its bench case and fault patch,
-  and not yet built. The
+  coverage, both mutant draws), without its bench case and fault patch
+  at the time (both came with the second build), and not yet built. The
   gate's enable from ``bist_active`` needs a flop beside the gate.
 * Idle power, 17.90% against 15%.
 * Release 1.2 is not made, since setup does not pass and the build does
@@ -399,3 +399,60 @@ touched 152 nets, estimated +0.310 ns and +0.080 ns, and read -0.038 ns
 (TNS -0.05 ns) and +0.080 ns of hold at fast once rerouted and extracted.
 Its port registers stay as the clock ECO left them (+0.549 ns on the slow
 rules at ``7_1_eco``), so this build was not signed off.
+
+Fourth build
+------------
+
+The fourth build is a2ef77b, with the history's split collision compares
+(2873e46), the early-leaf steps measured per net (ad87a09) and the second
+ECO round (a2ef77b). Bench 17 of 17 and 18 of 18 faults pass on its RTL.
+Synthesis gives 85,246 cells. The global route had 0 congested edges and
+read -0.688 ns (TNS -1.05 ns) after its repair, on one endpoint
+(``radial_corr[1]`` into the frequency sum's channel 2, launched 1.34 ns
+after its capture), with hold at -0.866 ns. Routed and extracted with the
+flow's slow rules it read -0.942 ns (TNS -2.36 ns), still on one endpoint
+of the frequency sum, with the rest of the misses on registers that
+``clk_filt`` and the decoder's sequence tree clock late, read by the
+register bus's early read registers or by a root gate:
+
+.. code-block:: text
+
+   launching unit   capturing unit          count   worst      TNS launch capture
+   u_phase_gain     u_freq_sum                  1  -0.942    -0.94  5.578   4.613
+   u_phase_gain     u_phase_gain                4  -0.378    -0.81  5.581   3.905
+   u_link           u_phase_gain                3  -0.181    -0.28  4.839   3.880
+   u_link           u_fir                       2  -0.147    -0.19  4.839   3.890
+   u_history        u_gate_history_macro        1  -0.136    -0.14  5.168   1.313
+
+The filter's class into the history is gone. The clock ECO resized one
+branch buffer and left the port registers from -0.282 to +0.304 ns of the
+mean on its own estimate.
+
+The frequency sum's endpoint is an electrical miss rather than logic: the
+shared correction mux's last cell, an ``sg13g2_o21ai_1``, drives 0.40 pF
+of routed wire to ``channel[2].correction[15]`` beside DDS 2 (limit
+0.30 pF), at 5.9 ns of slew and 2.8 ns of delay. The routed database has
+eight slew and four capacitance misses of this kind, all on long routed
+nets that the global route's repair had judged on its estimates. The
+timing ECO put a buffer beside that driver and estimated -0.588 ns (TNS
+-1.08 ns) after its repair, with hold at +0.080 ns at fast. A buffer at
+the driver still leaves the long wire on one small stage, so the next
+step is to split such nets at the middle of their loads, as the ECO
+already does for buffers at their largest size, and to read the global
+route's repair for why these nets were left long.
+
+What stays open
+---------------
+
+* Setup at slow. The best sign-off figure is still release 1.1's
+  -0.131 ns. Of the later builds, only the first was signed off
+  (-0.317 ns). The third build came to -0.038 ns on the flow's extraction
+  after a trial second ECO round, but with port registers over 0.5 ns
+  from the mean. The fourth build's ECO did not clear the frequency sum's
+  long routed net. The classes that remain are skew between the late
+  ``clk_filt`` and sequence trees and the early register-bus read
+  registers and root gates, and the long nets that the global route's
+  repair leaves.
+* Idle power, 17.90% against 15% on the first build. No later build has
+  a figure.
+* Release 1.2 is not made. No build of the main branch has passed setup.

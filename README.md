@@ -45,10 +45,11 @@ sums keep their late selects behind the arithmetic. The clock ECO now
 resizes slow branches above late registers, moves a late port register to
 a nearby leaf and measures each early leaf's delay step on its own net,
 and a second timing ECO round works from the first round's routed
-extraction. No build of these changes has been signed off yet: the last
-one read -0.038 ns at slow after a trial second ECO round, with hold at
-+0.080 ns, but its port registers reached +0.549 ns of the mean. None of
-them is a release.
+extraction. No build of these changes has been signed off yet. The third
+read -0.038 ns at slow after a trial second ECO round, with hold at
++0.080 ns, but its port registers reached +0.549 ns of the mean, and the
+fourth is held by a long routed net into the frequency sum (-0.942 ns
+before its ECO). None of them is a release.
 
 ![Main branch layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
 
