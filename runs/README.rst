@@ -556,6 +556,16 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Sixth closure round, Fourth build
+   * - sixth round, fourth build, timing ECO
+     - a2ef77b
+     - ``7_1_eco``, rerouted and extracted
+     - -0.274 (flow)
+     - -1.89
+     - +0.054 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Fourth build
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

@@ -435,11 +435,26 @@ of routed wire to ``channel[2].correction[15]`` beside DDS 2 (limit
 eight slew and four capacitance misses of this kind, all on long routed
 nets that the global route's repair had judged on its estimates. The
 timing ECO put a buffer beside that driver and estimated -0.588 ns (TNS
--1.08 ns) after its repair, with hold at +0.080 ns at fast. A buffer at
-the driver still leaves the long wire on one small stage, so the next
-step is to split such nets at the middle of their loads, as the ECO
-already does for buffers at their largest size, and to read the global
-route's repair for why these nets were left long.
+-1.08 ns) after its repair. Rerouted and extracted, it read -0.274 ns
+(TNS -1.89 ns, 11 endpoints) with hold at +0.054 ns at fast and no slew or
+capacitance miss:
+
+.. code-block:: text
+
+   launching unit   capturing unit          count   worst      TNS launch capture
+   u_config         u_phase_gain                4  -0.274    -0.79  4.927   4.429
+   u_radial         u_radial                    5  -0.226    -0.80  5.935   5.092
+   u_history        u_gate_filter               1  -0.187    -0.19  5.141   1.299
+   u_fir            u_fir                       1  -0.122    -0.12  5.611   5.099
+
+The first is the phase gain's settle start, which compares the decoded
+active set from ``bunch_enable`` and ``harmonic_minus1`` with the
+registered mask in one cycle (6.9 ns of cells). The second is the radial
+sums' 28-bit adders themselves (7.0 ns), now that their selects come
+after them. The third is the filter gate's enable from ``filter_request``
+(3.4 ns of cells) into a gate clocked 3.8 ns before its launch. The
+second ECO round estimated +0.143 ns after its repair, with hold at
++0.080 ns at fast.
 
 What stays open
 ---------------
@@ -448,11 +463,9 @@ What stays open
   -0.131 ns. Of the later builds, only the first was signed off
   (-0.317 ns). The third build came to -0.038 ns on the flow's extraction
   after a trial second ECO round, but with port registers over 0.5 ns
-  from the mean. The fourth build's ECO did not clear the frequency sum's
-  long routed net. The classes that remain are skew between the late
-  ``clk_filt`` and sequence trees and the early register-bus read
-  registers and root gates, and the long nets that the global route's
-  repair leaves.
+  from the mean. The fourth build read -0.274 ns after its first ECO
+  round, on the phase gain's settle start, the radial adders and the
+  filter gate's enable.
 * Idle power, 17.90% against 15% on the first build. No later build has
   a figure.
 * Release 1.2 is not made. No build of the main branch has passed setup.

@@ -48,8 +48,9 @@ and a second timing ECO round works from the first round's routed
 extraction. No build of these changes has been signed off yet. The third
 read -0.038 ns at slow after a trial second ECO round, with hold at
 +0.080 ns, but its port registers reached +0.549 ns of the mean, and the
-fourth is held by a long routed net into the frequency sum (-0.942 ns
-before its ECO). None of them is a release.
+fourth read -0.274 ns after its first ECO round (hold +0.054 ns), on the
+phase gain's settle start, the radial adders and the filter gate's enable.
+None of them is a release.
 
 ![Main branch layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
 
