@@ -566,6 +566,16 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Sixth closure round, Fourth build
+   * - sixth round, fourth build, second ECO round
+     - a2ef77b
+     - ``7_1_eco2``, rerouted and extracted
+     - -0.197 (flow)
+     - -0.61
+     - +0.080 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Fourth build
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

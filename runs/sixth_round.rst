@@ -453,8 +453,9 @@ registered mask in one cycle (6.9 ns of cells). The second is the radial
 sums' 28-bit adders themselves (7.0 ns), now that their selects come
 after them. The third is the filter gate's enable from ``filter_request``
 (3.4 ns of cells) into a gate clocked 3.8 ns before its launch. The
-second ECO round estimated +0.143 ns after its repair, with hold at
-+0.080 ns at fast.
+second ECO round estimated +0.143 ns after its repair and read -0.197 ns
+(TNS -0.61 ns) once rerouted and extracted, with hold at +0.080 ns at
+fast and no slew or capacitance miss.
 
 What stays open
 ---------------
@@ -464,8 +465,8 @@ What stays open
   (-0.317 ns). The third build came to -0.038 ns on the flow's extraction
   after a trial second ECO round, but with port registers over 0.5 ns
   from the mean. The fourth build read -0.274 ns after its first ECO
-  round, on the phase gain's settle start, the radial adders and the
-  filter gate's enable.
+  round and -0.197 ns after its second, on the phase gain's settle start,
+  the radial adders and the filter gate's enable.
 * Idle power, 17.90% against 15% on the first build. No later build has
   a figure.
 * Release 1.2 is not made. No build of the main branch has passed setup.
