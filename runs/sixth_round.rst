@@ -455,7 +455,14 @@ after them. The third is the filter gate's enable from ``filter_request``
 (3.4 ns of cells) into a gate clocked 3.8 ns before its launch. The
 second ECO round estimated +0.143 ns after its repair and read -0.197 ns
 (TNS -0.61 ns) once rerouted and extracted, with hold at +0.080 ns at
-fast and no slew or capacitance miss.
+fast and no slew or capacitance miss. On that database the radial sums
+meet setup (+0.362 ns at ``right_sum[19]``), though two hold buffers
+(1.48 ns) sit inside their carry chain. The settle start still misses by
+0.197 ns, and 1.40 ns of its path are hold buffers on
+``harmonic_minus1[3]``'s own output, which also feeds the late-clocked
+mask registers through short paths. As in the first build, the hold
+repair delays the shared net rather than the short branch, and that is
+the common cause left to take out.
 
 What stays open
 ---------------
