@@ -737,10 +737,13 @@ module kenitra_bpc
   // The history macros' gate sits on the early macro branch, a millimetre
   // from the BIST controller, so it takes the hold from a flop of its own.
   // The edge this skips, the one after the hold rises, makes no access and
-  // no BIST step, because the wrappers set BIST_EN an edge later.
+  // no BIST step, because the wrappers set BIST_EN an edge later. The flop
+  // is set by the reset, when macro_reset_seen holds the gate open anyway,
+  // so that synthesis does not merge it with the DDS channels' copies of
+  // the hold.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      bist_hold_seen <= 1'b0;
+      bist_hold_seen <= 1'b1;
     end else begin
       bist_hold_seen <= mbist_hold;
     end
