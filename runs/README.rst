@@ -576,6 +576,16 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Sixth closure round, Fourth build
+   * - sixth round, fourth build, signed off in its own folder
+     - a2ef77b
+     - sign-off of ``7_eco``
+     - -0.197
+     - -0.608
+     - passes (figure not read)
+     - 0
+     - 0 (4,010 s)
+     - not recorded
+     - Sixth closure round, Fourth build
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

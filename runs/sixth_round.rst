@@ -464,6 +464,30 @@ mask registers through short paths. As in the first build, the hold
 repair delays the shared net rather than the short branch, and that is
 the common cause left to take out.
 
+The fourth build was signed off in its own folder (``signoff run
+signoff/kenitra_bpc.toml -j 11 --out build/signoff`` on ``7_eco``, after
+both ECO rounds). Setup reads -0.197 ns at slow in func and mbist, 5 of
+24,837 endpoints (TNS -0.608 ns), worst ``harmonic_minus1[3]`` to
+``u_phase_gain.settle_count[2]``, as the flow's second round read it.
+Electrical (28 of 28), clocks (33 of 33), corners, parasitics, routing,
+antennas, LVS (12 of 12), static IR, power, gate simulation (24 of 24),
+netlist equivalence, crossings, structure, bench, coverage and mutants
+pass. DRC found 0 markers in 4,010 s.
+
+The check of the final netlist against the RTL failed (3 of 6 items):
+15 registers differ (DDS 0's DAC word and its ``hold_delayed``), 2,881
+are unmatched and 601 undecided, with ``link_rx_ready`` and 35 macro
+inputs. Synthesis had merged the new ``bist_hold_seen`` with the four DDS
+channels' ``hold_delayed[0]``, which take the same hold on the same clock
+and reset, and kept the merged flop under the new name, so DDS 0's copy
+in the RTL found no partner. The bench on the final netlist and the
+netlist equivalence pass, and no register was found wrong by a
+counterexample (ABC wrote none). ``bist_hold_seen`` is now set by the
+reset (274f907), which makes it a register of its own: ``make synth``
+then keeps it apart from one merged ``hold_delayed[0]``, as before it was
+added. Whether the rest of the unmatched registers follow from that one
+is not known until the check runs on a build of 274f907.
+
 What stays open
 ---------------
 
@@ -471,9 +495,12 @@ What stays open
   -0.131 ns. Of the later builds, only the first was signed off
   (-0.317 ns). The third build came to -0.038 ns on the flow's extraction
   after a trial second ECO round, but with port registers over 0.5 ns
-  from the mean. The fourth build read -0.274 ns after its first ECO
-  round and -0.197 ns after its second, on the phase gain's settle start,
-  the radial adders and the filter gate's enable.
+  from the mean. The fourth build reads -0.197 ns at sign-off after both
+  ECO rounds (5 endpoints), on the phase gain's settle start, where hold
+  buffers on ``harmonic_minus1``'s shared net take 1.4 ns.
+* The check of the final netlist against the RTL failed on the fourth
+  build, on a register that synthesis merged under the new flop's name.
+  The fix (274f907) is not yet built.
 * Idle power, 17.90% against 15% on the first build. No later build has
   a figure.
 * Release 1.2 is not made. No build of the main branch has passed setup.

@@ -48,9 +48,12 @@ and a second timing ECO round works from the first round's routed
 extraction. No build of these changes has been signed off yet. The third
 read -0.038 ns at slow after a trial second ECO round, with hold at
 +0.080 ns, but its port registers reached +0.549 ns of the mean, and the
-fourth read -0.274 ns after its first ECO round (hold +0.054 ns), on the
-phase gain's settle start, the radial adders and the filter gate's enable.
-None of them is a release.
+fourth, with both ECO rounds, reads -0.197 ns at sign-off (5 endpoints,
+on the phase gain's settle start) with every other timing, electrical,
+clock, IR, DRC and LVS check passing, but its check of the final netlist
+against the RTL failed on a register that synthesis merged under the new
+BIST-hold flop's name (fixed in the RTL since, not yet built). None of
+them is a release.
 
 ![Main branch layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
 
