@@ -581,7 +581,7 @@ the count of markers from the kit's decks.
      - sign-off of ``7_eco``
      - -0.197
      - -0.608
-     - passes (figure not read)
+     - +0.041
      - 0
      - 0 (4,010 s)
      - not recorded

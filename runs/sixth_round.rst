@@ -472,7 +472,17 @@ both ECO rounds). Setup reads -0.197 ns at slow in func and mbist, 5 of
 Electrical (28 of 28), clocks (33 of 33), corners, parasitics, routing,
 antennas, LVS (12 of 12), static IR, power, gate simulation (24 of 24),
 netlist equivalence, crossings, structure, bench, coverage and mutants
-pass. DRC found 0 markers in 4,010 s.
+pass. DRC found 0 markers in 4,010 s, all 18 fault patches are caught,
+hold keeps +0.041 ns, and the run measured 70.04 mW and 85,234 cells after
+synthesis. The verdict is
+
+.. code-block:: text
+
+   SIGNOFF FAIL kenitra_bpc (not signed off): 28 passed; failed: rtl,
+     record; open: slack; not applicable: frozen, rebuilt, levels
+
+where the record fails only on the count of excepted endpoints (47,330
+against release 1.1's 47,070).
 
 The check of the final netlist against the RTL failed (3 of 6 items):
 15 registers differ (DDS 0's DAC word and its ``hold_delayed``), 2,881
