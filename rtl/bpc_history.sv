@@ -10,6 +10,7 @@
 module bpc_history
   import bpc_pkg::*;
 (
+  input  logic                    clk,
   input  logic                    clk_memory,
   input  logic                    clk_hist,
   input  logic                    rst_n,
@@ -33,6 +34,7 @@ module bpc_history
   output logic [31:0]             filter_data0,
   output logic [31:0]             filter_data1,
   output logic                    filter_request,
+  output logic                    filter_wake,
   output logic [3:0]              filter_bunch,
   output logic [5:0]              filter_slot,
   output logic [6:0]              filter_count,
@@ -279,6 +281,20 @@ module bpc_history
 
   assign port_a_data = {{(32-SAMPLE_WIDTH){port_a_sample[SAMPLE_WIDTH-1]}}, port_a_sample};
   assign filter_request = port_a_write;
+
+  // The filter's wake: a copy of port_a_write on the free-running clock, for
+  // the filter gate's enable alone, so that the hold delay that the filter's
+  // registers ask of filter_request stays off the gate's path. It equals
+  // port_a_write in every cycle: in a cycle with clk_hist stopped,
+  // history_clock_enable was low, so port_a_write was 0 and stays 0, and
+  // write_now, which needs pending or write_strobe, was 0 as well.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_wake <= 1'b0;
+    end else begin
+      filter_wake <= write_now;
+    end
+  end
 
   // Clock request. A detector write and its registered copy, a held write,
   // port A's stage, a link read, BIST and the cycle after a register access,

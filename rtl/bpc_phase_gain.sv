@@ -71,6 +71,7 @@ module bpc_phase_gain
 
   logic [15:0] phase_gain_seen;
   logic        settle_start;
+  logic        settle_started;
   logic [3:0]  settle_count;
 
   // Active bunches. The mask is registered because the register bank sits
@@ -291,11 +292,25 @@ module bpc_phase_gain
     end
   end
 
+  // The settle lasts ten cycles from the edge that samples settle_start.
+  // settle_started holds that first cycle, and the count takes the other nine
+  // from the next edge, so that the comparisons, which come from the register
+  // bank across the die, end at a flop and not in the count's load and
+  // decrement. The request settle_started | (settle_count != 0) is high in the
+  // same cycles as a count loaded with ten at the first edge would be.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_started <= 1'b0;
+    end else begin
+      settle_started <= settle_start;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= '0;
-    end else if (settle_start) begin
-      settle_count <= 4'd10;
+    end else if (settle_started) begin
+      settle_count <= 4'd9;
     end else if (settle_count != '0) begin
       settle_count <= settle_count - 4'd1;
     end
@@ -305,7 +320,7 @@ module bpc_phase_gain
   // would make it too slow for the root gate. Each of them can only turn true
   // in a cycle that BIST, a register access just before, a change of G or a
   // new product already covers.
-  assign gain_busy = result_valid | scale_valid | scaled_valid | (settle_count != '0) | bist_active | reg_access_seen | schedule_changed;
+  assign gain_busy = result_valid | scale_valid | scaled_valid | settle_started | (settle_count != '0) | bist_active | reg_access_seen | schedule_changed;
 
   // Register reads
   always_ff @(posedge clk_bus or negedge rst_n) begin

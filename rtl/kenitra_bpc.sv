@@ -513,12 +513,14 @@ module kenitra_bpc
   logic [31:0]             filter_data0;
   logic [31:0]             filter_data1;
   logic                    filter_request;
+  logic                    filter_wake;
   logic [3:0]              filter_bunch;
   logic [5:0]              filter_slot;
   logic [6:0]              filter_count;
   logic                    history_busy;
 
   bpc_history u_history (
+    .clk                  (clk),
     .clk_memory           (clk_history_macro),
     .clk_hist             (clk_hist),
     .rst_n                (core_rst_n),
@@ -542,6 +544,7 @@ module kenitra_bpc
     .filter_data0         (filter_data0),
     .filter_data1         (filter_data1),
     .filter_request       (filter_request),
+    .filter_wake          (filter_wake),
     .filter_bunch         (filter_bunch),
     .filter_slot          (filter_slot),
     .filter_count         (filter_count),
@@ -567,8 +570,10 @@ module kenitra_bpc
   );
 
   // The filter request is a register beside port A, set in the cycle in
-  // which the write is made, so it alone wakes the filter.
-  assign history_busy = filter_request;
+  // which the write is made, so it alone wakes the filter. The wake is its
+  // copy on the free-running clock, which drives nothing but the filter
+  // gate's enable.
+  assign history_busy = filter_wake;
 
   // Filter engine
   logic                    result_valid;

@@ -135,6 +135,11 @@ fails = "bench:run/test=mbist,bist_start_writes"
 patch = "tests/faults/gain_mask_hold.patch"
 fails = "bench:run/test=write_idle"
 
+# The settle's first cycle, a flop since the comparisons ended in the count
+[[fault]]
+patch = "tests/faults/gain_settle_start.patch"
+fails = "bench:run/test=write_idle"
+
 # The radial loop's registered active mask loading only with a radial update,
 # caught by the radial run's timed BUNCH_ENABLE writes
 [[fault]]
