@@ -108,6 +108,13 @@ b6d7566   table acknowledge and read word registered beside the       global rou
                                                                       closure round): u_fir ->
                                                                       u_history, 63 endpoints,
                                                                       -0.303 ns
+819c930   phase gain's settle started by a flop (``settle_started``)  sign-off of the build of
+          that the count follows for the other nine cycles, and the   a2ef77b (run record Sixth
+          filter's wake a copy of the filter request on ``clk``       closure round): u_config ->
+          (``filter_wake``); the same clock requests in every cycle   u_phase_gain, 4 endpoints,
+                                                                      -0.197 ns; u_history ->
+                                                                      u_gate_filter, 1 endpoint,
+                                                                      -0.140 ns
 ========  ==========================================================  ==============================
 
 Three of these changes move a latency of the Latencies table. The

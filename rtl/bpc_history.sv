@@ -296,6 +296,12 @@ module bpc_history
     end
   end
 
+  always @(posedge clk) begin
+    if (rst_n) begin
+      filter_wake_copy: assert (filter_wake == port_a_write);
+    end
+  end
+
   // Clock request. A detector write and its registered copy, a held write,
   // port A's stage, a link read, BIST and the cycle after a register access,
   // in which the enables seen here may change.
