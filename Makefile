@@ -114,7 +114,7 @@ clean-flow:
 CI       := build/ci
 CI_JOBS  ?= 3
 CI_CORES ?= $(shell nproc)
-CI_STEPS := signoff model flow early floorplan floorplan_fault engine_fault table_fault
+CI_STEPS := signoff model wake_proof wake_proof_fault flow early floorplan floorplan_fault engine_fault table_fault
 
 .PHONY: ci
 ci:
@@ -141,6 +141,22 @@ $(CI)/signoff.pass:
 # Reference model self-test
 $(CI)/model.pass:
 	python3 -m pytest -q model/ > $(CI)/model.log 2>&1
+	@touch $@
+
+# The filter's wake equals port A's registered write in every cycle, by
+# induction on the history and its clock gate; the copy with the wake never
+# set must fail the same proof
+WAKE_PROOF := MACRO_LIB=$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib yosys -q -c tests/proofs/filter_wake.tcl
+
+$(CI)/wake_proof.pass:
+	HISTORY=rtl/bpc_history.sv $(WAKE_PROOF) -l $(CI)/wake_proof.log > /dev/null
+	grep -q 'Induction step proven: SUCCESS' $(CI)/wake_proof.log
+	@touch $@
+
+$(CI)/wake_proof_fault.pass:
+	patch -p1 -s -o $(CI)/filter_wake_fault.sv rtl/bpc_history.sv < tests/faults/filter_wake_request.patch
+	! HISTORY=$(CI)/filter_wake_fault.sv $(WAKE_PROOF) -l $(CI)/wake_proof_fault.log > /dev/null 2>&1
+	grep -q 'model found for base case: FAIL' $(CI)/wake_proof_fault.log
 	@touch $@
 
 # Flow through global placement and scan stitching

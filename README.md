@@ -179,7 +179,7 @@ off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants in sign-off, the model's self-test, the flow through placement and scan stitching, `signoff run --early` on the placed database, and the floorplan and scan check with its three fault cases (an ADC pin on the wrong edge, a ramp engine register away from its table, a ramp table off its core edge) |
+| `make ci` | the test command: bench, coverage and mutants in sign-off, the model's self-test, the proof that the filter's wake equals port A's write bit (and its failure on a wake that is never set), the flow through placement and scan stitching, `signoff run --early` on the placed database, and the floorplan and scan check with its three fault cases (an ADC pin on the wrong edge, a ramp engine register away from its table, a ramp table off its core edge) |
 | `make synth`, `floorplan`, `pdn`, `place`, `grt` | the flow to global route, a database per stage in `build/kenitra_bpc/` |
 | `make ramp-counts`, `mouths`, `congestion` | the nets and cells each ramp table needs at its pin edge, the global route's use in front of each table and in each row gap, and a congestion map of the global route |
 | `make scan cts route final eco` | scan stitching, clock tree and repair, detailed route, final files, and the scripted ECO stages (clock tree, then timing) |
