@@ -83,6 +83,37 @@ proc shorten_clock_wires {limit} {
     puts [format "clock wires: %d buffers on %d nets with loads over %.0f um from their driver" $added $nets $limit]
 }
 
+# Leaf gates
+# A gate inside a unit drives its tree through the kit's one gate size, and
+# the builder puts the tree's first buffer at the centre of the sinks. In the
+# build of 619ea55 the packet decoder's sequence gate stood 250 um from that
+# buffer and took 1.53 ns into 0.33 pF of global-routed wire (slew 2.06 ns),
+# so its registers launched 1.9 ns after the mean. A buffer beside every gate
+# with a load farther than CLOCK_GATE_REACH drives that wire instead. The
+# root gates, whose branches are built by hand, are left as they are.
+set reach [ord::microns_to_dbu $::env(CLOCK_GATE_REACH)]
+set added 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [string match u_gate_* [$inst getName]]} continue
+    set net [$output getNet]
+    lassign [$inst getLocation] from_x from_y
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $from_x) + abs($y - $from_y) > $reach} {
+            set far 1
+        }
+    }
+    if {!$far} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns $from_x] [ord::dbu_to_microns $from_y]] \
+        -buffer_name clkbuf_gate -net_name clock_gate
+    incr added
+}
+puts "leaf gates: $added buffers beside gates with loads over $::env(CLOCK_GATE_REACH) um away"
+
 shorten_clock_wires $::env(CLOCK_WIRE_LIMIT)
 
 # Balance of the free and gated trees

@@ -53,6 +53,11 @@ puts "6_1_grt: $overflow congested edges"
 # length the resizer gives as the fastest repeater spacing (RSZ-0065, about
 # 1,480 um). At the tree stage's 400 um the repair put 2,575 buffers on 1,027
 # nets and took the worst slack from -1.56 to -2.89 ns.
+# Timing repair here sizes, swaps, clones and splits loads but does not
+# rebuffer, as in the tree's repair. In the build of 619ea55 its rebuffering
+# strung 30 buffers, all but one of the smallest drive, within 35 um on the
+# register address path to the filter's shadow gates. Its own view put the
+# worst slack at -0.144 ns, and the fresh route at -2.5 ns.
 if {$overflow == 0} {
     repair_nets $::env(GROUTE_WIRE_LENGTH)
     global_route -start_incremental
@@ -61,7 +66,7 @@ if {$overflow == 0} {
     estimate_parasitics -global_routing
     report_slack 6_1_grt_after_design_repair
 
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GROUTE_REPAIR_TNS)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GROUTE_REPAIR_TNS) -skip_buffering
     global_route -start_incremental
     legalize
     global_route -end_incremental -allow_congestion
@@ -72,7 +77,7 @@ if {$overflow == 0} {
     global_route -allow_congestion
     estimate_parasitics -global_routing
     report_slack 6_1_grt_fresh_route
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GROUTE_REPAIR_TNS)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GROUTE_REPAIR_TNS) -skip_buffering
     set congestion $::env(REPORTS)/6_1_grt.repair.congestion.rpt
     file delete -force $congestion
     global_route -start_incremental
