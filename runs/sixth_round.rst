@@ -498,6 +498,62 @@ then keeps it apart from one merged ``hold_delayed[0]``, as before it was
 added. Whether the rest of the unmatched registers follow from that one
 is not known until the check runs on a build of 274f907.
 
+Fifth build
+-----------
+
+The fourth build's sign-off misses were all on two paths that carried hold
+delay asked for by other loads of the same net. Two RTL changes take them
+apart (819c930):
+
+* The phase gain's settle now starts from a flop, ``settle_started``,
+  which takes the comparisons of the new products, the decoded active set
+  and G against their registered copies. The count then runs the other nine
+  cycles. The clock request is high in the same cycles as before. Yosys
+  proves it (``equiv_make``, ``equiv_simple -seq 4``, ``equiv_induct -seq
+  18`` on ``bpc_phase_gain`` before and after, 5,070 of 5,070 ``$equiv``
+  cells), and the same proof leaves ``gain_busy`` unproven on a copy whose
+  count loads 8.
+* The filter's wake is ``filter_wake``, a copy of port A's write bit on the
+  free-running clock that feeds the filter gate's enable alone. In a cycle
+  with ``clk_hist`` stopped the history's clock request was low, so both the
+  write bit and ``write_now`` were 0, and the two flops are equal in every
+  cycle. ``make ci`` proves that by induction (``tests/proofs``), and an
+  assertion checks it in every bench run (619ea55).
+
+With the copy in place, ``history_stage_reset`` (port A's write bit kept
+through a core reset) no longer shows at any output, because the stale bit
+no longer opens ``clk_filt`` and is cleared on the next ``clk_hist`` edge
+with no macro enabled. ``signoff run --only bench,faults`` on 819c930
+caught 18 of 19 faults and missed that one. The assertion fails on it in the
+``detector`` run, and on 619ea55 all 19 faults are caught in 382 s at ``-j
+5``, with the bench at 17 of 17, loop delay 67 cycles and filter update
+512 cycles. CI (``.ci/run``, empty HOME, clean clone of 330b96a) passes 10 of
+10 steps, with coverage at 98.8% of lines and 96.3% of branches and both
+mutant draws at 100%.
+
+The build of 619ea55 gave 85,238 cells after synthesis. Its global route
+had 0 congested edges but read -2.205 ns (TNS -9.72 ns, 27 endpoints) after
+its repair, on the register address flops:
+
+.. code-block:: text
+
+   launching unit   capturing unit          count   worst      TNS launch capture
+   u_link           u_config                    2  -2.205    -2.23  6.425   3.797
+   u_link           u_fir                      12  -1.418    -5.70  6.409   3.599
+   u_link           u_phase_gain                6  -1.167    -1.27  6.409   3.652
+   u_detector       u_detector                  6  -0.125    -0.44  4.596   4.069
+
+Two causes add up on these paths. The packet decoder's sequence gate was
+placed 250 um from the first buffer of its tree, and the kit's one gate
+size took 1.53 ns into 0.33 pF of wire (slew 2.06 ns), so the address
+flops launched 1.9 ns after the mean. The global route's timing repair had
+also strung 30 buffers within 35 um on the address path to the filter's
+shadow gates, which its own view put at -0.144 ns and the fresh route at
+-2.5 ns. The build was stopped at the detailed route. The tree stage now
+puts a ``sg13g2_buf_8`` beside every gate inside a unit whose load is over
+100 um away, and the global route's repairs no longer rebuffer, as the
+tree's repair does not (5124240).
+
 What stays open
 ---------------
 
