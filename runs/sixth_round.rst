@@ -554,6 +554,29 @@ puts a ``sg13g2_buf_8`` beside every gate inside a unit whose load is over
 100 um away, and the global route's repairs no longer rebuffer, as the
 tree's repair does not (5124240).
 
+Rebuilt from the tree stage on 5124240, the tree stage buffered one leaf
+gate (the sequence gate) and the global route read -0.437 ns (TNS
+-1.29 ns, 15 endpoints) after its repair, with 0 congested edges before
+and after it and hold at -0.643 ns at fast before the tree's hold repair is
+redone in the ECO. That is 0.079 ns short of the round's first gate
+(-0.358 ns), and better than the fourth build's -0.688 ns:
+
+.. code-block:: text
+
+   launching unit   capturing unit          count   worst      TNS launch capture
+   u_phase_gain     u_freq_sum                  2  -0.437    -0.51  5.208   3.870
+   u_fir            u_gate_filter               1  -0.173    -0.17  5.473   1.190
+   u_detector       u_detector                  7  -0.114    -0.53  4.453   3.933
+   u_mbist          g_ramp[4].u_ramp (SRAM)     1  -0.037    -0.04  4.537   2.450
+   u_fir            u_history                   3  -0.020    -0.03  5.987   4.194
+
+The register address class is gone. The worst class is the phase
+correction into the frequency sum 1,140 um away, launched 1.34 ns after its
+capture, as the fourth build's radial correction was at this stage. The
+filter gate's enable is now late from the filter's own registers
+(``accumulator_last``), with 2.84 ns of cells into a gate clocked 4.28 ns
+before them.
+
 What stays open
 ---------------
 
