@@ -586,6 +586,46 @@ the count of markers from the kit's decks.
      - 0 (4,010 s)
      - not recorded
      - Sixth closure round, Fourth build
+   * - sixth round, fifth build, global route (stopped)
+     - 619ea55
+     - ``6_1_grt`` after repair
+     - -2.205 (flow)
+     - -9.72
+     - -0.720 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Fifth build
+   * - sixth round, fifth build, global route
+     - 619ea55, flow of 5124240
+     - ``6_1_grt`` after repair
+     - -0.437 (flow)
+     - -1.29
+     - -0.643 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Fifth build
+   * - sixth round, fifth build, timing ECO
+     - 619ea55, flow of 5124240
+     - ``7_1_eco``, rerouted and extracted
+     - -1.496 (flow)
+     - -188.68
+     - +0.030 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Fifth build
+   * - sixth round, fifth build, second ECO round
+     - 619ea55, flow of 5124240
+     - ``7_1_eco2``, rerouted and extracted
+     - -0.770 (flow)
+     - -46.00
+     - +0.073 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Sixth closure round, Fifth build
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

@@ -577,6 +577,40 @@ filter gate's enable is now late from the filter's own registers
 (``accumulator_last``), with 2.84 ns of cells into a gate clocked 4.28 ns
 before them.
 
+Routed and extracted with the flow's slow rules, the build read -0.600 ns
+(TNS -31.9 ns) before the clock ECO, which left the port registers from
+-0.397 to +0.057 ns of the mean. The timing ECO estimated -0.324 ns after
+its repairs, but rerouted and extracted it read -1.496 ns (TNS -188.7 ns,
+280 endpoints), and the second round came back to -0.770 ns (TNS
+-46.0 ns, 185 endpoints) with hold at +0.073 ns at fast and +0.091 ns at
+slow and no slew or capacitance miss:
+
+.. code-block:: text
+
+   launching unit   capturing unit          count   worst      TNS launch capture
+   u_mbist          u_history                 175  -0.770   -44.11  4.461   4.160
+   u_mbist          u_phase_gain                1  -0.597    -0.60  4.461   3.692
+   u_fir            u_gate_filter               1  -0.596    -0.60  5.443   1.136
+   u_phase_gain     u_freq_sum                  5  -0.384    -0.49  5.303   3.835
+   u_mbist          u_gate_ramp_table           1  -0.107    -0.11  4.461   1.123
+
+Every ``u_mbist`` path starts at ``bist_active``, whose net the first
+round's hold repair had delayed by 1.0 ns with one ``sg13g2_dlygate4sd3_1``
+(``hold44134``) ahead of all its loads. From there the history's valid
+counts and port A's enables take about 6 ns of cells, so the delay that a
+few early-clocked loads asked for pushed 249 setup endpoints past their
+limit. The repair's own estimate did not show it, since the rerouted nets
+kept their old parasitics until the extraction. This is the same cause as
+the fourth build's settle start and filter wake, now on a net that no RTL
+change can split. The build was not signed off: its setup is worse than
+release 1.1's and than the fourth build's, and another build would not end
+inside this round's time.
+
+What the next build needs is in the flow, not the RTL. The timing ECO's
+hold repair must leave out nets with setup-critical loads, or put its
+delay only on the branch to the early loads, and its result must be judged
+on the extraction of the rerouted database before the round ends.
+
 What stays open
 ---------------
 
@@ -592,4 +626,8 @@ What stays open
   The fix (274f907) is not yet built.
 * Idle power, 17.90% against 15% on the first build. No later build has
   a figure.
+* The fifth build (619ea55 with the flow of 5124240) reads -0.770 ns on
+  the flow's extraction after both ECO rounds, on ``bist_active``'s net,
+  which the first ECO round's hold repair delayed by 1.0 ns ahead of all
+  its loads. It was not signed off.
 * Release 1.2 is not made. No build of the main branch has passed setup.

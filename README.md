@@ -52,8 +52,14 @@ fourth, with both ECO rounds, reads -0.197 ns at sign-off (5 endpoints,
 on the phase gain's settle start) with every other timing, electrical,
 clock, IR, DRC and LVS check passing, but its check of the final netlist
 against the RTL failed on a register that synthesis merged under the new
-BIST-hold flop's name (fixed in the RTL since, not yet built). None of
-them is a release.
+BIST-hold flop's name (fixed in the RTL since). The phase gain's settle
+now starts from a flop and the filter's wake is a copy of the filter
+request on the free-running clock (proved equal in `make ci`), which takes
+the fourth build's misses apart from the hold delay on their nets. The
+fifth build, with that RTL and a buffer beside each far leaf clock gate,
+read -0.437 ns at the global route but -0.770 ns after both ECO rounds,
+because the first round's hold repair delayed `bist_active`'s whole net by
+1.0 ns. It was not signed off. None of these builds is a release.
 
 ![Main branch layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
 
