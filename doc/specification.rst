@@ -509,8 +509,9 @@ mapper inserts and the flow removes).
 
 The stage count was therefore set to 6, the accepted value nearest the
 planned 32,000 cells. At the freeze the planned size was corrected to the
-measured 75,000 synthesized cells (without the mapper's buffers), with a
-ceiling of 150,000 cells, twice that figure. The difference from the plan
+measured 75,000 synthesized cells (without the mapper's buffers), and
+sign-off passes a synthesized netlist of at most 1.5 times that figure,
+112,500 logic cells with buffers and ties left out. The difference from the plan
 lies in the datapath itself: eight 14 x 16 multipliers, two CORDICs with
 18-bit and 28-bit stages, the two 64 x 18 coefficient banks, the gain and
 loop-gain multipliers and their adder tree, and 48-bit adders in the ramp

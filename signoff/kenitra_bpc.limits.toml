@@ -2,9 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling at twice the planned size, corrected at RTL freeze to the measured
-# 75,000 synthesized cells at CORDIC_STAGES = 6
-cells = 150000
+# planned size, corrected at RTL freeze to the measured 75,000 synthesized
+# cells at CORDIC_STAGES = 6; sign-off allows 1.5 times it
+cells = 75000
 
 # 2% static drop at 1.25 times power-virus power is 1.6% at the virus power itself
 [limits]

@@ -106,7 +106,7 @@ database, bit for bit, as the fifth round's own build of 6b435f5.
 | clocks | 150 ps clock-pin slew, 0.5 ns port register skew | met: worst clock-pin slew 122.1 ps at typical; port register skew at slow 0.303 ns on `clk` (0 of 128 over) and 0.446 ns on `link_clk` (limit 0.6 ns there) | sign-off of `7_eco` |
 | loop delay | <= 80 cycles | 66 cycles (`bench_loop_delay_cycles`) | sign-off, bench |
 | filter update of 16 bunches | <= 512 cycles | 512 cycles (`bench_filter_update_cycles`) | sign-off, bench |
-| size | about 75,000 cells, ceiling 150,000 | 85,082 cells after synthesis, 82,104 without the mapper's buffers, 11,615 flops, 162 clock gates; 82,102 logic cells and 108,833 placed cells in `7_eco`, which sign-off's size check passes | synthesis; sign-off size |
+| size | about 75,000 cells, at most 112,500 logic cells after synthesis | 85,082 cells after synthesis, 82,104 without the mapper's buffers, 11,615 flops, 162 clock gates; 82,102 logic cells and 108,833 placed cells in `7_eco`, which sign-off's size check passes; 82,256 logic cells in the synthesized netlist of f7ddd4c, which it passes against 112,500 | synthesis; sign-off size, and `signoff run --only size` on f7ddd4c |
 | die area | 5.20 to 5.22 mm2 | 5.210 mm2 (die 2790.24 x 1867.32 um, core 2760.48 x 1837.08 um) | sign-off of `7_eco` |
 | utilization | 53% | 54.5% (cells 1.722 mm2 and macros 1.042 mm2 over a 5.071 mm2 core) | sign-off of `7_eco` |
 | static IR at virus power | <= 1.6% per rail (2% at 1.25 times) | VDD 0.69% (8.26 mV at the free tree's clock buffer between the history macros), VSS 0.55% (6.58 mV), at 68.88 mW ([VDD after](doc/images/ir_after_VDD.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
