@@ -31,7 +31,7 @@ Sample m starts a new bucket when ``(phi[m] - W) mod 2^16 <
 (phi[m-1] - W) mod 2^16``, with W the ``WINDOW_PHASE`` register as it
 stands in cycle m - D (the edge search runs on theta, D cycles ahead of the
 mixer). The bucket counter then steps from b to b+1, or to 0 when b >= h-1
-(h as it stands in cycle m), and in that case the turn counter steps from t
+(h as it stands in cycle m - 1), and in that case the turn counter steps from t
 to (t+1) mod 8. Both counters are cleared by
 reset, and they also never stop. The window of a bucket is the set of
 samples from the one that starts it to the one before the next start.
@@ -119,7 +119,9 @@ Bunch b has a 6-bit write slot w_b and a valid count v_b (0 to 64). A
 decimated sample is written to slot s = w_b, which lies in history macro
 ``s mod 2`` at address ``32 b + s >> 1``; then w_b = (w_b + 1) mod 64 and
 v_b = min(v_b + 1, 64). Reset, a BIST run, a rise of the phase loop enable
-and a rise of the bunch's enable bit set v_b to 0 (w_b is kept).
+and a rise of the bunch's enable bit set v_b to 0 (w_b is kept). A rise
+clears v_b at the edge that ends the cycle in which its write takes effect,
+so v_b reads 0 from the next cycle.
 
 Port A makes one write a cycle. A write takes its slot and count in the
 cycle of the write, and port A stores the sample on the edge that ends the
@@ -164,18 +166,27 @@ Radial loop
 -----------
 
 For each turn, L and R are the sums of the left and right magnitudes of the
-active bunches (28 bits each). The turn's update runs after the window of
-bunch h-1 of that turn. It is skipped, with the integrator and the
-correction held, when any window of the turn was invalid, and it is skipped
-with ``STATUS`` bit 1 set when L + R < ``RADIAL_MIN`` or L + R = 0. Otherwise
-bit 1 is cleared and::
+active bunches (28 bits each). The window of bunch 0 restarts both sums, and
+the turn ends at the window whose bunch equals h-1, with h as it stands in
+the cycle in which that window is added (c0 + N + 9, see Latencies). For
+example, a write lowering h from 16 to 15 that takes effect in the cycle in
+which bunch 14 is added ends the turn at bunch 14. Taking effect a cycle
+later, it leaves that turn without an end, because bunch 15 follows and no
+longer matches, and the turn gets no update.
+
+The turn's update runs after the window that ends it. It is skipped, with
+the integrator and the correction held, when any window of the turn was
+invalid, and it is skipped with ``STATUS`` bit 1 set when L + R <
+``RADIAL_MIN`` or L + R = 0. Otherwise bit 1 is cleared and::
 
     e     = sign(L - R) * min(floor(|L - R| * 2^15 / (L + R)), 32767)
     integ = sat_32(integ + Ki * e)
     c_r   = sat_32(integ + ((Kp * e) << 8))
 
 Kp and Ki are the scheduled 8-bit signed gains. ``integ`` and ``c_r`` are
-cleared by reset and when the radial loop enable rises.
+cleared by reset and when the radial loop enable rises. The rise clears them
+at the edge that ends its own cycle, so in that cycle the frequency sum still
+adds the c_r held from before.
 
 Ramp engines
 ------------
@@ -189,11 +200,14 @@ cycle y ends the ticks from cycle y on, and a START while running restarts
 the engine from entry 0. An engine of tables 0 to 4
 sets its 48-bit frequency to entry 0 when it starts, then runs segment 1,
 2, ...: at each tick of a segment of duration d (d ticks in all) it adds the
-segment's increment (mod 2^48). A segment of duration 0 stops the engine.
+segment's increment (mod 2^48). A segment of duration 0 stops the engine at
+the tick that would start it, and that tick adds nothing.
 The loop schedule engine (table 5) applies the fields of entry 0 when it
 starts and those of entry k+1 after the d_k ticks of entry k. An entry of
-duration 0 applies its fields and stops the engine. Stopped engines hold
-their outputs, and reset clears them to 0. A frequency table without a
+duration 0 applies its fields and stops the engine as it is applied (entry 0
+from cycle s+4). ``RAMP_STATUS`` reads the engine stopped from the cycle
+after the stopping tick, or from s+4 when entry 0 stops it. Stopped engines
+hold their outputs, and reset clears them to 0. A frequency table without a
 segment of duration 0 stops after segment 255, and a schedule table without
 one keeps the fields of entry 255.
 
@@ -238,12 +252,14 @@ Latencies
 
 The latencies below are those of the implementation, for N stages, counted
 in cycles from c0, the cycle in which the last sample of a window is at the
-ADC port. A register named here holds its new value from the cycle given.
+ADC port. A register named here holds its new value from the cycle given,
+and a value that is taken is used as it stands in the cycle given.
 
 ======================================================  ================
 event                                                   cycle
 ======================================================  ================
 window dumped to the vector CORDIC (beam phasor)        c0 + 4
+set point and ``MAG_THRESHOLD`` taken by the decimator  c0 + N + 5
 history write of a closing window                       c0 + N + 8
 sample stored by port A                                 write + 1
 filter run of that write reads ages 2k and 2k+1         write + 2 + k
@@ -251,8 +267,10 @@ filter result y                                         write + 39
 stored product p_b and ``BUNCH_PRODUCT[b]``             write + 42
 sum S and ``PRODUCT_SUM``                               write + 46
 phase correction c_phi                                  write + 50
+S and G taken for c_phi of cycle n                      n - 4
 radial update of a turn (window of bunch h-1)           c0 + N + 9
 ``STATUS`` bit 1 (``RADIAL_MIN`` read in c0 + N + 11)    c0 + N + 12
+Kp and Ki taken for the radial update                   c0 + N + 28
 radial correction c_r and ``RADIAL_ERROR``              c0 + N + 34
 frequency register F after a change of c_phi or c_r     change + 3
 ======================================================  ================
@@ -273,8 +291,10 @@ Edge rules
   cycle apply the clear first, so the count becomes 1.
 - A filter run uses the slot and valid count of its write, so a clear in a
   later cycle, even before the run starts, leaves that run alone.
-- A filter request arriving in the cycle in which the waiting request starts
-  its run becomes the waiting request and is not an overrun.
+- A history write's filter request reaches the filter in the cycle after
+  the write. A waiting request starts its run in the cycle of the previous
+  run's last read, one cycle before its own first read. A request arriving
+  in that cycle becomes the waiting request and is not an overrun.
 - A filter run that has started when the phase loop enable rises still
   stores its product.
 - An immediate commit (detector or phase loop disabled) while a run is in
@@ -282,8 +302,12 @@ Edge rules
   ones for the rest. Its product is not used while the phase loop is
   disabled.
 - The radial loop updates only while it is enabled. An update in progress
-  when the loop is disabled is dropped, and the first turn after the enable
-  rises is skipped, since it was seen only in part.
+  when the loop is disabled is dropped. When the enable rises in cycle w,
+  the turn in progress is skipped, since it was seen only in part. The next
+  turn counts from its bunch 0 window, whose add (cycle c0 + N + 9 of that
+  window) must come in cycle w + 1 or later. A window added in cycle w is
+  lost, so a rise in the cycle of a bunch 0 add skips that turn, and a rise
+  after the add of bunch h-1 and before that of the next bunch 0 skips none.
 - After the detector enable falls, the detector's clock runs for 31 more
   cycles so that the windows in flight drain, and then stops. The windows
   dumped in that time are invalid.

@@ -232,9 +232,10 @@ specification, section Test access port. A run goes as follows:
 #. Load MBIST_STATUS (0x9) and shift out its 14 bits. ``done`` (bit 0) must
    be 1 and the fail bits 13:2 must be 0.
 
-A second run with the diagnostic bit set (0b11) must set every fail bit,
-which proves the comparators. A TAP reset or a fall of ``test_mode`` aborts
-a run. BIST overwrites every table.
+For a second run with the diagnostic bit set, load MBIST_CTRL again and
+shift 0b00 and then 0b11, because the run bit is still 1 from step 3. That
+run must set every fail bit, which proves the comparators. A TAP reset or a
+fall of ``test_mode`` aborts a run. BIST overwrites every table.
 
 Port timing
 ===========

@@ -104,8 +104,9 @@ status   name         meaning
 0        ``OK``       done
 1        ``BUSY``     refused: sine table of a running channel, memory BIST active, or a
                       coefficient write while a commit is pending. Nothing was written.
-2        ``SHORT``    the last flag came early. Only the complete registers or entries
-                      before it were written. A read answers with no data.
+2        ``SHORT``    the last flag came early. Only the complete registers or entries,
+                      up to and including one that the last-flagged word completes,
+                      were written. A read answers with no data.
 3        ``LONG``     the expected last word had no last flag. A write was carried out
                       and the words after it were discarded up to and including the
                       next last-flagged word. A read is not performed.
@@ -233,6 +234,11 @@ Registers
 Registers are 32 bits wide at addresses 0x00 to 0xFF. Bits not listed read 0
 and ignore writes. Unlisted addresses read 0 and ignore writes, with status
 ``OK``. A write takes effect in the cycle after its last data word is decoded.
+A read samples its registers one at a time in address order, each only after
+the response encoder has passed the header and the earlier registers on to
+the transmit FIFO. The registers of one read therefore come from different
+cycles, and a register is sampled later while the transmit channel is
+stalled.
 
 =============  =====================  =====  ===========  ========================================
 address        name                   type   reset        fields
@@ -292,11 +298,15 @@ Gains and enables
 ~~~~~~~~~~~~~~~~~
 
 A bunch b is active when its ``BUNCH_ENABLE`` bit is set and b < h. The sum
-S always equals the sum of the stored products of the active bunches. A gain
-written in mid-run is used from the next filter result of that bunch. When a
-bunch's enable bit rises, its stored product and its valid-sample count are
-cleared. When the phase loop enable rises, all stored products and all
-valid-sample counts are cleared.
+S always equals the sum of the stored products of the active bunches. An
+inactive bunch's stored product is held at zero, so a bunch made active
+again by a write of ``HARMONIC`` starts from zero (its valid-sample count is
+kept). A gain written in mid-run is used from the next filter result of that
+bunch. When a bunch's enable bit rises, its stored product and its
+valid-sample count are cleared. When the phase loop enable rises, all stored
+products and all valid-sample counts are cleared. Both clears act at the
+edge that ends the cycle in which the write takes effect, so the products
+and valid counts read 0 from the next cycle.
 
 The phase gain keeps its own registered copy of the active set, which
 follows the registers one cycle late. A write of ``BUNCH_ENABLE`` or
@@ -317,6 +327,12 @@ frequency register F                        w + 12
 For example, a bunch disabled by a write that takes effect in cycle w still
 counts in S up to cycle w+4, and a DDS channel that takes the phase
 correction shows the change at its DAC from cycle w+16.
+
+A rise of the phase loop enable that takes effect in cycle w clears the
+products on the same timing, so c_phi follows the cleared products from
+cycle w+9. The phase correction enables of the DDS channels and the LO,
+however, apply from cycle w, so in cycles w to w+8 the frequency sum adds
+the c_phi computed while the loop was off.
 
 The radial loop keeps its own registered copy of the active set, so a
 write of ``BUNCH_ENABLE`` or ``HARMONIC`` that takes effect in cycle w
@@ -347,9 +363,11 @@ BYPASS        0xF     1 bit           any other code also selects BYPASS
 
 Data registers shift LSB first. ``tdo`` changes on the falling edge of
 ``tck`` and is 0 outside Shift-IR and Shift-DR. Test-Logic-Reset reached by
-five TMS = 1 clocks selects IDCODE but does not abort a BIST run; only
-``trst_n`` does. MBIST_CTRL is written in Update-DR, and reads back its value in
-Capture-DR.
+five TMS = 1 clocks selects IDCODE, but it neither aborts a BIST run nor
+changes MBIST_CTRL. Only ``trst_n`` does both. MBIST_CTRL is written in
+Update-DR, and reads back its value in Capture-DR. Because a run starts only
+on a rise of the run bit, a new run needs the bit written 0 before it is
+written 1.
 
 Memory BIST starts on a rise of the run bit while ``test_mode`` is 1 and no
 BIST is running. A rise while ``rst_n`` is low starts nothing, because

@@ -73,6 +73,8 @@ SUM_DELAY = 4
 MASK_DELAY = 1
 # Decimation of a window to the radial update that adds its magnitudes
 RADIAL_SUM_DELAY = 3
+# L and R are 28-bit sums
+RADIAL_SUM_MASK = (1 << 28) - 1
 # Sum S and gain G to the phase correction c_phi
 PHASE_CORR_DELAY = 4
 # Last sample of the window of bunch h-1 to the start of its radial update (+ N)
@@ -653,21 +655,23 @@ class Core:
             self._block_flag[bunch] = True
         self.decimation_log.append((cycle, index, bunch, turn, error, closing, sample, written))
 
-        # Radial sums of the turn
-        if turn != self._radial_turn:
-            self._radial_turn = turn
+        # Radial sums of the turn. The window of bunch 0 restarts them, and the
+        # window of bunch h - 1 ends the turn, with h as it stands in the cycle
+        # in which the window is added.
+        added = cycle + RADIAL_SUM_DELAY
+        if bunch == 0:
+            self._radial_first = added
             self._radial_left = 0
             self._radial_right = 0
             self._radial_invalid = False
         if not valid:
             self._radial_invalid = True
         if self.radial_active[bunch, cycle]:
-            self._radial_left += left_magnitude
-            self._radial_right += right_magnitude
-        if bunch == int(self.harmonic[cycle]) - 1:
+            self._radial_left = (self._radial_left + left_magnitude) & RADIAL_SUM_MASK
+            self._radial_right = (self._radial_right + right_magnitude) & RADIAL_SUM_MASK
+        if bunch == int(self.harmonic[min(added, self.ncycles - 1)]) - 1:
             self._push(last + radial_update_delay(self.stages), _ORDER_PIPE, "radial_start",
-                       (self._radial_left, self._radial_right, self._radial_invalid, turn))
-            self._radial_turn = None
+                       (self._radial_left, self._radial_right, self._radial_invalid, turn, self._radial_first))
 
     def _clear_due(self, cycle, bunch):
         """Whether the phase loop enable or the bunch's enable rises in this cycle."""
@@ -772,19 +776,19 @@ class Core:
             self._radial_correction = value
             self._radial_changes.append((cycle, value))
 
-    def _radial_start(self, cycle, left, right, invalid, turn):
+    def _radial_start(self, cycle, left, right, invalid, turn, first):
         finish = cycle + radial_delay(self.stages) - radial_update_delay(self.stages)
         log = (finish, turn, left, right)
         held = (self._radial_error, self._radial_correction)
         if not (self.control[cycle] >> 2) & 1:
             self.radial_log.append(log + ("disabled",) + held)
-            self._last_radial_start = cycle
             return
 
-        # The first turn end at or after an enable rise was seen only in part
+        # An enable rise clears the sums, so a turn counts only if its bunch 0
+        # window was added after the last rise. A window added in the cycle of
+        # the rise is lost.
         rise = np.searchsorted(self._radial_rises, cycle, side="right")
-        skip = rise > 0 and self._radial_rises[rise - 1] > self._last_radial_start
-        self._last_radial_start = cycle
+        skip = rise > 0 and self._radial_rises[rise - 1] >= first
         if skip:
             self.radial_log.append(log + ("skipped",) + held)
             return
@@ -868,11 +872,10 @@ class Core:
         self._runs = []
         self._kept_counts = set()
         self._bank_changes = [(0, self.active_bank)]
-        self._last_radial_start = -1
         self.ncycles = ncycles
         self._stored = [0] * BUNCHES
         self._product_changes = []
-        self._radial_turn = None
+        self._radial_first = -1
         self._radial_left = 0
         self._radial_right = 0
         self._radial_invalid = False
@@ -984,7 +987,7 @@ class Core:
             for offset in starts:
                 sample = n0 + int(offset)
                 closed.append((window_first, sample - 1, bucket, turn))
-                harmonic = int(self.harmonic[sample])
+                harmonic = int(self.harmonic[max(sample - 1, 0)])
                 if bucket >= harmonic - 1:
                     bucket = 0
                     turn = (turn + 1) % TURNS_PER_BLOCK

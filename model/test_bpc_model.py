@@ -382,14 +382,25 @@ def test_bucket_edge_settings():
     firsts = result.windows["first"]
     assert np.array_equal(firsts[1:], starts(write_cycle, delay)[:len(firsts) - 1])
 
-    # The bucket goes to 0 when b >= h - 1, with h as it stands at the starting sample
+    # The bucket goes to 0 when b >= h - 1, with h as it stands in the cycle before the starting sample
     buckets = result.windows["bucket"]
     for k in range(1, len(firsts)):
-        h = harmonic if firsts[k] < harmonic_cycle else 2
+        h = harmonic if firsts[k] <= harmonic_cycle else 2
         expected = 0 if buckets[k - 1] >= h - 1 else buckets[k - 1] + 1
         assert buckets[k] == expected
     after = int(np.nonzero(firsts >= harmonic_cycle)[0][0])
     assert buckets[after - 1] == 2 and buckets[after] == 0
+
+    # h lowered to 2 in the last sample of a bucket 1 window sends the counter to 0, and in the next
+    # window's first sample, to 2
+    index = next(k for k in range(len(base_run.windows["first"]))
+                 if base_run.windows["bucket"][k] == 1 and base_run.windows["first"][k] > 2000)
+    start = int(base_run.windows["first"][index + 1])
+    for cycle, bucket in ((start - 1, 0), (start, 2)):
+        schedule = base + [(cycle, "write", model.REG_HARMONIC, 1)]
+        windows = model.Core(8, ramp_tables=ramp).run(zeros, zeros, zeros, zeros, schedule).windows
+        assert windows["first"][index + 1] == start
+        assert windows["bucket"][index] == 1 and windows["bucket"][index + 1] == bucket
 
 
 def test_latencies():
@@ -532,7 +543,8 @@ def test_edge_commit_mixes_banks():
 def test_edge_radial_enable():
     ncycles = 8000
     _, base = core_scenario(ncycles)
-    assert base.radial_log[0][4] == "skipped"
+    # the first turn holds the window that was open when the detector came on
+    assert base.radial_log[0][4] == "invalid"
     update = next(r for r in base.radial_log if r[4] == "update" and r[0] > 3000)
     begin = update[0] - 25
     extra = [(begin + 5, "write", model.REG_CONTROL, 3), (begin + 6, "write", model.REG_CONTROL, 7),
@@ -548,6 +560,67 @@ def test_edge_radial_enable():
     after = sorted(c for c in kinds if c - 25 >= 5500)
     assert kinds[after[0]] == "skipped" and kinds[after[1]] == "update"
     assert all(r[0] - 25 < 5000 or r[0] - 25 >= 5500 for r in result.radial_log if r[4] == "update")
+
+
+def radial_turn(result, turn, after, last_bunch):
+    """Windows of bunches 0 to last_bunch of the first turn numbered turn that starts after the given cycle."""
+    windows = result.windows
+    first = next(k for k in range(len(windows["first"]))
+                 if windows["first"][k] > after and windows["bucket"][k] == 0 and windows["turn"][k] == turn)
+    return list(range(first, first + last_bunch + 1))
+
+
+def test_radial_turn_ends_with_h_of_its_add():
+    stages = 8
+    ncycles = 8000
+    _, base = core_scenario(ncycles, stages)
+    windows = base.windows
+    update = next(r for r in base.radial_log if r[4] == "update" and r[0] > 3000)
+    turn = update[1]
+    turn_windows = radial_turn(base, turn, update[0] - 200, 15)
+    assert list(windows["bucket"][turn_windows]) == list(range(16))
+    last14 = int(windows["last"][turn_windows[14]])
+    added = last14 + model.radial_update_delay(stages)
+    magnitudes = windows["magnitude"][:, 2]
+
+    # h lowered to 15 in the cycle in which bunch 14 is added: that window ends the turn
+    _, result = core_scenario(ncycles, stages, [(added, "write", model.REG_HARMONIC, 14)])
+    ends = {r[0]: r for r in result.radial_log}
+    end = ends[last14 + model.radial_delay(stages)]
+    assert end[1] == turn and end[2] == int(magnitudes[turn_windows[:15]].sum())
+
+    # One cycle later bunch 14 is added with h = 16, so the turn has no end and its bunch 15 leaves h = 15.
+    # The next turn restarts from its bunch 0 window.
+    _, result = core_scenario(ncycles, stages, [(added + 1, "write", model.REG_HARMONIC, 14)])
+    assert list(result.windows["bucket"][turn_windows]) == list(range(16))
+    assert result.windows["bucket"][turn_windows[15] + 1] == 0
+    ends = [r for r in result.radial_log if r[0] > last14]
+    assert ends[0][1] == (turn + 1) % 8
+    following = radial_turn(result, (turn + 1) % 8, last14, 14)
+    assert ends[0][0] == int(result.windows["last"][following[-1]]) + model.radial_delay(stages)
+    assert ends[0][2] == int(result.windows["magnitude"][following, 2].sum())
+
+
+def test_edge_radial_rise_before_bunch0():
+    stages = 8
+    ncycles = 8000
+    _, base = core_scenario(ncycles, stages)
+    windows = base.windows
+    update = next(r for r in base.radial_log if r[4] == "update" and r[0] > 3000)
+    last15 = update[0] - model.radial_delay(stages)
+    turn_windows = radial_turn(base, (update[1] + 1) % 8, last15, 15)
+    bunch0_added = int(windows["last"][turn_windows[0]]) + model.radial_update_delay(stages)
+    turn_end = int(windows["last"][turn_windows[15]]) + model.radial_delay(stages)
+    assert bunch0_added - 1 > last15 + model.radial_update_delay(stages)
+
+    # The loop off for one cycle: a rise before the turn's bunch 0 window is added lets the turn count,
+    # a rise in or after that cycle skips it
+    for rise, kind in ((bunch0_added - 1, "update"), (bunch0_added, "skipped"), (bunch0_added + 1, "skipped")):
+        extra = [(rise - 1, "write", model.REG_CONTROL, 3), (rise, "write", model.REG_CONTROL, 7)]
+        _, result = core_scenario(ncycles, stages, extra)
+        kinds = {r[0]: r[4] for r in result.radial_log}
+        assert kinds[update[0]] == "dropped"
+        assert kinds[turn_end] == kind
 
 
 def test_edge_detector_drain():

@@ -162,14 +162,6 @@ Known weaknesses of the verification, with their reasons:
   the term would survive every test (the design review, finding C1).
 - A table word met by a reset as it is asserted is undefined, and no test
   covers that case (the design review, finding C9).
-- The RTL takes the bunch that closes a radial turn from `HARMONIC` in
-  the cycle of that bunch's radial update, and the reference model in the
-  cycle of its decimation, three cycles earlier. The specification names
-  neither cycle, and no bench case places a `HARMONIC` write between the
-  two. Timed in a copy of the `radial` run, a write lowering h from 16 to
-  15 fails the bench when it takes effect 1 to 3 cycles after the
-  decimation of bunch 14 (the RTL updates the turn and the model drops it)
-  and passes at -1, 0 and 4.
 - DRC runs on the kit's decks without metal density, since the flow adds
   no metal fill, and treats the SRAM macros as black boxes.
 
