@@ -96,7 +96,8 @@
       "+test=filter",
       "+test=radial",
       "+test=lo_track",
-      "+test=write_idle"
+      "+test=write_idle",
+      "+test=short_windows"
     ]
   },
   "spec": "doc/specification.rst",

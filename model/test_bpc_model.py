@@ -579,6 +579,70 @@ def test_edge_detector_drain():
     assert always.history == result.history
 
 
+def test_short_windows():
+    """WINDOW_PHASE written just ahead of the LO phase ends windows after 1, 2 and 3 samples. Every window still
+    gives its four phasors, and the window before a short one counts in the decimation and the radial sums."""
+    stages = 6
+    harmonic = 16
+    ncycles = 6000
+    lo_word = round(model.MASK48 / 7.5)
+    ramp = [[0] * 256 for _ in range(6)]
+    ramp[model.TABLE_RAMP_LO][0] = lo_word
+    ramp[model.TABLE_SCHEDULE][0] = (12 << 8) | 1
+    rng = np.random.default_rng(5)
+    angle = 2 * math.pi * np.arange(ncycles) / 7.5
+    adc = [np.round(amplitude * np.cos(angle - shift) + rng.normal(0, 200, ncycles)).astype(np.int64)
+           for amplitude, shift in ((4000, 0.3), (4000, 0.1), (3000, 0.0), (2000, 0.0))]
+    base = [(1, "write", model.REG_HARMONIC, harmonic - 1),
+            (1, "write", model.REG_BUNCH_ENABLE, 0xFFFF),
+            (2, "event", model.EVENT_RAMP_START, 0x30),
+            (3, "write", model.REG_CONTROL, 5)]
+    phi = model.Core(stages, ramp_tables=ramp).run(*adc, schedule=base, ncycles=ncycles).phi
+    delay = model.lo_delay(stages)
+
+    # one write per length, each into the window that starts after the given sample
+    schedule = list(base)
+    wanted = {}
+    for length, after in ((1, 1500), (2, 2500), (3, 3500)):
+        result = model.Core(stages, ramp_tables=ramp).run(*adc, schedule=schedule, ncycles=ncycles)
+        start = int(next(f for f in result.windows["first"] if f > after))
+        value = (int(phi[start + length - 1]) + 1) & 0xFFFF
+        schedule.append((start + length - delay, "write", model.REG_WINDOW_PHASE, value))
+        wanted[start] = length
+    result = model.Core(stages, ramp_tables=ramp).run(*adc, schedule=schedule, ncycles=ncycles)
+    windows = result.windows
+    lengths = windows["last"] - windows["first"] + 1
+    found = {int(f): int(n) for f, n in zip(windows["first"], lengths) if n < 4 and f > 100}
+    assert found == wanted, found
+
+    # four phasors per window, from the mixer and integrator equations
+    cos, sin = model.rotate_cordic(np.arange(1 << 16), stages)
+    for k in range(1, len(windows["first"])):
+        samples = slice(int(windows["first"][k]), int(windows["last"][k]) + 1)
+        for phasor in range(4):
+            i_sum = int(model.wrap_signed(((adc[phasor][samples] * cos[phi[samples]]) >> 6).sum(), 32))
+            q_sum = int(model.wrap_signed(((adc[phasor][samples] * sin[phi[samples]]) >> 6).sum(), 32))
+            assert model.vector_cordic(i_sum, q_sum, stages) == (windows["phase"][k, phasor],
+                                                                 windows["magnitude"][k, phasor])
+
+    # every window is decimated once, and every turn's sums hold each of its windows
+    decimated = [entry[1] for entry in result.decimation_log]
+    assert decimated == list(range(decimated[0], decimated[0] + len(decimated)))
+    summed = set()
+    for cycle, turn, left, right, kind, error, correction in result.radial_log:
+        if kind != "update":
+            continue
+        closing = int(np.nonzero((windows["bucket"] == harmonic - 1) & (windows["last"] < cycle))[0][-1])
+        opening = closing - harmonic + 1
+        assert windows["bucket"][opening] == 0
+        assert left == int(windows["magnitude"][opening:closing + 1, 2].sum())
+        assert right == int(windows["magnitude"][opening:closing + 1, 3].sum())
+        summed.update(range(opening, closing + 1))
+    for start in wanted:
+        short = int(np.nonzero(windows["first"] == start)[0][0])
+        assert {short - 1, short} <= summed
+
+
 def test_speed():
     started = time.perf_counter()
     core_scenario(200000)

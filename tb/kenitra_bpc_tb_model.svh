@@ -46,6 +46,7 @@
   bit          run_read_every_write;
   bit          run_exact_landing;
   bit          run_goes_on;
+  bit          run_radial_poll;
   longint      read_interval;
   longint      align_model;
   longint      align_dut;
@@ -141,6 +142,7 @@
     run_read_every_write = 1'b0;
     run_exact_landing = 1'b0;
     run_goes_on = 1'b0;
+    run_radial_poll = 1'b0;
     read_interval = 0;
   endtask
 
@@ -199,6 +201,7 @@
           run_read_every_write = p[41];
           run_exact_landing = p[42];
           run_goes_on = p[43];
+          run_radial_poll = p[44];
         end
         TAG_ALIGN:
           align_model = longint'(p[31:0]);
@@ -423,6 +426,83 @@
     if (total == 0)
       fail("no history write was read back");
     note($sformatf("%0d history writes read back, %0d missed", total - missed, missed));
+  endtask
+
+  // Radial registers read in order
+
+  // A read may take a change up to this many cycles outside its window, so that the check holds when an issue
+  // of the detector moves a radial update by a few cycles. The model's updates lie one turn apart.
+  localparam int RADIAL_SLACK = 16;
+
+  int radial_index[2];
+  int radial_changes[2];
+  int radial_reads;
+  int radial_misses;
+  bit radial_matched[2];
+
+  task automatic clear_radial_reads();
+    for (int k = 0; k < 2; k++) begin
+      radial_index[k] = 0;
+      radial_changes[k] = 0;
+      radial_matched[k] = 1'b1;
+    end
+    radial_reads = 0;
+    radial_misses = 0;
+  endtask
+
+  // first change from `from` on whose value the register holds somewhere in [first, last], or -1
+  function automatic int timeline_match(input int address, input int from, input longint first, input longint last,
+                                        input logic [31:0] value);
+    for (int i = from; i < timeline_cycle[address].size(); i++) begin
+      if (timeline_cycle[address][i] > last)
+        break;
+      if ((i + 1 == timeline_cycle[address].size() || timeline_cycle[address][i + 1] > first)
+          && timeline_value[address][i] === value)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // RADIAL_CORR and RADIAL_ERROR must step through the model's values in order. A mismatch is reported when it
+  // starts, and the reads that go on mismatching are counted.
+  task automatic read_radial();
+    logic [31:0] values[$];
+    reg_read(REG_RADIAL_CORR, 2, values);
+    radial_reads++;
+    for (int k = 0; k < 2 && k < values.size(); k++) begin
+      int     address;
+      int     found;
+      longint first;
+      longint last;
+      address = REG_RADIAL_CORR + k;
+      first = to_model(request_cycle) - RADIAL_SLACK;
+      last = to_model(2 * k + 1 < response_cycles.size() ? response_cycles[2 * k + 1] : cycle) + RADIAL_SLACK;
+      found = timeline_match(address, radial_index[k], first, last, values[k]);
+      if (found >= 0) begin
+        if (found != radial_index[k])
+          radial_changes[k]++;
+        radial_index[k] = found;
+        radial_matched[k] = 1'b1;
+      end else begin
+        radial_misses++;
+        if (radial_matched[k])
+          fail($sformatf("register %h reads %h between model cycles %0d and %0d; in order the model has%s", address,
+                         values[k], first + RADIAL_SLACK, last - RADIAL_SLACK,
+                         timeline_text(address, first, last)));
+        radial_matched[k] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic check_radial_reads(input string name);
+    note($sformatf("%s: %0d radial reads, %0d of %0d RADIAL_CORR and %0d of %0d RADIAL_ERROR changes seen", name,
+                   radial_reads, radial_changes[0], timeline_cycle[REG_RADIAL_CORR].size() - 1, radial_changes[1],
+                   timeline_cycle[REG_RADIAL_ERROR].size() - 1));
+    if (radial_misses > 0)
+      fail($sformatf("%s: %0d register values of %0d radial reads differ from the model", name, radial_misses,
+                     2 * radial_reads));
+    if (radial_changes[0] == 0 || radial_changes[1] == 0)
+      fail($sformatf("%s: the radial reads saw no change of RADIAL_CORR or RADIAL_ERROR", name));
   endtask
 
   // Timed requests
@@ -659,6 +739,7 @@
     finish = align_dut + run_length;
     if (name == "idle")
       idle_from = cycle + 64;
+    clear_radial_reads();
     fork
       measure_delays();
       begin
@@ -676,6 +757,8 @@
             read_and_check(REG_STATUS, 13);
             read_and_check(REG_BUNCH_PRODUCT, 19);
             next_read = cycle + read_interval;
+          end else if (run_radial_poll && cycle + 100 < finish) begin
+            read_radial();
           end else begin
             @(posedge clk);
           end
@@ -689,6 +772,8 @@
       fail($sformatf("%s: no DAC checksum was compared", name));
     if (run_read_every_write)
       check_read_back();
+    if (run_radial_poll)
+      check_radial_reads(name);
     note($sformatf("%s: %0d cycles from the alignment, write latency %0d cycles, %0d DAC checksums compared",
                    name, run_length, write_latency, monitor.checked));
     if (!run_goes_on)
@@ -738,6 +823,7 @@
         play("filter_overrun");
       end
       "radial":   play("radial");
+      "short_windows": play("short_windows");
       "lo_track": begin
         play("lo_track");
         play("lo_detector_off");

@@ -204,6 +204,7 @@ class Scenario:
         self.reads_in_order = False
         self.read_every_write = False
         self.exact_landing = False
+        self.radial_poll = False
         self.tail = 400
 
     # setup
@@ -299,7 +300,8 @@ class Scenario:
         for channel, seed in enumerate(stim.seeds):
             add(TAG_GEN_SEED, (channel << 32) | seed)
         add(TAG_RUN, self.length | (self.block_log2 << 32) | (int(self.dac_check) << 40)
-            | (int(self.read_every_write) << 41) | (int(self.exact_landing) << 42) | (int(self.tail > 400) << 43))
+            | (int(self.read_every_write) << 41) | (int(self.exact_landing) << 42) | (int(self.tail > 400) << 43)
+            | (int(self.radial_poll) << 44))
         add(TAG_ALIGN, self.align)
         add(TAG_READS, self.read_interval)
         for row in stim.rows:
@@ -491,6 +493,9 @@ def safe_landing(scenario, sensitive, low, high, margin=10):
 # ----------------------------------------------------------------------
 
 F_TOP = frequency_word(22.4e6)
+
+# core cycles of a read of the whole history in four requests
+HISTORY_READ_CYCLES = 9600
 
 
 def idle():
@@ -1177,6 +1182,101 @@ def history_drain():
     return [s]
 
 
+def short_windows():
+    """WINDOW_PHASE written while the LO runs, at a value just ahead of theta, so that the window in progress
+    ends 1, 2 or 3 samples after it started. Nine turns after each write the whole history is read, and the
+    radial registers are read back in between."""
+    rng = random.Random(24)
+    harmonic = 16
+    f_lo = frequency_word(16e6)
+    turn = 120
+    stim = Stimulus(f_lo, harmonic)
+    phase = [turn_fraction(rng.uniform(-0.2, 0.2)) for _ in range(16)]
+    left = [rng.randint(2500, 5500) for _ in range(16)]
+    right = [rng.randint(1500, 4000) for _ in range(16)]
+    stim.row(0, beam=[5000] * 16, phase=phase, left=left, right=right, gap=5000, gap_phase=turn_fraction(0.05),
+             noise=(100, 100, 100, 100))
+    s = Scenario("short_windows", stim, length=4000, read_interval=0)
+    s.dac_check = False
+    s.radial_poll = True
+    s.reads_in_order = True
+    s.read_every_write = True
+    s.table(0, ramp_hold(f_lo))
+    s.table(4, ramp_hold(f_lo))
+    s.table(5, [schedule_entry(0, kp=12, ki=1)])
+    base_setup(s, harmonic, threshold=0, control=0x5, dds=dds_control(run=0xF))
+
+    # each length at bucket h - 1, at bucket 0 (the window before it is that of bucket h - 1) and at two others
+    plan = [(length, bucket) for length in (1, 2, 3) for bucket in (harmonic - 1, 0) + tuple(rng.sample(range(1, 15), 2))]
+    rng.shuffle(plan)
+
+    # The bucket's window starts at sample `start` with the old W. A W in the LO's step into sample
+    # start + length, first used by that sample or one of the samples before it, gives the next edge there.
+    after = 1500
+    placed = []
+    reads = []
+    for length, bucket in plan + [(None, None)]:
+        s.length = after + 2000
+        s.run_model()
+        if placed:
+            written = relative(s, [c for c, *_ in s.result.history_writes])
+            read = safe_landing(s, written, placed[-1][3] + 9 * turn, placed[-1][3] + 10 * turn, margin=20)
+            for quarter in range(4):
+                s.history_read(read + quarter, 256 * quarter, 256)
+            reads.append(read)
+            after = read + HISTORY_READ_CYCLES + 700
+        if length is None:
+            break
+        s.length = after + 2000
+        s.run_model()
+        windows = s.result.windows
+        phi = s.result.phi
+        index = next(j for j in range(len(windows["first"]))
+                     if windows["bucket"][j] == bucket and windows["first"][j] - s.align >= after)
+        start = int(windows["first"][index])
+        step = int(phi[start + length] - phi[start + length - 1]) & 0xFFFF
+        value = (int(phi[start + length - 1]) + rng.randint(1, step)) & 0xFFFF
+        landing = start + 1 - LO_DELAY + rng.randrange(length) - s.align
+        s.at_write(landing, REG_WINDOW_PHASE, [value], exact=True)
+        placed.append((start, length, bucket, landing, value))
+    s.length = reads[-1] + HISTORY_READ_CYCLES + 600
+    s.run_model()
+
+    # where the short windows land
+    windows = s.result.windows
+    lengths = windows["last"] - windows["first"] + 1
+    short = [j for j in range(len(lengths)) if lengths[j] < 4 and windows["first"][j] > s.align]
+    assert sorted(int(windows["first"][j]) for j in short) == sorted(p[0] for p in placed), "unplanned short windows"
+    for start, length, bucket, landing, value in placed:
+        j = int(np.nonzero(windows["first"] == start)[0][0])
+        assert lengths[j] == length and windows["bucket"][j] == bucket and windows["valid"][j], (start, length, bucket)
+
+        # The window before it must count in its turn's radial sums and change e there, and its bunch's next
+        # closing must be written ahead of the next history read.
+        before = j - 1
+        bunch = int(windows["bucket"][before])
+        update = next(r for r in s.result.radial_log if r[0] > windows["last"][before] + model.radial_delay(STAGES) - 1)
+        _, _, total_left, total_right, kind, error, _ = update
+        assert kind == "update", (start, kind)
+        without_left = total_left - int(windows["magnitude"][before, 2])
+        without_right = total_right - int(windows["magnitude"][before, 3])
+        assert radial_error(without_left, without_right) != error, "bunch %d leaves e unchanged" % bunch
+        closing = next(c for c, b, _, _ in s.result.history_writes if b == bunch and c > windows["last"][before])
+        assert any(closing - s.align < read for read in reads), "no read after the write of bunch %d" % bunch
+        print("  %d-sample window of bucket %2d, turn %d, at model cycle %d (W 0x%04x)"
+              % (length, bucket, windows["turn"][j], start, value))
+    for length in (1, 2, 3):
+        buckets = [b for _, l, b, _, _ in placed if l == length]
+        assert len(buckets) >= 3 and harmonic - 1 in buckets and 0 in buckets, (length, buckets)
+    return [s]
+
+
+def radial_error(left, right):
+    total = left + right
+    size = min(abs(left - right) * (1 << 15) // total, 32767)
+    return size if left >= right else -size
+
+
 SCENARIOS = {
     "idle": idle,
     "ramps": ramps,
@@ -1186,6 +1286,7 @@ SCENARIOS = {
     "lo_track": lambda: lo_track() + lo_detector_off(),
     "virus": lambda: virus(36 * 1024),
     "loop_delay": loop_delay_all,
+    "short_windows": short_windows,
 }
 
 
