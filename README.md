@@ -162,6 +162,10 @@ Known weaknesses of the verification, with their reasons:
   the term would survive every test (the design review, finding C1).
 - A table word met by a reset as it is asserted is undefined, and no test
   covers that case (the design review, finding C9).
+- No bench case places a `HARMONIC` write or a rise of the radial loop
+  enable within a few cycles of a radial add. The reference model's rules
+  for both were compared with the RTL only in trial copies of the `radial`
+  run, with a latch in place of the kit's clock gate cell.
 - DRC runs on the kit's decks without metal density, since the flow adds
   no metal fill, and treats the SRAM macros as black boxes.
 
