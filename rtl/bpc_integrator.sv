@@ -1,9 +1,10 @@
-// Window integrators for the eight mixer outputs and the holding bank that
-// feeds the vector CORDIC. A sample flagged as a window start restarts the
-// sums, and only the first 256 samples of a window are added. On the last
-// sample of a window the final sums, shifted down by 6 bits, are loaded into
-// the holding bank with the window tag, which then issues the beam, gap,
-// left and right phasors on four consecutive cycles.
+// Window integrators for the eight mixer outputs and the banks that feed the
+// vector CORDIC. A sample flagged as a window start restarts the sums, and
+// only the first 256 samples of a window are added. On the last sample of a
+// window the sums, shifted down by 6 bits, are loaded with the window tag into
+// the holding bank, which issues the beam, gap, left and right phasors on four
+// consecutive cycles. A window that ends before the holding bank has reached
+// its last phasor waits in a second bank and is issued right after it.
 module bpc_integrator (
   input  logic             clk,
   input  logic             rst_n,
@@ -31,6 +32,13 @@ module bpc_integrator (
   logic [3:0][25:0] hold_y;
   logic [7:0]       hold_tag;
   logic [2:0]       remaining;
+  logic             hold_free;
+  logic [3:0][25:0] wait_x;
+  logic [3:0][25:0] wait_y;
+  logic [7:0]       wait_tag;
+  logic             waiting;
+  logic             take_dump;
+  logic             take_waiting;
   logic [1:0]       kind;
 
   assign counted = mix_start | (count < 9'(WINDOW_LIMIT));
@@ -67,21 +75,63 @@ module bpc_integrator (
     assign load_y[c] = sum_next[2*c+1][31:6];
   end
 
+  // The bank is free in the cycle of its last issue. The dump select comes
+  // from flops only and sits last in front of the bank, behind the adders.
+  // The bank shifts on when empty, because its last shift leaves all four
+  // entries equal and a further shift changes nothing.
+  assign hold_free = remaining <= 3'd1;
+  assign take_dump = mix_end & hold_free & ~waiting;
+  assign take_waiting = hold_free & waiting;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_x <= '0;
       hold_y <= '0;
       hold_tag <= '0;
       remaining <= '0;
-    end else if (mix_end) begin
+    end else if (take_dump) begin
       hold_x <= load_x;
       hold_y <= load_y;
       hold_tag <= {mix_bucket, mix_turn, mix_valid};
       remaining <= 3'd4;
-    end else if (remaining != '0) begin
+    end else if (take_waiting) begin
+      hold_x <= wait_x;
+      hold_y <= wait_y;
+      hold_tag <= wait_tag;
+      remaining <= 3'd4;
+    end else begin
       hold_x <= {hold_x[3], hold_x[3:1]};
       hold_y <= {hold_y[3], hold_y[3:1]};
-      remaining <= remaining - 3'd1;
+      if (remaining != '0) begin
+        remaining <= remaining - 3'd1;
+      end
+    end
+  end
+
+  // Waiting bank
+  // A window shorter than 4 samples leaves a backlog of at most 3 cycles,
+  // which the following windows of at least 5 samples work off. With
+  // WINDOW_PHASE changes at least 12 cycles apart no window ends while
+  // another still waits, so one bank is enough.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_x <= '0;
+      wait_y <= '0;
+      wait_tag <= '0;
+      waiting <= 1'b0;
+    end else begin
+      if (mix_end & (waiting | ~hold_free)) begin
+        wait_x <= load_x;
+        wait_y <= load_y;
+        wait_tag <= {mix_bucket, mix_turn, mix_valid};
+      end
+      waiting <= mix_end ? (waiting | ~hold_free) : (waiting & ~hold_free);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      wait_bank_overrun: assert (!(mix_end & waiting & ~hold_free));
     end
   end
 
