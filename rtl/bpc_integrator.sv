@@ -81,7 +81,7 @@ module bpc_integrator (
   // entries equal and a further shift changes nothing.
   assign hold_free = remaining <= 3'd1;
   assign take_dump = mix_end & hold_free & ~waiting;
-  assign take_waiting = hold_free & waiting;
+  assign take_waiting = waiting & (hold_free | mix_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,7 +112,10 @@ module bpc_integrator (
   // A window shorter than 4 samples leaves a backlog of at most 3 cycles,
   // which the following windows of at least 5 samples work off. With
   // WINDOW_PHASE changes at least 12 cycles apart no window ends while
-  // another still waits, so one bank is enough.
+  // another still waits, so one bank is enough. Above the top bucket rate
+  // one can, and the waiting window then moves into the holding bank at
+  // once. This cuts off the last phasors of the window being issued, its
+  // right phasor first and its gap phasor last.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_x <= '0;
@@ -126,12 +129,6 @@ module bpc_integrator (
         wait_tag <= {mix_bucket, mix_turn, mix_valid};
       end
       waiting <= mix_end ? (waiting | ~hold_free) : (waiting & ~hold_free);
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      wait_bank_overrun: assert (!(mix_end & waiting & ~hold_free));
     end
   end
 
