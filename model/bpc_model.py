@@ -55,6 +55,8 @@ TABLE_SINE = 8
 
 # Last sample to the window dump (beam phasor), which the detector clock must see
 DUMP_DELAY = 4
+# Vector CORDIC issues of a window: beam, gap, left and right phasor
+ISSUE_CYCLES = 4
 # Last sample to the cycle in which the turn error is summed (+ N)
 DECIMATE_DELAY_BASE = 6
 # Last sample to the history write, in which the write takes its slot and count (+ N)
@@ -305,6 +307,58 @@ def _shifted(array, n0, n1, delay):
     return out
 
 
+class IssueBanks:
+    """Holding and waiting banks of the integrator, which set when each window's phasors issue.
+
+    A window whose tag reaches the integrator in cycle m (its dump) enters the holding bank at
+    the end of cycle L >= m and issues its beam, gap, left and right phasors in cycles L + 1 to
+    L + 4.  A window dumped while the holding bank is busy waits in the second bank.  One dumped
+    while another already waits cuts off the rest of the holding bank's window and moves the
+    waiting one in at once.  finished collects (index, L, phasors issued) as they become fixed.
+    """
+
+    def __init__(self):
+        self.hold = None
+        self.waiting = None
+        self.finished = []
+        self._hold_given = False
+
+    def _replace_hold(self, window, issued):
+        if self.hold is not None and not self._hold_given:
+            self.finished.append(self.hold + (issued,))
+        self.hold = window
+        self._hold_given = False
+
+    def _settle(self, cycle):
+        if self.waiting is not None:
+            free = max(self.hold[1] + ISSUE_CYCLES, self.waiting[1] + 1)
+            if free < cycle:
+                self._replace_hold((self.waiting[0], free), ISSUE_CYCLES)
+                self.waiting = None
+
+    def dump(self, index, cycle):
+        self._settle(cycle)
+        busy = self.hold is not None and cycle < self.hold[1] + ISSUE_CYCLES
+        if self.waiting is None:
+            if busy:
+                self.waiting = (index, cycle)
+            else:
+                self._replace_hold((index, cycle), ISSUE_CYCLES)
+        else:
+            issued = cycle - self.hold[1] if busy else ISSUE_CYCLES
+            self._replace_hold((self.waiting[0], cycle), issued)
+            self.waiting = (index, cycle)
+
+    def fixed(self, cycle):
+        """(index, L, phasors issued) of every window that no dump from `cycle` on can change."""
+        self._settle(cycle)
+        done, self.finished = self.finished, []
+        if self.hold is not None and not self._hold_given and cycle >= self.hold[1] + ISSUE_CYCLES:
+            done.append(self.hold + (ISSUE_CYCLES,))
+            self._hold_given = True
+        return done
+
+
 class Result:
     """Everything a run produces; per-cycle arrays are indexed by clk cycle.
 
@@ -312,8 +366,9 @@ class Result:
     ramp_values[6][n], product_sum[n] (S), phase_corr[n] (c_phi), radial_corr[n] (c_r),
     active[16][n] and gain_active[16][n], the gain unit's mask one cycle later.  Logs are lists of tuples in time order:
       windows            dict of arrays: first, last, bucket, turn, valid, processed (False
-                         when dumped with the detector clock stopped), sums (n x 8, I and Q
-                         of beam, gap, left, right), phase (n x 4), magnitude (n x 4)
+                         when dumped with the detector clock stopped), issue (cycle of the beam
+                         phasor, -1 if not processed), issued (phasors issued, 0 to 4), sums
+                         (n x 8, I and Q of beam, gap, left, right), phase (n x 4), magnitude (n x 4)
       history_writes     (cycle, bunch, slot, value)
       filter_meets       (cycle, bunch, slot, kind): a write whose slot the filter reads in the
                          cycle of the write ("write cycle", made) or in the next one ("held")
@@ -633,8 +688,13 @@ class Core:
     # Decimation, history and filter
 
     def _decimate(self, cycle, window):
-        (index, bunch, turn, valid, last, beam_phase, gap_phase, beam_magnitude,
+        # ready is the last sample's cycle plus the window's wait for issue, and the later
+        # latencies count from it. The decimator needs the beam and gap phasors and the
+        # radial sums the left and right ones.
+        (index, bunch, turn, valid, ready, issued, beam_phase, gap_phase, beam_magnitude,
          left_magnitude, right_magnitude) = window
+        if issued < 2:
+            return
         error = int(wrap_signed(beam_phase - gap_phase - int(self.set_point[cycle]), 16))
         if beam_magnitude < int(self.mag_threshold[cycle]):
             error = 0
@@ -649,9 +709,11 @@ class Core:
             self._block_sum[bunch] = 0
             if self._block_flag[bunch] and valid:
                 written = True
-                self._push(last + history_write_delay(self.stages), _ORDER_PIPE, "history", (bunch, sample))
+                self._push(ready + history_write_delay(self.stages), _ORDER_PIPE, "history", (bunch, sample))
             self._block_flag[bunch] = True
         self.decimation_log.append((cycle, index, bunch, turn, error, closing, sample, written))
+        if issued < ISSUE_CYCLES:
+            return
 
         # Radial sums of the turn
         if turn != self._radial_turn:
@@ -665,7 +727,7 @@ class Core:
             self._radial_left += left_magnitude
             self._radial_right += right_magnitude
         if bunch == int(self.harmonic[cycle]) - 1:
-            self._push(last + radial_update_delay(self.stages), _ORDER_PIPE, "radial_start",
+            self._push(ready + radial_update_delay(self.stages), _ORDER_PIPE, "radial_start",
                        (self._radial_left, self._radial_right, self._radial_invalid, turn))
             self._radial_turn = None
 
@@ -896,7 +958,7 @@ class Core:
         phase_corr = np.zeros(ncycles, dtype=np.int64)
         radial_corr = np.zeros(ncycles, dtype=np.int64)
         integrals = np.zeros((8, ncycles + 1), dtype=np.int64)
-        windows = {name: [] for name in ("first", "last", "bucket", "turn", "valid", "processed")}
+        windows = {name: [] for name in ("first", "last", "bucket", "turn", "valid", "processed", "issue", "issued")}
         window_sums = []
         window_results = []
 
@@ -905,7 +967,11 @@ class Core:
         window_first = 0
         bucket = 0
         turn = 0
-        chunk = decimate_delay(stages) - 1
+        # A window's issue is known only at the start of the chunk after its dump, and a cut
+        # can come three cycles before its load, so the chunk is three cycles shorter
+        chunk = decimate_delay(stages) - 4
+        banks = IssueBanks()
+        waiting_windows = {}
         stored_at_chunk = [0] * BUNCHES
         radial_at_chunk = 0
         product_bits = np.zeros((BUNCHES, chunk), dtype=np.int64)
@@ -917,6 +983,18 @@ class Core:
         for n0 in range(0, ncycles, chunk):
             n1 = min(n0 + chunk, ncycles)
             width = n1 - n0
+
+            # Windows whose issue is fixed, since no later window is dumped before n0 + 2
+            for index, load, issued in banks.fixed(n0 + DUMP_DELAY - 2):
+                payload = waiting_windows.pop(index)
+                windows["issue"][index] = load + 1
+                windows["issued"][index] = issued
+                ready = load + 1 - DUMP_DELAY
+                cycle = ready + decimate_delay(stages)
+                if cycle < n0:
+                    raise RuntimeError("latency constants too small for the model's chunk")
+                if cycle < ncycles:
+                    self._push(cycle, _ORDER_PIPE, "window", payload[:4] + (ready, issued) + payload[4:])
 
             # Back end up to n1
             while self._queue and self._queue[0][0] < n1:
@@ -1022,16 +1100,20 @@ class Core:
                 windows["turn"].append(window_turn)
                 windows["valid"].append(bool(valid[k]))
                 windows["processed"].append(bool(processed[k]))
-                cycle = last_sample + decimate_delay(stages)
-                if cycle < n1:
-                    raise RuntimeError("latency constants too small for the model's chunk")
-                if cycle < ncycles and processed[k]:
-                    self._push(cycle, _ORDER_PIPE, "window",
-                               (index, bunch, window_turn, bool(valid[k]), last_sample,
-                                int(phase[k, 0]), int(phase[k, 1]), int(magnitude[k, 0]),
-                                int(magnitude[k, 2]), int(magnitude[k, 3])))
+                windows["issue"].append(-1)
+                windows["issued"].append(0)
+                if processed[k]:
+                    banks.dump(index, last_sample + DUMP_DELAY - 1)
+                    waiting_windows[index] = (index, bunch, window_turn, bool(valid[k]),
+                                              int(phase[k, 0]), int(phase[k, 1]), int(magnitude[k, 0]),
+                                              int(magnitude[k, 2]), int(magnitude[k, 3]))
             window_sums.append(sums.T)
             window_results.append((phase, magnitude))
+
+        # Issue of the windows still in the banks, beyond the run
+        for index, load, issued in banks.fixed(ncycles + 4 * ISSUE_CYCLES):
+            windows["issue"][index] = load + 1
+            windows["issued"][index] = issued
 
         result = Result()
         result.stages = stages

@@ -204,9 +204,9 @@ def test_ramp_engine_schedule_table():
     assert result.ramp_running[5] == [(0, 0), (10, 1), (19, 0)]
 
 
-def core_scenario(ncycles, stages=8, extra=()):
+def core_scenario(ncycles, stages=8, extra=(), revolution=1.4e6):
     harmonic = 16
-    lo_word = round(harmonic * 1.4e6 / model.CLOCK_HZ * 2**48)
+    lo_word = round(harmonic * revolution / model.CLOCK_HZ * 2**48)
     ramp = [[0] * 256 for _ in range(6)]
     for k in range(4):
         ramp[k][0] = lo_word * (k + 1) // 4
@@ -390,6 +390,114 @@ def test_bucket_edge_settings():
         assert buckets[k] == expected
     after = int(np.nonzero(firsts >= harmonic_cycle)[0][0])
     assert buckets[after - 1] == 2 and buckets[after] == 0
+
+
+def test_short_windows():
+    stages = 8
+    ncycles = 9000
+    delay = model.lo_delay(stages)
+
+    # WINDOW_PHASE written just ahead of theta, right after an edge, ends that window after k samples
+    extra = []
+    for length, start in ((1, 3000), (2, 5000), (3, 7000)):
+        _, result = core_scenario(ncycles, stages, extra)
+        index = int(np.nonzero(result.windows["first"] > start)[0][0])
+        edge = int(result.windows["first"][index]) - delay
+        extra = extra + [(edge + 1, "write", model.REG_WINDOW_PHASE, int(result.theta[edge + length]))]
+    _, result = core_scenario(ncycles, stages, extra)
+    windows = result.windows
+    lengths = windows["last"] - windows["first"] + 1
+    short = np.nonzero(lengths < 5)[0]
+    assert lengths[short].tolist() == [1, 2, 3]
+    processed = np.nonzero(windows["processed"])[0]
+    assert np.all(windows["issued"][processed] == 4)
+
+    # A short window issues right after the one before it, 4 - k cycles late, and the
+    # windows after it work the backlog off
+    issue = windows["issue"]
+    nominal = windows["last"] + model.DUMP_DELAY
+    expected = nominal.copy()
+    for j in processed[1:]:
+        expected[j] = max(nominal[j], expected[j - 1] + model.ISSUE_CYCLES)
+    assert np.array_equal(issue[processed], expected[processed])
+    assert (issue[short] - nominal[short]).tolist() == [3, 2, 1]
+    assert np.all(issue[short] == issue[short - 1] + model.ISSUE_CYCLES)
+    assert max(issue[processed] - nominal[processed]) == 3
+
+    # Every window is decimated and every turn's radial update made, counted from the issue
+    ready = issue - model.DUMP_DELAY
+    decimated = {d[1]: d[0] for d in result.decimation_log}
+    due = [j for j in processed if ready[j] + model.decimate_delay(stages) < ncycles]
+    assert sorted(decimated) == due
+    assert all(decimated[j] == ready[j] + model.decimate_delay(stages) for j in due)
+    closing = [j for j in processed if windows["bucket"][j] == 15]
+    radial = [int(ready[j]) + model.radial_delay(stages) for j in closing
+              if ready[j] + model.radial_update_delay(stages) < ncycles]
+    assert [r[0] for r in result.radial_log] == radial
+
+
+def issue_backlog(spacing, shortest=5):
+    """Largest wait for issue and whether a window is ever cut, over every sequence of windows.
+
+    A window shorter than `shortest` samples needs a WINDOW_PHASE change within it, and the
+    changes are `spacing` cycles apart or more. The state is the banks' content and the time
+    since the last change, taken relative to the end of the latest window.
+    """
+    start = (None, None, spacing)
+    seen = {start}
+    stack = [start]
+    longest_wait = 0
+    cut = False
+    while stack:
+        hold, waiting, since = stack.pop()
+        for length in range(1, max(shortest, spacing) + 1):
+            if length < shortest:
+                change = max(1, spacing - since)
+                if change > length:
+                    continue
+                since_next = length - change
+            else:
+                since_next = min(spacing, since + length)
+            banks = model.IssueBanks()
+            banks.hold = None if hold is None else (0, hold - length)
+            banks.waiting = None if waiting is None else (1, waiting - length)
+            banks.dump(2, 0)
+            cut |= any(issued < model.ISSUE_CYCLES for _, _, issued in banks.finished)
+            if banks.waiting is not None:
+                longest_wait = max(longest_wait, banks.hold[1] + model.ISSUE_CYCLES)
+            state = (banks.hold[1] if banks.hold[1] > -model.ISSUE_CYCLES else None,
+                     None if banks.waiting is None else banks.waiting[1], since_next)
+            if state not in seen:
+                seen.add(state)
+                stack.append(state)
+    return longest_wait, cut
+
+
+def test_issue_backlog():
+    # At the top bucket rate a window without a WINDOW_PHASE change is at least 5 samples long.
+    # Changes 12 cycles apart leave at most 3 cycles of wait and never cut a window, and 11
+    # cycles apart can pile the backlog up until windows are cut.
+    assert issue_backlog(12) == (3, False)
+    assert issue_backlog(11)[1]
+
+
+def test_windows_above_top_rate():
+    # At 2.5 MHz a window is 3 samples, so the waiting window keeps cutting off the right
+    # phasor of the one being issued. The phase path still sees every window, the radial
+    # loop none.
+    stages = 8
+    ncycles = 6000
+    _, result = core_scenario(ncycles, stages, revolution=2.5e6)
+    windows = result.windows
+    processed = np.nonzero(windows["processed"])[0]
+    lengths = windows["last"] - windows["first"] + 1
+    assert np.count_nonzero(lengths[processed] == 3) > 0.99 * len(processed)
+    issued = windows["issued"][processed]
+    assert np.all(issued >= 2) and np.count_nonzero(issued == 3) > 0.95 * len(processed)
+    ready = windows["issue"] - model.DUMP_DELAY
+    due = [j for j in processed if ready[j] + model.decimate_delay(stages) < ncycles]
+    assert sorted(d[1] for d in result.decimation_log) == due
+    assert all(r[0] < 200 for r in result.radial_log)
 
 
 def test_latencies():
