@@ -76,8 +76,30 @@ Vector CORDIC
 -------------
 
 Each window gives four phasors, beam, gap, left and right, issued in that
-order on consecutive cycles. The input is ``x0 = I >>> 6``, ``y0 = Q >>> 6``
-on 28-bit signed x and y and a 16-bit angle z. The fold:
+order on consecutive cycles. A window whose last sample is at the port in
+cycle c0 issues its beam phasor in cycle::
+
+    I = max(c0 + 4, I' + 4)
+
+where I' is the beam issue of the window before it. A window whose beam
+phasor would follow the previous one by less than four cycles therefore
+waits for that window's right phasor. Its wait ``w = I - c0 - 4`` delays
+every later event of the window (see Latencies). For example, a window of
+1 sample waits 3 cycles, and at h = 16 and 1.4 MHz the two 5-sample windows
+after it wait 2 and 1 cycles. Windows shorter than 4 samples come only from
+``WINDOW_PHASE`` changes, which the interface specification (section
+Registers) keeps far enough apart that w never exceeds 3 and a window never
+ends while another waits.
+
+Above the top bucket rate, or with closer ``WINDOW_PHASE`` changes, a window
+can end while the one before it still waits. The waiting window then issues
+its beam phasor in cycle c0 + 4 of the window that ended, and the window
+being issued loses the phasors it has not issued yet. A window without its
+right phasor adds nothing to L and R and closes no turn, and one without its
+gap phasor is not decimated either.
+
+The input is ``x0 = I >>> 6``, ``y0 = Q >>> 6`` on 28-bit signed x and y
+and a 16-bit angle z. The fold:
 
 1. if x0 < 0: x = -x0, y = -y0, z = 0x8000; otherwise x = x0, y = y0, z = 0.
 2. if y > x: (x, y) = (y, -x) and z += 0x4000; else if -y > x: (x, y) =
@@ -238,27 +260,29 @@ Latencies
 
 The latencies below are those of the implementation, for N stages, counted
 in cycles from c0, the cycle in which the last sample of a window is at the
-ADC port. A register named here holds its new value from the cycle given.
+ADC port, and w, the window's wait for issue (section Vector CORDIC). A
+register named here holds its new value from the cycle given.
 
 ======================================================  ================
 event                                                   cycle
 ======================================================  ================
-window dumped to the vector CORDIC (beam phasor)        c0 + 4
-history write of a closing window                       c0 + N + 8
+window dumped to the vector CORDIC (beam phasor)        c0 + w + 4
+history write of a closing window                       c0 + w + N + 8
 sample stored by port A                                 write + 1
 filter run of that write reads ages 2k and 2k+1         write + 2 + k
 filter result y                                         write + 39
 stored product p_b and ``BUNCH_PRODUCT[b]``             write + 42
 sum S and ``PRODUCT_SUM``                               write + 46
 phase correction c_phi                                  write + 50
-radial update of a turn (window of bunch h-1)           c0 + N + 9
-``STATUS`` bit 1 (``RADIAL_MIN`` read in c0 + N + 11)    c0 + N + 12
-radial correction c_r and ``RADIAL_ERROR``              c0 + N + 34
+radial update of a turn (window of bunch h-1)           c0 + w + N + 9
+``STATUS`` bit 1 (``RADIAL_MIN`` read a cycle before)    c0 + w + N + 12
+radial correction c_r and ``RADIAL_ERROR``              c0 + w + N + 34
 frequency register F after a change of c_phi or c_r     change + 3
 ======================================================  ================
 
 So the phase loop takes N + 61 cycles (67 at N = 6) from the last window
-sample to the frequency register, and the radial loop N + 37 (43 at N = 6).
+sample to the frequency register, and the radial loop N + 37 (43 at N = 6),
+for a window with w = 0.
 A change of the active set reaches S five cycles after the write of
 ``BUNCH_ENABLE`` or ``HARMONIC`` takes effect, one more than a new product,
 because the gain unit registers the set first (interface specification,

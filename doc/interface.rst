@@ -274,6 +274,14 @@ address        name                   type   reset        fields
 
 The reset value of ``RAMP_PRESCALE`` is 3.
 
+``WINDOW_PHASE`` can be written while the detector runs. A new W just ahead
+of the LO phase ends the window in progress early, and a window shorter
+than 4 samples makes the windows after it wait up to 3 cycles for the vector
+CORDIC (specification, section Arithmetic, Vector CORDIC). The register must
+change at most once in 12 cycles, or a window can lose phasors. A host that
+waits for the response to each ``WINDOW_PHASE`` write before it sends the
+next always meets this.
+
 Coefficients
 ~~~~~~~~~~~~
 
@@ -321,11 +329,12 @@ correction shows the change at its DAC from cycle w+16.
 The radial loop keeps its own registered copy of the active set, so a
 write of ``BUNCH_ENABLE`` or ``HARMONIC`` that takes effect in cycle w
 applies to the radial updates from cycle w+1. Each bunch's magnitudes are
-added to L and R in cycle c0 + N + 9 of its own window (arithmetic
-specification, section Latencies), with the set of the cycle before. For
-example, at N = 6 a bunch disabled by a write that takes effect 14 cycles
-after the last sample of its window is left out of that turn's L and R,
-and one disabled a cycle later still counts in them.
+added to L and R in cycle c0 + N + 9 of its own window, later by the
+window's wait for issue if it had one (arithmetic specification, section
+Latencies), with the set of the cycle before. For example, at N = 6 a bunch
+whose window did not wait and that is disabled by a write that takes effect
+14 cycles after the last sample of its window is left out of that turn's L
+and R, and one disabled a cycle later still counts in them.
 
 Test access port
 ----------------

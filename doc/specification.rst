@@ -234,8 +234,11 @@ channels and the LO.
      - 8 signed 14 x 16 multipliers
      - 2 stages
    * - bunch integrators
-     - 8 x 32-bit accumulators, bucket and turn counters, window control
-     - sums the first 256 samples of a window and dumps at its end
+     - 8 x 32-bit accumulators, bucket and turn counters, window control,
+       holding and waiting banks of 4 phasors
+     - sums the first 256 samples of a window and dumps at its end. A
+       window that ends during the previous one's issues waits in the
+       second bank.
    * - vector CORDIC
      - 28-bit x and y, 16-bit z, octant fold
      - fold, N stages, output register. One issue a cycle, 4 issues a bucket.
@@ -384,6 +387,22 @@ at h = 16 is 5.36 cycles and a block of 8 turns is 686 cycles. A full round
 of the filter is 16 bunches of 64 taps, 1,024 MACs, which the two lanes do
 in 512 cycles. That leaves 174 cycles of the 686 free. The four CORDIC
 issues of a bucket fit its 5.36 cycles.
+
+A window shorter than 4 samples does not leave room for its own issues. It
+comes from a ``WINDOW_PHASE`` write that puts W just ahead of the LO phase,
+and the integrator keeps it in a second bank until the previous window's
+four issues are out. A window of k samples waits 4 - k cycles, at most 3,
+and each following window of L samples takes L - 4 off the wait. At the top
+rate every window without a W change has 5 or 6 samples, so the wait is
+gone after three windows at most. A second bank would overflow only if a
+window ended while another still waited, which needs a window shorter than
+that wait and so another W change soon after the first. With W changes at
+least 12 cycles apart this never happens and the wait stays at 3 cycles or
+less, which the model's ``test_issue_backlog`` checks over every sequence of
+window lengths. With changes 11 cycles apart the backlog can grow until
+phasors are lost, so the interface specification sets the spacing at 12
+cycles (section Registers). The wait adds at most 3 cycles to the loop
+delay of that window, which gives 74 cycles at N = 10, inside the bound.
 
 Throughput alone does not give the loop bound, because a bunch that waits
 for the filter adds its wait to its loop delay. The closing turns are
