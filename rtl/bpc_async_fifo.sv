@@ -58,10 +58,11 @@ module bpc_async_fifo #(
     end
   end
 
-  always_ff @(posedge words_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      words <= '0;
-    end else if (~wr_full) begin
+  // The words have no reset. The two sides of the FIFO enter reset a few
+  // cycles apart, and the side still running may read words up to the
+  // pointer it last saw, so a reset must not change them under it.
+  always_ff @(posedge words_clk) begin
+    if (~wr_full) begin
       words[write_count[2:0]] <= wr_data;
     end
   end

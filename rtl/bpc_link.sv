@@ -3,7 +3,9 @@
 // Either reset clears both FIFOs, the decoder and the encoder, while the packet
 // state of each channel sits in link_clk flops that only link_rst_n clears. So
 // after a core reset the rest of a packet the host was sending is dropped, and
-// a half-sent response is closed with the abort word.
+// a half-sent response is closed with the abort word. Each side sees the
+// other side's reset only on its own clock edges, so the pins and the core
+// never see a handshake or a strobe cut inside a cycle.
 module bpc_link (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,13 +51,33 @@ module bpc_link (
   localparam logic [15:0] ABORT_WORD = 16'hFF00;
 
   logic        link_reset_n;
-  logic        core_reset_link_n;
-  logic        link_reset_core_n;
   logic        link_side_rst_n;
   logic        core_side_rst_n;
 
+  logic        core_running_capture;
+  logic        core_running_first;
+  logic        core_running_link;
+
+  logic        link_running_capture;
+  logic        link_running_first;
+  logic        link_running_core;
+  logic        link_side_cleared;
+
+  logic        decoder_reg_write;
+  logic        decoder_reg_read;
+  logic        decoder_tbl_req;
+  logic        decoder_ramp_tbl_req;
+  logic        decoder_tbl_write;
+  logic [5:0]  decoder_ramp_start;
+  logic [5:0]  decoder_ramp_stop;
+  logic        decoder_ramp_event;
+  logic        decoder_commit;
+  logic        discard_pulse;
+
   logic        core_live;
   logic        core_up;
+  logic        core_side_cleared;
+  logic        core_ready;
 
   logic [1:0]  rx_frame;
   logic        rx_frame_clk;
@@ -93,7 +115,7 @@ module bpc_link (
   logic        response_soon;
   logic        response_ready;
 
-  // resets of both sides
+  // link reset
   bpc_reset_sync u_link_reset (
     .clk          (link_clk),
     .test_mode    (test_mode),
@@ -101,22 +123,75 @@ module bpc_link (
     .sync_reset_n (link_reset_n)
   );
 
-  bpc_reset_sync u_core_reset_link (
-    .clk          (link_clk),
-    .test_mode    (test_mode),
-    .reset_n      (rst_n),
-    .sync_reset_n (core_reset_link_n)
-  );
+  // Core reset into the link side. The capture flop keeps a short rst_n pulse
+  // until the next link_clk edge, and the two stages behind it change only on
+  // link_clk edges, so the link side enters reset just after the second (or
+  // third) link_clk edge after rst_n falls. The stages are cleared by the link
+  // reset, so core_running_link carries both resets.
+  always_ff @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_running_capture <= 1'b0;
+    end else begin
+      core_running_capture <= 1'b1;
+    end
+  end
 
-  bpc_reset_sync u_link_reset_core (
-    .clk          (clk),
-    .test_mode    (test_mode),
-    .reset_n      (link_rst_n),
-    .sync_reset_n (link_reset_core_n)
-  );
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      core_running_first <= 1'b0;
+      core_running_link <= 1'b0;
+    end else begin
+      core_running_first <= core_running_capture;
+      core_running_link <= core_running_first;
+    end
+  end
 
-  assign link_side_rst_n = link_reset_n & core_reset_link_n;
-  assign core_side_rst_n = rst_n & link_reset_core_n;
+  // test mode: the reset pins act on the flops directly
+  assign link_side_rst_n = test_mode ? (link_reset_n & rst_n) : core_running_link;
+
+  // Link side reset into the core side, the same way on clk. A link reset
+  // clears the decoder just after the second (or third) clk edge after it.
+  //
+  // After a core reset the core side also waits until it has seen the link
+  // side in reset (link_side_cleared). A short rst_n would otherwise let the
+  // decoder run again before the link side drops its FIFO pointers, and it
+  // would then pop stale words. The stages are set by rst_n, so only a link
+  // side reset seen after rst_n rises sets the flag.
+  //
+  // While one side is in reset the other runs on for two or three of its own
+  // edges and sees the reset side's FIFO pointer jump to zero, which can make
+  // the FIFO look non-empty. Count the running side's edges from f, the first
+  // one after the pointer clears. The pointer passes two stages, so a stale
+  // word is popped at f+2 at the earliest. The capture flop clears within
+  // 8.3 ns of the pointer (the crossing bound), so the side's reset asserts
+  // just after f+2, or after f+3 if the first stage resolves late. In the
+  // core, a strobe built from a stale word leaves the decoder at f+3, and the
+  // gate below holds it. On the link side the 8.3 ns leave 11.7 ns of the
+  // link_clk period, so the reset asserts after f+2 at the latest, and a
+  // stale word loaded into the transmit register at f+2 is cleared long
+  // before the host samples at f+3. Words popped before that are the words
+  // written, because the FIFO words have no reset.
+  always_ff @(posedge clk or negedge link_side_rst_n) begin
+    if (!link_side_rst_n) begin
+      link_running_capture <= 1'b0;
+    end else begin
+      link_running_capture <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_running_first <= 1'b1;
+      link_running_core <= 1'b1;
+      link_side_cleared <= 1'b0;
+    end else begin
+      link_running_first <= link_running_capture;
+      link_running_core <= link_running_first;
+      link_side_cleared <= link_side_cleared | ~link_running_core;
+    end
+  end
+
+  assign core_side_rst_n = test_mode ? (rst_n & link_reset_n) : (link_side_cleared & link_running_core);
 
   // core side out of reset, seen on link_clk
   always_ff @(posedge clk or negedge core_side_rst_n) begin
@@ -127,15 +202,33 @@ module bpc_link (
     end
   end
 
-  bpc_sync u_core_up_sync (
+  // The link side opens its channels only once it has seen the core side in
+  // reset since the last link reset (core_side_cleared), because a link reset
+  // reaches the core side only on clk edges, which may come late or not at all
+  // while the core clock is stopped. The synchronizer is set by the link reset
+  // and keeps running through a core reset, so a low core_up is always fresh.
+  bpc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_up_sync (
     .clk   (link_clk),
-    .rst_n (link_side_rst_n),
+    .rst_n (link_reset_n),
     .d     (core_live),
     .q     (core_up)
   );
 
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      core_side_cleared <= 1'b0;
+    end else begin
+      core_side_cleared <= core_side_cleared | ~core_up;
+    end
+  end
+
+  // test mode resets both sides at once
+  assign core_ready = core_up & (core_side_cleared | test_mode);
+
   // receive framing
-  assign link_rx_ready = core_up & ((rx_frame == FRAME_CLOSE) | ((rx_frame == FRAME_NORMAL) & ~rx_full));
+  assign link_rx_ready = core_ready & ((rx_frame == FRAME_CLOSE) | ((rx_frame == FRAME_NORMAL) & ~rx_full));
   assign rx_transfer = link_rx_valid & link_rx_ready;
   assign rx_push = rx_transfer & (rx_frame == FRAME_NORMAL);
 
@@ -162,7 +255,7 @@ module bpc_link (
       rx_frame <= FRAME_WAIT;
       discard_toggle <= 1'b0;
     end else if (rx_frame == FRAME_WAIT) begin
-      if (core_up) begin
+      if (core_ready) begin
         rx_frame <= rx_open ? FRAME_CLOSE : FRAME_NORMAL;
         discard_toggle <= discard_toggle ^ rx_open;
       end
@@ -221,7 +314,7 @@ module bpc_link (
       tx_valid <= 1'b0;
       tx_out <= '0;
     end else if (tx_frame == FRAME_WAIT) begin
-      if (core_up) begin
+      if (core_ready) begin
         tx_frame <= tx_open ? FRAME_CLOSE : FRAME_NORMAL;
       end
     end else if (tx_frame == FRAME_CLOSE) begin
@@ -266,23 +359,23 @@ module bpc_link (
     .response_last  (response_last),
     .response_soon  (response_soon),
     .response_ready (response_ready),
-    .reg_write      (reg_write),
-    .reg_read       (reg_read),
+    .reg_write      (decoder_reg_write),
+    .reg_read       (decoder_reg_read),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
-    .tbl_req        (tbl_req),
-    .ramp_tbl_req   (ramp_tbl_req),
-    .tbl_write      (tbl_write),
+    .tbl_req        (decoder_tbl_req),
+    .ramp_tbl_req   (decoder_ramp_tbl_req),
+    .tbl_write      (decoder_tbl_write),
     .tbl_target     (tbl_target),
     .tbl_addr       (tbl_addr),
     .tbl_wdata      (tbl_wdata),
     .tbl_ack        (tbl_ack),
     .tbl_rdata      (tbl_rdata),
-    .ramp_start     (ramp_start),
-    .ramp_stop      (ramp_stop),
-    .ramp_event     (ramp_event),
-    .commit         (commit),
+    .ramp_start     (decoder_ramp_start),
+    .ramp_stop      (decoder_ramp_stop),
+    .ramp_event     (decoder_ramp_event),
+    .commit         (decoder_commit),
     .commit_pending (commit_pending),
     .bist_active    (bist_active),
     .dds_run        (dds_run),
@@ -317,11 +410,28 @@ module bpc_link (
   always_ff @(posedge clk or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
       discard_seen <= 1'b0;
-      link_discard <= 1'b0;
+      discard_pulse <= 1'b0;
     end else begin
       discard_seen <= discard_sync;
-      link_discard <= malformed | (discard_sync ^ discard_seen);
+      discard_pulse <= malformed | (discard_sync ^ discard_seen);
     end
   end
+
+  // Strobes into the core, gated with the core side's reset. The reset
+  // clears the decoder through the clear pins, which timing analysis does
+  // not follow to the core's registers. The gate puts the strobes on a timed
+  // path from the reset flops, so none is seen after the edge at which the
+  // reset asserts. Addresses and data go ungated, because the core takes
+  // them only with a strobe, and a table write still under way becomes a read.
+  assign reg_write    = decoder_reg_write & core_side_rst_n;
+  assign reg_read     = decoder_reg_read & core_side_rst_n;
+  assign tbl_req      = decoder_tbl_req & core_side_rst_n;
+  assign ramp_tbl_req = decoder_ramp_tbl_req & core_side_rst_n;
+  assign tbl_write    = decoder_tbl_write & core_side_rst_n;
+  assign ramp_start   = decoder_ramp_start & {6{core_side_rst_n}};
+  assign ramp_stop    = decoder_ramp_stop & {6{core_side_rst_n}};
+  assign ramp_event   = decoder_ramp_event & core_side_rst_n;
+  assign commit       = decoder_commit & core_side_rst_n;
+  assign link_discard = discard_pulse & core_side_rst_n;
 
 endmodule

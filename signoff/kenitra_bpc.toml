@@ -197,7 +197,13 @@ reason = "core and link resets, asserted at any time and released through a rese
 scheme = "reset"
 from = ["u_core_reset.second_stage"]
 modes = ["func"]
-reason = "the synchronized core reset also clears the link side, through a second reset synchronizer on link_clk"
+reason = "the synchronized core reset reaches the link side only through a capture flop and two stages on link_clk, so the link side enters reset on a link_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link.core_running_link"]
+modes = ["func"]
+reason = "the link side's reset reaches the decoder's side only through a capture flop and two stages on clk, so the decoder enters reset on a clk edge"
 
 [[crossing]]
 scheme = "other"

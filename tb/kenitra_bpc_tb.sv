@@ -540,15 +540,38 @@ module kenitra_bpc_tb;
     end
   end
 
-  // no transfer while either side is in reset, DAC at mid-scale during a core reset
-  bit reset_watch;
+  // No transfer while the link side is in reset, DAC at mid-scale during a core reset.
+  // A core reset reaches the link side on link_clk, so words may still move on the
+  // first CORE_RESET_LINK_EDGES rising edges after rst_n falls, and none after.
+  localparam int CORE_RESET_LINK_EDGES = 2;
 
-  initial
+  bit      reset_watch;
+  realtime core_reset_fell;
+  int      core_reset_edges;
+
+  initial begin
     reset_watch = 1'b0;
+    core_reset_fell = 0.0;
+    core_reset_edges = 0;
+  end
 
-  always @(posedge link_clk)
-    if (reset_watch && (rst_n === 1'b0 || link_rst_n === 1'b0) && link_rx_ready !== 1'b0)
-      fail("link_rx_ready is high while a reset is asserted");
+  always @(negedge rst_n) begin
+    core_reset_fell = $realtime;
+    core_reset_edges = 0;
+  end
+
+  always @(posedge link_clk) begin
+    if (rst_n === 1'b0 && $realtime > core_reset_fell)
+      core_reset_edges++;
+    if (reset_watch && link_rst_n === 1'b0 && link_rx_ready !== 1'b0)
+      fail("link_rx_ready is high while a link reset is asserted");
+    if (reset_watch && link_rst_n === 1'b0 && link_tx_valid !== 1'b0)
+      fail("link_tx_valid is high while a link reset is asserted");
+    if (reset_watch && rst_n === 1'b0 && core_reset_edges > CORE_RESET_LINK_EDGES && link_rx_ready !== 1'b0)
+      fail($sformatf("link_rx_ready is high on link_clk edge %0d of a core reset", core_reset_edges));
+    if (reset_watch && rst_n === 1'b0 && core_reset_edges > CORE_RESET_LINK_EDGES && link_tx_valid !== 1'b0)
+      fail($sformatf("link_tx_valid is high on link_clk edge %0d of a core reset", core_reset_edges));
+  end
 
   always @(negedge clk)
     if (reset_watch && rst_n === 1'b0 && {dac0_data, dac1_data, dac2_data, dac3_data} !== {4{14'd8192}})

@@ -131,13 +131,17 @@
         fail($sformatf("dac%0d does not move before the core reset", k));
     end
 
-    // core reset, the write offered while it is asserted
+    // core reset, the write offered while it is asserted, once the link side is in reset
     build_write(request, REG_DDS_CONTROL, '{32'hF});
     #($urandom_range(1, 8000) * 1.0ps);
     rst_n = 1'b0;
     released = -1;
     fork
-      exchange(request, response, "DDS_CONTROL write offered during a core reset");
+      begin
+        repeat (CORE_RESET_LINK_EDGES)
+          @(posedge link_clk);
+        exchange(request, response, "DDS_CONTROL write offered during a core reset");
+      end
       begin
         #($urandom_range(200, 600) * 1.0ns);
         rst_n = 1'b1;
@@ -211,12 +215,16 @@
     for (int k = 0; k < 4; k++)
       expect_equal($sformatf("dac%0d before the core reset", k), dac_port(k), dac_at_zero(k));
 
-    // core reset with the link idle, a read offered before the release
+    // core reset with the link idle, a read offered once the link side is in reset and before the release
     request = '{word(header(OP_READ, 4'h0, 2), 1'b0), word({8'h00, REG_ID}, 1'b1)};
     #($urandom_range(1, 8000) * 1.0ps);
     rst_n = 1'b0;
     fork
-      send_request(request);
+      begin
+        repeat (CORE_RESET_LINK_EDGES)
+          @(posedge link_clk);
+        send_request(request);
+      end
       begin
         #($urandom_range(200, 600) * 1.0ns);
         rst_n = 1'b1;
@@ -277,7 +285,11 @@
     #($urandom_range(1, 19000) * 1.0ps);
     rst_n = 1'b0;
     fork
-      send_request('{word(header(OP_READ, 4'h0, 1), 1'b0), word({8'h00, REG_ID}, 1'b1)});
+      begin
+        repeat (CORE_RESET_LINK_EDGES)
+          @(posedge link_clk);
+        send_request('{word(header(OP_READ, 4'h0, 1), 1'b0), word({8'h00, REG_ID}, 1'b1)});
+      end
       begin
         #($urandom_range(50, 400) * 1.0ns);
         rst_n = 1'b1;
