@@ -172,8 +172,12 @@ reset alone       effect
                   memory BIST run aborted. The rest of the core is untouched.
 ================  ==============================================================
 
-``link_rx_ready`` stays low until both link sides are out of reset, so no
-word is accepted while the logic behind the port is in reset. The exact
+Inside the link each reset reaches the other clock's half on that clock's
+own edges, two edges after it is asserted. A core reset therefore leaves
+the link ports working for two more ``link_clk`` edges, and a link reset
+stops the packet decoder two ``clk`` edges after it is asserted.
+``link_rx_ready`` is low from then until both halves are out of reset, so
+no word is accepted while the link's own logic is in reset. The exact
 rules, including a request cut by a reset, are in the interface
 specification, section Resets. Table contents are undefined after power-up
 and after a memory BIST run, so the host must load every table before it

@@ -55,8 +55,8 @@ must not either.
 
 ADC samples are registered on the first rising edge of ``clk`` after they
 are presented. The DAC outputs are registers. ``link_rx_ready`` and
-``link_tx_valid`` are low while either link side is in reset, and ``tdo`` is
-0 after a TAP reset.
+``link_tx_valid`` are low while the link is in reset (section Resets), and
+``tdo`` is 0 after a TAP reset.
 
 The RTL ties ``scan_out`` to 0, because the chains are stitched in the
 layout. In the final netlist each ``scan_out[i]`` is driven by the last flop
@@ -384,6 +384,39 @@ released through reset synchronizers, ``trst_n`` directly. While
 ``test_mode`` is 1 the synchronizers are bypassed, so the reset pins act on
 the flops directly and a release takes effect at once.
 
+The link has a core side on ``clk`` (the packet decoder, the response
+encoder and the core halves of both link FIFOs) and a link side on
+``link_clk`` (the ports, the packet state of both channels and the link
+halves of the FIFOs). Each of the two resets clears its own side at once
+and reaches the other side only on that side's clock edges:
+
+=================  ==================================================  ==================================================
+reset              other side enters reset                             other side leaves reset
+=================  ==================================================  ==================================================
+``rst_n``          link side, just after the second rising edge of     link side, just after the third rising edge of
+                   ``link_clk`` after ``rst_n`` falls                  ``link_clk`` after the core's reset synchronizer
+                                                                       releases the core (two ``clk`` edges after
+                                                                       ``rst_n`` rises)
+``link_rst_n``     core side, just after the second rising edge of     core side, just after the third rising edge of
+                   ``clk`` after ``link_rst_n`` falls                  ``clk`` after the link side leaves reset, which
+                                                                       is just after the fourth rising edge of
+                                                                       ``link_clk`` after ``link_rst_n`` rises
+=================  ==================================================  ==================================================
+
+If the reset falls within a flop's setup time ahead of an edge, that edge
+may not count, and the other side then enters reset one edge later. A pulse shorter than a clock
+period is held until the other side has seen it. Up to its reset edge the
+other side works on, so words still move at the ports, and the decoder
+still issues register writes, table accesses and events. Each of these is
+carried out whole or not at all, except a table entry written on the core
+side's reset edge (below).
+
+After a core reset the core side also stays in reset until it has seen the
+link side in reset, and after a link reset the link side accepts no word
+until it has seen the core side in reset and out again. So
+``link_rx_ready`` rises only after both sides have been through the reset,
+even while ``clk`` is stopped.
+
 ``rst_n`` alone
   Resets every ``clk`` register: registers to their reset values, units
   idle, DAC outputs to mid-scale (8192), ramp engines stopped, memory BIST
@@ -395,25 +428,34 @@ the flops directly and a release takes effect at once.
   Because this reset clears the wrappers' BIST enables asynchronously, the
   macros' rule of an idle cycle around a BIST enable change cannot hold at
   that instant; the tables are not valid after a BIST start in any case. The two
-  link FIFOs, the packet decoder and the response encoder are cleared.
-  ``link_rx_ready`` is low from the assertion until the core side is out of
-  reset. If the host was inside a packet when the reset was asserted (a word
-  without the last flag had been accepted and no last word since), the words
-  that follow are accepted and discarded up to and including the next
-  last-flagged word, and the event is counted in ``LINK_DISCARDS``. Otherwise
-  the next word is decoded as a header. If a response was partly sent, the
-  core ends it with the abort word 0xFF00 carrying the last flag before any
-  later response.
+  link FIFOs, the packet decoder and the response encoder are cleared, and
+  the requests and responses in them are lost. ``link_rx_ready`` and
+  ``link_tx_valid`` are low from the link side's reset edge until both
+  sides are out of reset. A word that moves on an earlier edge counts as
+  moved before the reset. For example, a read whose header the host offers
+  just after ``rst_n`` falls may have that header taken, and it is then
+  discarded as a packet cut by the reset. If the host was inside a packet at
+  the link side's reset edge (a word without the last flag had been
+  accepted and no last word since), the words that follow are accepted and
+  discarded up to and including the next last-flagged word, and the event
+  is counted in ``LINK_DISCARDS``. Otherwise the next word is decoded as a
+  header. If a response was partly sent at that edge, the core ends it with
+  the abort word 0xFF00 carrying the last flag before any later response.
 
 ``link_rst_n`` alone
   Clears the link FIFOs, the decoder and the encoder, and the packet state
   on both channels. Registers, tables and the signal path are untouched,
-  except an entry that a link write is writing as the reset is asserted,
-  which is undefined. A
-  request whose words were all accepted before the reset may or may not be
-  carried out, and its response is lost. The host restarts both channels at
-  a packet boundary. ``link_rx_ready`` is low until both sides are out of
-  reset.
+  except an entry that a link write writes on the clock edge at which the
+  reset reaches the decoder. The macro's address and data come from the
+  decoder's flops, which the reset clears just after that edge and possibly
+  inside the macro's hold time, so that entry is undefined. A register
+  write, table access or event that the
+  decoder issues on the first ``clk`` edge after the assertion or earlier
+  is carried out, and none is issued later. So a request whose words were
+  all accepted before the reset may or may not be carried out, and its
+  response is lost. The host restarts both channels at a packet boundary.
+  ``link_rx_ready`` and ``link_tx_valid`` are low from the assertion until
+  both sides are out of reset.
 
 ``trst_n`` alone
   Resets the TAP to Test-Logic-Reset with IDCODE selected, and aborts a

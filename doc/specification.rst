@@ -188,8 +188,18 @@ specification, section Resets. In short:
   memory BIST.
 
 ``rst_n`` and ``link_rst_n`` are released through reset synchronizers.
-``link_rx_ready`` stays low until both link sides are out of reset, so no
-word is accepted while the logic behind the port is in reset. ``trst_n``
+Inside the link each of them reaches the other clock's half through a
+capture flop and two stages on that clock, so it asserts there just after
+a clock edge, and ``link_rx_ready`` and ``link_tx_valid`` change only on
+``link_clk`` edges. ``link_rx_ready`` stays low until both link halves are
+out of reset, so no word is accepted while the link's own logic is in
+reset. While one half is in reset the other runs on for two or three of its
+own edges and may see the reset half's FIFO pointer jump to zero. A stale
+word popped that way is taken no earlier than the edge after which the
+running half's own reset asserts, so it never gets past the decoder's input
+register or the transmit register. The FIFO words have no reset, so the
+words popped before that are the words written. The edge count is at the
+crossing in ``rtl/bpc_link.sv``. ``trst_n``
 resets the TAP state machine and instruction register directly, with no
 synchronizer, so the first rising edge of ``tck`` after release already
 counts. In ``shift`` and ``mbist`` the reset synchronizers are bypassed and

@@ -423,6 +423,8 @@ module bpc_link (
   // path from the reset flops, so none is seen after the edge at which the
   // reset asserts. Addresses and data go ungated, because the core takes
   // them only with a strobe, and a table write still under way becomes a read.
+  // A table write on the reset edge itself still sees its address and data
+  // cleared just after that edge, which may fall inside the macro's hold time.
   assign reg_write    = decoder_reg_write & core_side_rst_n;
   assign reg_read     = decoder_reg_read & core_side_rst_n;
   assign tbl_req      = decoder_tbl_req & core_side_rst_n;

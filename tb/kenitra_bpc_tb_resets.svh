@@ -176,6 +176,345 @@
                    start - released, start + HOLD_CYCLES - released));
   endtask
 
+  // Link reset placed against the decode of a request. With held set, the core clock is stopped
+  // while the whole request moves into the receive FIFO, and the reset comes after the given number
+  // of core clock edges. Otherwise the reset comes that many core edges and offset_ns after the
+  // last word moves. The host drops what it has of the response.
+  task automatic link_reset_in_request(input logic [16:0] request[$], input bit held, input int edges,
+                                       input real offset_ns);
+    link.accept_cycles.delete();
+    if (held) begin
+      @(negedge clk);
+      clk_held = 1'b1;
+      send_request(request);
+      if (edges > 0)
+        clock_step(edges);
+      link_rst_n = 1'b0;
+      clock_step(4);
+      clk_held = 1'b0;
+    end else begin
+      fork
+        send_request(request);
+        begin
+          wait (link.accept_cycles.size() == request.size());
+          repeat (edges)
+            @(posedge clk);
+          #(offset_ns * 1.0ns);
+          link_rst_n = 1'b0;
+        end
+      join
+    end
+    repeat (3)
+      @(posedge link_clk);
+    @(negedge link_clk);
+    link_rst_n = 1'b1;
+    wait_ready(2000);
+    link.flush();
+  endtask
+
+  // Outcomes of a sweep with the clock stopped, by edge count: not done up to a point, done from
+  // there on, each at least once
+  function automatic bit done_in_order(input string outcomes);
+    int switches;
+    switches = 0;
+    for (int i = 1; i < outcomes.len(); i++)
+      if (outcomes[i] != outcomes[i - 1])
+        switches++;
+    return outcomes.len() > 1 && outcomes[0] == "n" && outcomes[outcomes.len() - 1] == "d" && switches == 1;
+  endfunction
+
+  localparam int  LINK_SWEEP_EDGES = 7;
+  localparam real LINK_SWEEP_OFFSET_NS[4] = '{0.4, 2.6, 5.1, 7.9};
+
+  // DDS_CONTROL moves DAC 0 four core edges after the decoder's write strobe: the register on the
+  // next edge, and the DAC three cycles after the run bit is set.
+  localparam int WRITE_STROBE_TO_DAC = 4;
+
+  // A register write cut by a link reset is made whole or not at all. With the clock stopped, a
+  // write whose strobe leaves the decoder on the first core edge after the reset or earlier is
+  // made, and a later one is not.
+  task automatic link_reset_in_write();
+    logic [16:0] request[$];
+    logic [16:0] response[$];
+    logic [31:0] value;
+    string       outcomes;
+    int          reference;
+    bit          done;
+    bit          seen[2];
+
+    // the write's own timing with the clock stopped and no reset
+    write1(REG_DDS_CONTROL, 32'h0);
+    wait_cycles(8);
+    build_write(request, REG_DDS_CONTROL, '{32'hF});
+    @(negedge clk);
+    clk_held = 1'b1;
+    send_request(request);
+    reference = -1;
+    for (int m = 1; m <= 40 && reference < 0; m++) begin
+      clock_step(1);
+      if (dac0_data !== 14'd8192)
+        reference = m;
+    end
+    clk_held = 1'b0;
+    take_response(response, "DDS_CONTROL write with the core clock stopped");
+    if (reference < 0) begin
+      fail("DDS_CONTROL write with the core clock stopped never reached DAC 0");
+      return;
+    end
+
+    outcomes = "";
+    for (int n = 0; n <= reference; n++) begin
+      write1(REG_DDS_CONTROL, 32'h0);
+      wait_cycles(8);
+      link_reset_in_request(request, 1'b1, n, 0.0);
+      read1(REG_DDS_CONTROL, value);
+      wait_cycles(8);
+      if (value !== 32'h0 && value !== 32'hF)
+        fail($sformatf("DDS_CONTROL is %h after a link reset %0d edges into its write", value, n));
+      done = value === 32'hF;
+      outcomes = {outcomes, done ? "d" : "n"};
+      for (int k = 0; k < 4; k++)
+        expect_equal($sformatf("dac%0d after a link reset %0d edges into a DDS_CONTROL write", k, n), dac_port(k),
+                     done ? dac_at_zero(k) : 14'd8192);
+      if (done != (reference - WRITE_STROBE_TO_DAC <= n + 1))
+        fail($sformatf("DDS_CONTROL write strobed on edge %0d is %s by a link reset after edge %0d",
+                       reference - WRITE_STROBE_TO_DAC, done ? "made" : "lost", n));
+    end
+    if (!done_in_order(outcomes))
+      fail($sformatf("DDS_CONTROL writes against a link reset with the clock stopped read %s", outcomes));
+    note($sformatf("DDS_CONTROL write against a link reset, clock stopped: %s (strobe on edge %0d)", outcomes,
+                   reference - WRITE_STROBE_TO_DAC));
+
+    // with the clock running, at offsets within the cycle
+    seen = '{1'b0, 1'b0};
+    for (int n = 0; n < LINK_SWEEP_EDGES; n++)
+      foreach (LINK_SWEEP_OFFSET_NS[i]) begin
+        write1(REG_DDS_CONTROL, 32'h0);
+        wait_cycles(8);
+        link_reset_in_request(request, 1'b0, n, LINK_SWEEP_OFFSET_NS[i]);
+        read1(REG_DDS_CONTROL, value);
+        wait_cycles(8);
+        if (value !== 32'h0 && value !== 32'hF)
+          fail($sformatf("DDS_CONTROL is %h after a link reset %0d edges and %0.1f ns after its write", value, n,
+                         LINK_SWEEP_OFFSET_NS[i]));
+        done = value === 32'hF;
+        seen[done] = 1'b1;
+        for (int k = 0; k < 4; k++)
+          expect_equal($sformatf("dac%0d after a link reset %0d edges and %0.1f ns after a DDS_CONTROL write", k, n,
+                                 LINK_SWEEP_OFFSET_NS[i]), dac_port(k), done ? dac_at_zero(k) : 14'd8192);
+      end
+    if (!seen[0] || !seen[1])
+      fail("link resets swept across a DDS_CONTROL write do not both keep and lose it");
+    write1(REG_DDS_CONTROL, 32'h0);
+  endtask
+
+  // A COMMIT cut by a link reset is taken whole or not at all. With the detector and the phase loop
+  // on and no bunch window, the commit stays pending.
+  task automatic link_reset_in_commit();
+    logic [16:0] request[$];
+    logic [31:0] value;
+    string       outcomes;
+    bit          done;
+    bit          seen[2];
+
+    request = '{word({OP_EVENT, EV_COMMIT, 8'h00}, 1'b1)};
+    outcomes = "";
+    seen = '{1'b0, 1'b0};
+    for (int round = 0; round < 2 * LINK_SWEEP_EDGES + LINK_SWEEP_EDGES * $size(LINK_SWEEP_OFFSET_NS); round++) begin
+      bit held;
+      int n;
+      held = round < 2 * LINK_SWEEP_EDGES;
+      n = held ? round : (round - 2 * LINK_SWEEP_EDGES) / $size(LINK_SWEEP_OFFSET_NS);
+      write1(REG_CONTROL, 32'h0);
+      write1(REG_CONTROL, 32'h3);
+      read1(REG_STATUS, value);
+      expect_equal("commit pending ahead of a COMMIT", value[2], 1'b0);
+      link_reset_in_request(request, held, n,
+                            held ? 0.0 : LINK_SWEEP_OFFSET_NS[(round - 2 * LINK_SWEEP_EDGES) % $size(LINK_SWEEP_OFFSET_NS)]);
+      read1(REG_STATUS, value);
+      done = value[2] === 1'b1;
+      if (held)
+        outcomes = {outcomes, done ? "d" : "n"};
+      else
+        seen[done] = 1'b1;
+    end
+    write1(REG_CONTROL, 32'h0);
+    read1(REG_STATUS, value);
+    expect_equal("commit pending with the detector off", value[2], 1'b0);
+    if (!done_in_order(outcomes))
+      fail($sformatf("COMMITs against a link reset with the clock stopped read %s", outcomes));
+    if (!seen[0] || !seen[1])
+      fail("link resets swept across a COMMIT do not both keep and lose it");
+    note($sformatf("COMMIT against a link reset, clock stopped: %s", outcomes));
+  endtask
+
+  // A RAMP_START cut by a link reset starts all four engines of its mask or none, and each engine
+  // that reads as running drives its channel from its start frequency.
+  localparam logic [47:0] START_FREQUENCY = 48'h200000000000;
+
+  task automatic link_reset_in_ramp_start();
+    logic [16:0] request[$];
+    logic [31:0] value;
+    logic [63:0] entries[$];
+    string       outcomes;
+    bit          done;
+    bit          seen[2];
+
+    load_sine_tables(4'hF);
+    for (int k = 0; k < 4; k++)
+      table_write(k, 0, '{64'(START_FREQUENCY), {16'hFFFF, 48'h0}}, ST_OK);
+    request = '{word({OP_EVENT, EV_RAMP_START, 8'h0F}, 1'b1)};
+    outcomes = "";
+    seen = '{1'b0, 1'b0};
+    for (int round = 0; round < 2 * LINK_SWEEP_EDGES + LINK_SWEEP_EDGES * $size(LINK_SWEEP_OFFSET_NS); round++) begin
+      bit held;
+      int n;
+      held = round < 2 * LINK_SWEEP_EDGES;
+      n = held ? round : (round - 2 * LINK_SWEEP_EDGES) / $size(LINK_SWEEP_OFFSET_NS);
+
+      // a core reset stops the engines and clears the frequencies
+      core_reset(4);
+      wait_ready(2000);
+      write1(REG_DDS_CONTROL, 32'hF);
+      link_reset_in_request(request, held, n,
+                            held ? 0.0 : LINK_SWEEP_OFFSET_NS[(round - 2 * LINK_SWEEP_EDGES) % $size(LINK_SWEEP_OFFSET_NS)]);
+      read1(REG_RAMP_STATUS, value);
+      if (value !== 32'h0 && value !== 32'hF)
+        fail($sformatf("RAMP_STATUS is %h after a link reset %0d edges into a RAMP_START of engines 0 to 3", value, n));
+      done = value === 32'hF;
+      wait_cycles(64);
+      for (int k = 0; k < 4; k++) begin
+        bit moved;
+        moved = 1'b0;
+        for (longint c = cycle - 63; c < cycle; c++)
+          if (monitor.value(k, c) !== dac_at_zero(k))
+            moved = 1'b1;
+        if (moved != value[k])
+          fail($sformatf("dac%0d %s with RAMP_STATUS bit %0d at %b after a link reset %0d edges into a RAMP_START",
+                         k, moved ? "moves" : "stands", k, value[k], n));
+      end
+      if (held)
+        outcomes = {outcomes, done ? "d" : "n"};
+      else
+        seen[done] = 1'b1;
+    end
+    core_reset(4);
+    wait_ready(2000);
+    if (!done_in_order(outcomes))
+      fail($sformatf("RAMP_STARTs against a link reset with the clock stopped read %s", outcomes));
+    if (!seen[0] || !seen[1])
+      fail("link resets swept across a RAMP_START do not both keep and lose it");
+    note($sformatf("RAMP_START against a link reset, clock stopped: %s", outcomes));
+  endtask
+
+  localparam real LAST_WORD_LEAD_NS[6] = '{0.3, 2.5, 6.0, 10.5, 15.0, 19.6};
+
+  // Core reset a lead of 0.3 to 19.6 ns ahead of the link_clk edge that takes the last word of a
+  // request. The host and the block must agree on that word: if it moved, the next word is a
+  // header, and if it did not, the host sends it again and it is discarded and counted. The
+  // request itself is lost either way, since it never reached the decoder.
+  task automatic core_reset_at_last_request_word();
+    logic [16:0] request[$];
+    logic [16:0] response[$];
+    logic [31:0] value;
+    longint      rose;
+    bit          resent;
+    string       outcome;
+
+    build_write(request, REG_BUNCH_GAIN + 5, '{32'h0000_1357});
+    foreach (LAST_WORD_LEAD_NS[i]) begin
+      link.accept_cycles.delete();
+      fork
+        send_request(request);
+        begin
+          wait (link.accept_cycles.size() == request.size() - 1);
+          #((20.0 - LAST_WORD_LEAD_NS[i]) * 1.0ns);
+          rst_n = 1'b0;
+          #($urandom_range(40, 300) * 1.0ns);
+          rst_n = 1'b1;
+          rose = cycle;
+        end
+      join
+      resent = link.last_accept_cycle > rose;
+      wait_ready(2000);
+      wait_cycles(50);
+      if (link.received.size() != 0)
+        fail($sformatf("%0d words came back for a request cut %0.1f ns ahead of its last word", link.received.size(),
+                       LAST_WORD_LEAD_NS[i]));
+      link.flush();
+      exchange('{word(header(OP_READ, 4'h0, 1), 1'b0), word({8'h00, REG_ID}, 1'b1)}, response,
+               "read behind a request cut at its last word");
+      check_response(response, OP_READ, ST_OK, 1, 2, "read behind a request cut at its last word");
+      if (response.size() == 3)
+        expect_equal("ID behind a request cut at its last word", {response[1][15:0], response[2][15:0]}, ID_VALUE);
+      read1(REG_LINK_DISCARDS, value);
+      if (value !== 32'(resent))
+        fail($sformatf("LINK_DISCARDS is %0d after a core reset %0.1f ns ahead of a request's last word, which was %s",
+                       value, LAST_WORD_LEAD_NS[i], resent ? "sent again" : "taken"));
+      check_register(REG_BUNCH_GAIN + 5, 32'h0);
+      outcome = resent ? "word sent again and discarded" : "word taken";
+      note($sformatf("core reset %0.1f ns ahead of a request's last word: %s", LAST_WORD_LEAD_NS[i], outcome));
+    end
+  endtask
+
+  // Core reset a lead of 0.3 to 19.6 ns ahead of the link_clk edge at which the host would take the
+  // last word of a response. If the host took it, the next response follows with no abort word
+  // ahead of it, and if not, the response ends with the abort word.
+  task automatic core_reset_at_last_response_word();
+    logic [16:0] request[$];
+    logic [16:0] response[$];
+    logic [31:0] values[$];
+    bit          aborted;
+    string       outcome;
+
+    reg_read(REG_ID, 2, values);
+    request = '{word(header(OP_READ, 4'h0, 2), 1'b0), word({8'h00, REG_ID}, 1'b1)};
+    foreach (LAST_WORD_LEAD_NS[i]) begin
+      fork
+        exchange(request, response, "read cut at its last response word");
+        begin
+          // the last word is loaded on a link_clk edge and offered up to the next
+          forever begin
+            @(posedge link_clk);
+            #0.1;
+            if (link_tx_valid === 1'b1 && link_tx_last === 1'b1)
+              break;
+          end
+          #((19.9 - LAST_WORD_LEAD_NS[i]) * 1.0ns);
+          rst_n = 1'b0;
+          #($urandom_range(40, 300) * 1.0ns);
+          rst_n = 1'b1;
+        end
+      join
+      aborted = response.size() > 0 && response[response.size() - 1] === {1'b1, 16'hFF00};
+      if (response.size() != 5)
+        fail($sformatf("read cut %0.1f ns ahead of its last response word has %0d words", LAST_WORD_LEAD_NS[i],
+                       response.size()));
+      else begin
+        expect_equal("header of a read cut at its last word", response[0], {1'b0, header(OP_READ, ST_OK, 2)});
+        for (int w = 1; w < 4; w++)
+          expect_equal($sformatf("word %0d of a read cut at its last word", w), response[w],
+                       {1'b0, values[(w - 1) / 2][16 * (1 - (w - 1) % 2) +: 16]});
+        if (!aborted)
+          expect_equal("last word of a read cut at its last word", response[4], {1'b1, values[1][15:0]});
+      end
+      wait_ready(2000);
+      wait_cycles(50);
+      if (link.received.size() != 0)
+        fail($sformatf("%0d words came unasked after a response cut %0.1f ns ahead of its last word",
+                       link.received.size(), LAST_WORD_LEAD_NS[i]));
+      link.flush();
+      exchange('{word(header(OP_READ, 4'h0, 1), 1'b0), word({8'h00, REG_ID}, 1'b1)}, response,
+               "read behind a response cut at its last word");
+      check_response(response, OP_READ, ST_OK, 1, 2, "read behind a response cut at its last word");
+      if (response.size() == 3)
+        expect_equal("ID behind a response cut at its last word", {response[1][15:0], response[2][15:0]}, ID_VALUE);
+      outcome = aborted ? "abort word" : "word taken";
+      note($sformatf("core reset %0.1f ns ahead of a response's last word: %s", LAST_WORD_LEAD_NS[i], outcome));
+      values[1] = 32'h0;
+    end
+  endtask
+
   task automatic run_resets();
     logic [16:0] request[$];
     logic [16:0] response[$];
@@ -495,6 +834,15 @@
     if (needed[1] < 0 || needed[1] > needed[0] - 2)
       fail($sformatf("link_rx_ready rose %0d core clock edges after a link reset release in test mode, against %0d functional",
                      needed[1], needed[0]));
+
+    // each reset inside the cycle of a strobe or of a last transfer
+    core_reset(4);
+    wait_ready(2000);
+    link_reset_in_write();
+    link_reset_in_commit();
+    link_reset_in_ramp_start();
+    core_reset_at_last_request_word();
+    core_reset_at_last_response_word();
 
     // the first access after a core reset starts the channels
     run_bits_after_reset();
