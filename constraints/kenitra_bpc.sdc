@@ -83,12 +83,16 @@ set_output_delay {*}$tap -clock_fall -min 0.0 [get_ports tdo]
 # pointer qualifies, so we bound it to one core period without clock latency in
 # place of setup, and drop hold, which means nothing between unrelated edges.
 
-# transmit FIFO words and write pointer, receive read pointer, core reset and core-up flag
+# Transmit FIFO words and write pointer, receive read pointer, core reset and
+# core-up flag. The core reset's capture flop on link_clk must clear within
+# this bound of the FIFO pointers, which the edge count at the crossing uses.
 set_max_delay 8.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks link_clk]
 # no hold between the unrelated core and link edges
 set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
 
-# receive FIFO words and write pointer, transmit read pointer, discard toggle
+# Receive FIFO words and write pointer, transmit read pointer, discard toggle
+# and the link side's reset into its capture flop on clk, which the edge count
+# at the crossing likewise bounds.
 set_max_delay 8.3 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks clk]
 # no hold between the unrelated link and core edges
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
