@@ -162,6 +162,14 @@ Known weaknesses of the verification, with their reasons:
   the term would survive every test (the design review, finding C1).
 - A table word met by a reset as it is asserted is undefined, and no test
   covers that case (the design review, finding C9).
+- Each reset reaches the other half of the link through a capture flop and
+  two stages, so that no flop takes part of a strobe or of a transfer. A
+  zero-delay bench cannot show such a partial capture, so the `resets` run
+  checks the outcomes and the edge on which each reset arrives, and the
+  argument that a stale FIFO word never leaves the decoder rests on an
+  edge count (the testbench notes, section Resets at the link). The clear
+  of the decoder's flops is not timed, and the strobes into the core are
+  gated with the reset flops to keep them on timed paths.
 - The RTL takes the bunch that closes a radial turn from `HARMONIC` in
   the cycle of that bunch's radial update, and the reference model in the
   cycle of its decimation, three cycles earlier. The specification names
