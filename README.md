@@ -153,9 +153,11 @@ Known weaknesses of the verification, with their reasons:
   review, finding R9).
 - The radial run's two timed CONTROL writes must land on their exact cycle
   (the testbench notes).
-- The design's own bench alone catches 28 of the 30 mutants of the first
-  draw. The other two are caught only by the second bench, which binds a
-  check onto the root clock gates (the testbench notes).
+- The design's own bench alone catches 27 of the 30 mutants of the first
+  draw on the main branch. The other three are caught only by the second
+  bench, which binds a check onto the root clock gates (the testbench
+  notes). One of them holds the ramp table request high at the link's
+  reset gate, which keeps the ramp clock open and changes no port.
 - The ramp engines' term in the enable of the frequency sum's clock cannot
   be seen at the ports: ``clk_filt`` opens in the cycle after every ramp
   request and keeps the sum's window open as well, so a mutant that drops
