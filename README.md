@@ -153,9 +153,11 @@ Known weaknesses of the verification, with their reasons:
   review, finding R9).
 - The radial run's two timed CONTROL writes must land on their exact cycle
   (the testbench notes).
-- The design's own bench alone catches 28 of the 30 mutants of the first
-  draw. The other two are caught only by the second bench, which binds a
-  check onto the root clock gates (the testbench notes).
+- The design's own bench alone catches 27 of the 30 mutants of the first
+  draw on the main branch. The other three are caught only by the second
+  bench, which binds a check onto the root clock gates (the testbench
+  notes). One of them holds the ramp table request high at the link's
+  reset gate, which keeps the ramp clock open and changes no port.
 - The ramp engines' term in the enable of the frequency sum's clock cannot
   be seen at the ports: ``clk_filt`` opens in the cycle after every ramp
   request and keeps the sum's window open as well, so a mutant that drops
@@ -166,6 +168,14 @@ Known weaknesses of the verification, with their reasons:
   enable within a few cycles of a radial add. The reference model's rules
   for both were compared with the RTL only in trial copies of the `radial`
   run, with a latch in place of the kit's clock gate cell.
+- Each reset reaches the other half of the link through a capture flop and
+  two stages, so that no flop takes part of a strobe or of a transfer. A
+  zero-delay bench cannot show such a partial capture, so the `resets` run
+  checks the outcomes and the edge on which each reset arrives, and the
+  argument that a stale FIFO word never leaves the decoder rests on an
+  edge count (the testbench notes, section Resets at the link). The clear
+  of the decoder's flops is not timed, and the strobes into the core are
+  gated with the reset flops to keep them on timed paths.
 - DRC runs on the kit's decks without metal density, since the flow adds
   no metal fill, and treats the SRAM macros as black boxes.
 
