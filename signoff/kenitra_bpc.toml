@@ -146,6 +146,17 @@ fails = "bench:run/test=write_idle"
 patch = "tests/faults/radial_mask_hold.patch"
 fails = "bench:run/test=radial"
 
+# The integrator's holding bank overwritten by a window of under four
+# samples, and a window entering the empty waiting bank with a stale tag,
+# both caught by the short_windows run
+[[fault]]
+patch = "tests/faults/integrator_overwrite.patch"
+fails = "bench:run/test=short_windows"
+
+[[fault]]
+patch = "tests/faults/integrator_wait_tag.patch"
+fails = "bench:run/test=short_windows"
+
 # Ramp tables, phase history and quarter-wave sine
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
