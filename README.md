@@ -176,6 +176,12 @@ Known weaknesses of the verification, with their reasons:
   edge count (the testbench notes, section Resets at the link). The clear
   of the decoder's flops is not timed, and the strobes into the core are
   gated with the reset flops to keep them on timed paths.
+- Above the top bucket rate, or with `WINDOW_PHASE` changed less than 12
+  cycles apart, a window can end while another waits, and the window being
+  issued loses its last phasors. If that is the right phasor of bunch 0,
+  the RTL keeps the previous turn's radial sums while the reference model
+  restarts them. No bench run covers that case with the radial loop on
+  (the `filter` run overloads the integrator with the radial loop off).
 - DRC runs on the kit's decks without metal density, since the flow adds
   no metal fill, and treats the SRAM macros as black boxes.
 
