@@ -179,9 +179,10 @@ Known weaknesses of the verification, with their reasons:
 - Above the top bucket rate, or with `WINDOW_PHASE` changed less than 12
   cycles apart, a window can end while another waits, and the window being
   issued loses its last phasors. If that is the right phasor of bunch 0,
-  the RTL keeps the previous turn's radial sums while the reference model
-  restarts them. No bench run covers that case with the radial loop on
-  (the `filter` run overloads the integrator with the radial loop off).
+  the RTL adds the rest of the turn onto the previous turn's radial sums.
+  No bench run covers that case with the radial loop on (the `filter` run
+  overloads the integrator with the radial loop off), so the reference
+  model's radial sums there were never compared with the RTL.
 - DRC runs on the kit's decks without metal density, since the flow adds
   no metal fill, and treats the SRAM macros as black boxes.
 
