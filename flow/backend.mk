@@ -72,7 +72,9 @@ ECO_SETUP_MARGIN := 0.3
 # nets the ECO read without their wires (run record Fifth closure round),
 # not from its two-corner session. The margin was kept as it was.
 ECO_HOLD_MARGIN  := 0.08
-ECO_VARS         := CLOCK_SLEW_LIMIT PORT_SKEW_TARGET PORT_MOVE_DISTANCE ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MAX CAP_MIN
+HOLD_DRIVE_REACH := 40
+ECO_VARS         := CLOCK_SLEW_LIMIT PORT_SKEW_TARGET PORT_MOVE_DISTANCE ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_DRIVE_REACH \
+                    CAP_MAX CAP_MIN
 
 # Routing
 ANTENNA_MARGIN   := 10

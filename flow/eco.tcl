@@ -107,12 +107,58 @@ foreach net [near_limit_nets] {
         puts "routed electrical: [$net getName] driver [$inst getName] $master, [llength $far] far loads split off"
     }
 }
+
+# Hold cells with far loads
+# The hold repair puts its weak delay gate at the driver and judges it
+# without the wire it will drive. Routed, hold42843 drove 0.24 pF to the
+# filter gate's enable and took 1.6 ns at slow (run record Seventh closure
+# round). A hold cell whose loads spread wider than HOLD_DRIVE_REACH gets
+# a buffer beside it for its whole net, and hold is repaired again for the
+# delay that the lighter load takes off.
+proc far_hold_cells {} {
+    set far {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[ord::dbu_to_microns $span] > $::env(HOLD_DRIVE_REACH)} {
+            lappend far [list $inst $net]
+        }
+    }
+    return $far
+}
+
+proc repair_hold {} {
+    set_mode func
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set_mode shift
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set_mode func
+}
+
 set_mode func
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-set_mode shift
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-set_mode func
+repair_hold
+for {set round 1} {$round <= 2} {incr round} {
+    set far [far_hold_cells]
+    foreach entry $far {
+        lassign $entry inst net
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+            -location [microns [$inst getLocation]] -buffer_name hold_drive -net_name hold_drive
+    }
+    puts "hold drive round $round: [llength $far] hold cells with far loads buffered"
+    if {![llength $far]} break
+    repair_hold
+}
 report_slack ${stage}_repaired
 
 # SRAM pin buffers that the repair resized are FIRM, and the legalizer leaves
