@@ -258,7 +258,7 @@ clockext_inputs   := $(CLOCK_ECO).odb flow/extract.tcl
 clockext_settings := RCX_RULES CAP_MAX CAP_MIN
 eco_inputs        := $(CLOCK_ECO).odb $(CLOCK_ECO).spef $(CLOCK_ECO)_max.spef $(CLOCK_ECO)_min.spef $(SDC_FILES) \
                      flow/eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
-eco_settings      := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) ROUTE_THREADS DONT_USE RCX_RULES
+eco_settings      := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) ROUTE_THREADS DONT_USE RCX_RULES HOLD_DRIVE_REACH
 eco2_inputs       := $(BUILD)/7_1_eco.odb $(BUILD)/7_1_eco_extracted_max.spef $(BUILD)/7_1_eco_extracted_min.spef $(SDC_FILES) \
                      flow/eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
 eco2_settings     := $(eco_settings)
