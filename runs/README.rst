@@ -626,6 +626,46 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Sixth closure round, Fifth build
+   * - seventh round, fifth build again, timing ECO with hold cell buffers (4 route threads)
+     - f7ddd4c, flow of 8597f1d
+     - ``7_1_eco``, rerouted and extracted
+     - -0.758 (flow)
+     - -34.49
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - Seventh closure round, The ECO's hold cells
+   * - seventh round, sixth build, global route
+     - 30e3fd2, flow of 2e7f586
+     - ``6_1_grt`` after repair
+     - -0.295 (flow)
+     - -0.90
+     - -0.562 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Seventh closure round, The sixth build
+   * - seventh round, sixth build, timing ECO
+     - 30e3fd2, flow of 2e7f586
+     - ``7_1_eco``, rerouted and extracted
+     - -0.362 (flow)
+     - -0.49
+     - +0.042 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Seventh closure round, The sixth build
+   * - seventh round, sixth build, second ECO round
+     - 30e3fd2, flow of 2e7f586
+     - ``7_1_eco2``, rerouted and extracted
+     - -0.377 (flow)
+     - -0.38
+     - +0.073 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Seventh closure round, The sixth build
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so
