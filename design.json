@@ -96,8 +96,7 @@
       "+test=filter",
       "+test=radial",
       "+test=lo_track",
-      "+test=write_idle",
-      "+test=short_windows"
+      "+test=write_idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,8 +23,8 @@ the top bucket rate (5.36 cycles a bucket) the backlog is gone within three
 windows, and an exhaustive search of the reference model's bank states
 (``test_issue_backlog``) finds no overflow with ``WINDOW_PHASE`` changes at
 least 12 cycles apart, and an overflow at 11. The interface specification
-now gives that spacing as a rule for the host. The ``short_windows`` run
-(4d2532c) makes windows of 1, 2 and 3 samples twelve times and compares
+now gives that spacing as a rule for the host. The ``short_windows`` scenario
+(4d2532c), played in the ``radial`` run, makes windows of 1, 2 and 3 samples twelve times and compares
 every history write and the radial registers with the model. It fails on
 the two fault copies ``integrator_overwrite`` and ``integrator_wait_tag``
 and passes on the change.

@@ -148,14 +148,14 @@ fails = "bench:run/test=radial"
 
 # The integrator's holding bank overwritten by a window of under four
 # samples, and a window entering the empty waiting bank with a stale tag,
-# both caught by the short_windows run
+# both caught by the radial run's short windows
 [[fault]]
 patch = "tests/faults/integrator_overwrite.patch"
-fails = "bench:run/test=short_windows"
+fails = "bench:run/test=radial"
 
 [[fault]]
 patch = "tests/faults/integrator_wait_tag.patch"
-fails = "bench:run/test=short_windows"
+fails = "bench:run/test=radial"
 
 # Ramp tables, phase history and quarter-wave sine
 [[macro]]

@@ -736,7 +736,7 @@ module kenitra_bpc_tb;
     load_sine_file();
     case (test)
       "link", "resets", "mbist", "idle", "virus", "loop_delay", "ramps", "detector", "filter", "radial", "lo_track",
-      "write_idle", "short_windows":
+      "write_idle":
         started = 1'b1;
       default: begin
         fail($sformatf("unknown run %s", test));
@@ -804,7 +804,7 @@ module kenitra_bpc_tb;
 
   initial begin
     wait (started);
-    if (test inside {"ramps", "detector", "filter", "radial", "lo_track", "short_windows"}) begin
+    if (test inside {"ramps", "detector", "filter", "radial", "lo_track"}) begin
       run_scenario_list(test);
       finish_run();
     end

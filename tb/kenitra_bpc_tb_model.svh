@@ -822,8 +822,10 @@
         play("filter");
         play("filter_overrun");
       end
-      "radial":   play("radial");
-      "short_windows": play("short_windows");
+      "radial": begin
+        play("radial");
+        play("short_windows");
+      end
       "lo_track": begin
         play("lo_track");
         play("lo_detector_off");
