@@ -666,6 +666,16 @@ the count of markers from the kit's decks.
      - not run
      - not recorded
      - Seventh closure round, The sixth build
+   * - seventh round, sixth build, sign-off
+     - 9ccc011 (RTL of 30e3fd2)
+     - ``7_eco``, sign-off
+     - -0.377
+     - -0.38
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 1.759 mm2 of cells, 55.2%
+     - Seventh closure round, Sign-off
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so

@@ -110,3 +110,52 @@ and extracted                                   (TNS -0.38,             +0.121 s
 The first round buffered 299 hold cells with far loads and the second 50.
 Against the fifth build's -0.770 ns after both rounds, the hold delay no
 longer reaches the ``u_mbist`` classes.
+
+Sign-off
+--------
+
+``signoff run signoff/kenitra_bpc.toml -j 11 --record`` on 9ccc011, with
+the sixth build's ``7_eco`` (its flow inputs are those of 2e7f586), ended
+in 71 minutes with::
+
+   OPEN  slack        55 of 57 items passed, 483 s
+           fail setup/func/slow_1p08V_125C: -0.37655 ns (at least 0), u_fir.accumulator_last$_DFF_PN0_/Q to u_gate_filter.u_cell/GATE; 1 of 25287 endpoints miss, by 0.3766 ns in all
+   PASS  drc          3 of 3 items passed, 3785 s
+   PASS  faults       21 of 21 items passed, 268 s
+   SIGNOFF OPEN kenitra_bpc (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, levels, record
+
+A first run on f547cb7 was stopped after its design check failed on 13
+bench runs (at most 12), and the short-window scenario moved into the
+``radial`` run. Hold is +0.121 ns at slow, +0.085 ns at typical and
++0.039 ns at fast. Electrical (28 of 28), clocks (port register skew
+0.282 ns on ``clk``), IR (VDD 0.67%, VSS 0.57% at 70.55 mW), LVS, DRC,
+equivalence, the RTL match, gate simulation, coverage (98.8% of lines,
+96.4% of branches), mutants (30 of 30, 20 of 20) and faults (21 of 21)
+pass. The run wrote ``runs/signoff.csv``.
+
+The one miss is the filter root gate's enable. Its launch flop is on the
+gated filter clock, 4.57 ns after the gate's own clock at slow, and the
+enable's wide OR takes 1.27 ns in a ``sg13g2_nor4_2`` into a long wire:
+
+.. code-block:: text
+
+   Fanout   Cap    Slew   Delay    Time   Description
+                                   5.674 ^ u_fir.accumulator_last$_DFF_PN0_/CLK
+        2  0.026  0.152   0.475   6.149 v u_fir.accumulator_last$_DFF_PN0_/Q
+        2  0.379  0.490   0.385   6.534 v wire38058/X (sg13g2_buf_4)
+        1  0.064  0.906   1.269   7.804 ^ _144374_/Y (sg13g2_nor4_2)
+        ...
+                                   9.470 v u_gate_filter.u_cell/GATE, required 9.094
+
+The next worst endpoint passes by +0.124 ns.
+
+What stays open
+---------------
+
+* Setup at slow: -0.377 ns at one endpoint, the filter root gate's enable.
+  Release 1.1 (-0.131 ns, 42 endpoints) stays the release, and release 1.2
+  is not made.
+* Idle power was not measured on the sixth build. The last figure is
+  release 1.1's 17.35% against 15%.
+* The comparison of the hold-cell buffers on the fifth build was routed
+  with 4 threads, so it is a trial, not a flow figure.

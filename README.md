@@ -9,84 +9,72 @@ PI loop on (L-R)/(L+R), and adds both corrections to ramp-interpolated
 frequencies that drive four DDS channels and the LO. A 16-bit packet link
 configures it, a TAP runs memory BIST, and the block holds 12 SRAM macros.
 
-**The block is not signed off.** Release 1.1 (bde1ee0, built from c798cb1) is the best routed
-database of the closure work, and its release run ended SIGNOFF OPEN with
-setup open by 0.131 ns at the slow corner in func and mbist. Every other
-check of the sign-off passed. Idle power, one of the project's own checks,
-is also open. Both stand in [signoff/pending](signoff/pending) with their
-figures and causes.
+**The block is not signed off.** Release 1.1 (bde1ee0, built from c798cb1)
+is the release. Its release run ended SIGNOFF OPEN with setup open by
+0.131 ns at the slow corner in func and mbist, and every other check of
+the sign-off passed. Idle power, one of the project's own checks, is also
+open. Both stand in [signoff/pending](signoff/pending) with their figures
+and causes.
 
-Release 1.1 is the build of the fifth closure round (run record Fifth
-closure round). Against release 1.0 (17d35ec, setup -0.978 ns), it maps
-adders without the generic ABC pass, adds a third register stage in the
-frequency sum, repairs on the global route's parasitics, puts the ramp
-tables and the history macros behind root clock gates of their own, and
-places the six ramp tables in a north and a south row, 10.08 um apart
-(run record Floorplan trials: ramp tables in rows). The table answers are
-registered beside the packet decoder (readback one core cycle longer),
-and the detector's history write is registered at the history's input
-(loop delay 66 cycles, history readback 5 cycles). The estimates take the
-per-layer wire values of the routed extraction, the tree's delay buffers
-are named apart from their nets, the ramp tree is built per row, the leaf
-gates stand at their registers and the scan chains start and end on the
-free tree. Two classes remain open: from the register bank's
-`harmonic_minus1` into the phase gain's pair sum (3 endpoints, -0.131 ns),
-and the history macros' read data (39 endpoints, -0.105 ns), whose clock
-the tree delays by 1.6 ns so that the write port's inputs meet setup.
+The main branch has moved on from release 1.1 in the RTL and the flow
+(run records Sixth closure round and Seventh closure round). The history's
+port A is registered beside its macros (loop delay 67 cycles, history
+readback 6 cycles), the phase gain and the radial loop register their
+active masks, the phase gain's settle starts from a flop, and the filter's
+wake is a copy of the filter request on the free-running clock. The
+integrator keeps a window that ends while the one before it is still being
+issued in a second bank, so a window of under four samples loses no
+phasor, and the window after it is issued up to 3 cycles later. Each reset
+reaches the other half of the link only on that half's clock edges, so no
+strobe or handshake is cut inside a cycle. The timing ECO puts a buffer
+beside every hold cell with far loads.
 
-The main branch has moved on from release 1.1 (run record Sixth closure
-round). The history's port A is registered beside its macros, so the tree
-no longer delays the macros' clock (loop delay 67 cycles, history readback
-6 cycles). The phase gain and the radial loop register their active masks
-(a write of `BUNCH_ENABLE` or `HARMONIC` reaches the product sum and the
-radial sums one cycle later), the history macros' gate takes the BIST
-hold from a flop of its own, and the filter's next reads and the radial
-sums keep their late selects behind the arithmetic. The clock ECO now
-resizes slow branches above late registers, moves a late port register to
-a nearby leaf and measures each early leaf's delay step on its own net,
-and a second timing ECO round works from the first round's routed
-extraction. No build of these changes has been signed off yet. The third
-read -0.038 ns at slow after a trial second ECO round, with hold at
-+0.080 ns, but its port registers reached +0.549 ns of the mean, and the
-fourth, with both ECO rounds, reads -0.197 ns at sign-off (5 endpoints,
-on the phase gain's settle start) with every other timing, electrical,
-clock, IR, DRC and LVS check passing, but its check of the final netlist
-against the RTL failed on a register that synthesis merged under the new
-BIST-hold flop's name (fixed in the RTL since). The phase gain's settle
-now starts from a flop and the filter's wake is a copy of the filter
-request on the free-running clock (proved equal in `make ci`), which takes
-the fourth build's misses apart from the hold delay on their nets. The
-fifth build, with that RTL and a buffer beside each far leaf clock gate,
-read -0.437 ns at the global route but -0.770 ns after both ECO rounds,
-because the first round's hold repair delayed `bist_active`'s whole net by
-1.0 ns. It was not signed off. None of these builds is a release.
+The sixth build of the main branch (`7_eco` of 9ccc011, RTL of 30e3fd2)
+ended `SIGNOFF OPEN` with 29 checks passed and setup open by 0.377 ns at
+slow in func and mbist, at one endpoint of 25,287: the filter's
+`accumulator_last` into the enable of the filter's root clock gate, whose
+clock arrives 4.57 ns before the filter's registers (run record Seventh
+closure round). Its figures:
+
+| item | sixth build, sign-off of 9ccc011 |
+| --- | --- |
+| setup, slow, func and mbist | -0.377 ns, 1 of 25,287 endpoints |
+| hold, slow / typical / fast | +0.121 / +0.085 / +0.039 ns |
+| electrical | 28 of 28 (worst slew 0.159 ns against 0.595 ns) |
+| clocks | 11,918 clock pins; port register skew at slow 0.282 ns on `clk`, 0.454 ns on `link_clk`; worst clock-pin slew 128.2 ps at typical |
+| static IR at virus power (70.55 mW) | VDD 0.67%, VSS 0.57% ([VDD map](doc/images/ir_after_VDD.png), [VSS map](doc/images/ir_after_VSS.png)) |
+| DRC, LVS, routing | 0 markers from 862 rules, 12 of 12, 0 violations |
+| size | 85,918 cells after synthesis, 82,893 logic cells against 112,500 |
+| bench, coverage, mutants, faults | 17 of 17 runs, 98.8% lines and 96.4% branches, 30 of 30 and 20 of 20, 21 of 21 |
+| equivalence, RTL match, gate simulation, crossings | pass |
+
+Idle power was not measured on this build.
 
 ![Main branch layout: SRAM macros and standard-cell regions](doc/images/layout.jpg)
 
-The picture is release 1.1 (`7_eco` of c798cb1, the same database as
-the fifth round's build at 6b435f5) with its cells and macros only, without wires, fill or the supply grid. The
-six ramp tables stand in a north and a south row with their pins towards
-the core and a gap for the edge's pins in each row, the two history macros
-sit in the middle with the routing gap between them left free, and the four
+The picture is the sixth build of the main branch (`7_eco` of 9ccc011,
+whose RTL is that of 30e3fd2) with its cells and macros only, without
+wires, fill or the supply grid. It is generated by `make picture`. The six
+ramp tables stand in a north and a south row with their pins towards the
+core and a gap for the edge's pins in each row, the two history macros sit
+in the middle with the routing gap between them left free, and the four
 sine tables stand on the east edge, beside the DAC pins. The grey regions
-are the standard cells. Release 1.0 had its six ramp tables in the north
-corners.
+are the standard cells.
 
 ![Main branch placement by unit with the ten worst setup paths](doc/images/units.jpg)
 
 The second picture shows the same database with each standard cell in the
 colour of its top-level unit and the ten worst setup paths at slow in func
 drawn through their cells. It is generated by `make unit-picture`
-(flow/unit_map.py and flow/unit_image.py) from release 1.1's `7_eco`, timed
-on that database's own extraction with the slow corner's capacitance,
-which gives the five worst endpoints and slacks that sign-off lists. A cell whose name holds a
+(flow/unit_map.py and flow/unit_image.py), timed on the database's own
+extraction with the slow corner's capacitance. A cell whose name holds a
 unit's instance path (most registers and the leaf clock buffers) takes
 that unit, and every other logic cell takes the unit of most of the cells
 it is wired to. Clock-tree cells and repair buffers without a unit in
-their name are grey. Two of the ten paths run from the register bank's
-`harmonic_minus1[0]` across the gain's area into its pair sum (-0.131 and
--0.095 ns), and eight are the history macros' read data into their output
-registers below the macros (-0.105 to -0.080 ns).
+their name are grey. The one failing path runs from the filter's
+`accumulator_last` into the enable of the filter's root clock gate
+(-0.377 ns). The other nine, from +0.124 to +0.143 ns, run from the
+history's `write_bunch[2]` into its pending sample below the macros.
 
 ## Targets and measured figures
 
@@ -109,7 +97,7 @@ database, bit for bit, as the fifth round's own build of 6b435f5.
 | size | about 75,000 cells, at most 112,500 logic cells after synthesis | 85,082 cells after synthesis, 82,104 without the mapper's buffers, 11,615 flops, 162 clock gates; 82,102 logic cells and 108,833 placed cells in `7_eco`, which sign-off's size check passes; 82,256 logic cells in the synthesized netlist of f7ddd4c, which it passes against 112,500 | synthesis; sign-off size, and `signoff run --only size` on f7ddd4c |
 | die area | 5.20 to 5.22 mm2 | 5.210 mm2 (die 2790.24 x 1867.32 um, core 2760.48 x 1837.08 um) | sign-off of `7_eco` |
 | utilization | 53% | 54.5% (cells 1.722 mm2 and macros 1.042 mm2 over a 5.071 mm2 core) | sign-off of `7_eco` |
-| static IR at virus power | <= 1.6% per rail (2% at 1.25 times) | VDD 0.69% (8.26 mV at the free tree's clock buffer between the history macros), VSS 0.55% (6.58 mV), at 68.88 mW ([VDD after](doc/images/ir_after_VDD.png), [VSS after](doc/images/ir_after_VSS.png)) | sign-off of `7_eco` |
+| static IR at virus power | <= 1.6% per rail (2% at 1.25 times) | VDD 0.69% (8.26 mV at the free tree's clock buffer between the history macros), VSS 0.55% (6.58 mV), at 68.88 mW | sign-off of `7_eco` |
 | idle standard-cell power | <= 15% of virus | **open:** 17.35% (idle 10.531 mW, virus 60.690 mW, on the final netlist with sign-off's typical parasitics; clock network 4.74, registers 4.22, logic 1.57 mW of the idle figure; 676 flops clocked above 24 MHz in idle) | `make idle-power` on `7_eco` |
 | routing and antennas | clean | 0 router violations, 0 antenna violations | `7_1_eco`; sign-off routing and antenna |
 | DRC | clean | clean: 0 markers from 862 rules of the kit's decks in 3,714 s; metal density not checked, since the flow adds no metal fill, and the macros are black boxes to the deck | sign-off of `7_eco` |
