@@ -45,7 +45,7 @@ closure round). Its figures:
 | static IR at virus power (70.55 mW) | VDD 0.67%, VSS 0.57% ([VDD map](doc/images/ir_after_VDD.png), [VSS map](doc/images/ir_after_VSS.png)) |
 | DRC, LVS, routing | 0 markers from 862 rules, 12 of 12, 0 violations |
 | size | 85,918 cells after synthesis, 82,893 logic cells against 112,500 |
-| bench, coverage, mutants, faults | 17 of 17 runs, 98.8% lines and 96.4% branches, 30 of 30 and 20 of 20, 21 of 21 |
+| bench, coverage, mutants, faults | 12 of 12 runs (17 of 17 bench items), 98.8% lines and 96.4% branches, 30 of 30 and 20 of 20, 21 of 21 |
 | equivalence, RTL match, gate simulation, crossings | pass |
 
 Idle power was not measured on this build.
