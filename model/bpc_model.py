@@ -315,14 +315,16 @@ class IssueBanks:
     A window whose tag reaches the integrator in cycle m (its dump) enters the holding bank at
     the end of cycle L >= m and issues its beam, gap, left and right phasors in cycles L + 1 to
     L + 4.  A window dumped while the holding bank is busy waits in the second bank.  One dumped
-    while another already waits cuts off the rest of the holding bank's window and moves the
-    waiting one in at once.  finished collects (index, L, phasors issued) as they become fixed.
+    while another already waits is dropped (0 phasors issued), and the waiting one is marked
+    invalid (its index joins invalidated).  finished collects (index, L, phasors issued) as they
+    become fixed.
     """
 
     def __init__(self):
         self.hold = None
         self.waiting = None
         self.finished = []
+        self.invalidated = set()
         self._hold_given = False
 
     def _replace_hold(self, window, issued):
@@ -346,9 +348,11 @@ class IssueBanks:
                 self.waiting = (index, cycle)
             else:
                 self._replace_hold((index, cycle), ISSUE_CYCLES)
+        elif busy:
+            self.finished.append((index, cycle, 0))
+            self.invalidated.add(self.waiting[0])
         else:
-            issued = cycle - self.hold[1] if busy else ISSUE_CYCLES
-            self._replace_hold((self.waiting[0], cycle), issued)
+            self._replace_hold((self.waiting[0], cycle), ISSUE_CYCLES)
             self.waiting = (index, cycle)
 
     def fixed(self, cycle):
@@ -369,7 +373,8 @@ class Result:
     active[16][n] and gain_active[16][n], the gain unit's mask one cycle later.  Logs are lists of tuples in time order:
       windows            dict of arrays: first, last, bucket, turn, valid, processed (False
                          when dumped with the detector clock stopped), issue (cycle of the beam
-                         phasor, -1 if not processed), issued (phasors issued, 0 to 4), sums
+                         phasor, -1 if not processed), issued (phasors issued, 4, or 0 for a
+                         dropped window), invalidated (marked invalid while it waited), sums
                          (n x 8, I and Q of beam, gap, left, right), phase (n x 4), magnitude (n x 4)
       history_writes     (cycle, bunch, slot, value)
       filter_meets       (cycle, bunch, slot, kind): a write whose slot the filter reads in the
@@ -691,11 +696,10 @@ class Core:
 
     def _decimate(self, cycle, window):
         # ready is the last sample's cycle plus the window's wait for issue, and the later
-        # latencies count from it. The decimator needs the beam and gap phasors and the
-        # radial sums the left and right ones.
+        # latencies count from it. A dropped window issues no phasors.
         (index, bunch, turn, valid, ready, issued, beam_phase, gap_phase, beam_magnitude,
          left_magnitude, right_magnitude) = window
-        if issued < 2:
+        if not issued:
             return
         error = int(wrap_signed(beam_phase - gap_phase - int(self.set_point[cycle]), 16))
         if beam_magnitude < int(self.mag_threshold[cycle]):
@@ -714,8 +718,6 @@ class Core:
                 self._push(ready + history_write_delay(self.stages), _ORDER_PIPE, "history", (bunch, sample))
             self._block_flag[bunch] = True
         self.decimation_log.append((cycle, index, bunch, turn, error, closing, sample, written))
-        if issued < ISSUE_CYCLES:
-            return
 
         # Radial sums of the turn. The window of bunch 0 restarts them, and the
         # window of bunch h - 1 ends the turn, with h as it stands in the cycle
@@ -961,7 +963,8 @@ class Core:
         phase_corr = np.zeros(ncycles, dtype=np.int64)
         radial_corr = np.zeros(ncycles, dtype=np.int64)
         integrals = np.zeros((8, ncycles + 1), dtype=np.int64)
-        windows = {name: [] for name in ("first", "last", "bucket", "turn", "valid", "processed", "issue", "issued")}
+        windows = {name: [] for name in ("first", "last", "bucket", "turn", "valid", "processed", "issue", "issued",
+                                         "invalidated")}
         window_sums = []
         window_results = []
 
@@ -970,8 +973,9 @@ class Core:
         window_first = 0
         bucket = 0
         turn = 0
-        # A window's issue is known only at the start of the chunk after its dump, and a cut
-        # can come three cycles before its load, so the chunk is three cycles shorter
+        # A window's issue is known only at the start of the chunk after its dump, and a
+        # waiting window can still be marked invalid in the cycle before its load, so the
+        # chunk is kept shorter than the decimator's latency
         chunk = decimate_delay(stages) - 4
         banks = IssueBanks()
         waiting_windows = {}
@@ -992,6 +996,9 @@ class Core:
                 payload = waiting_windows.pop(index)
                 windows["issue"][index] = load + 1
                 windows["issued"][index] = issued
+                if index in banks.invalidated:
+                    windows["invalidated"][index] = True
+                    payload = payload[:3] + (False,) + payload[4:]
                 ready = load + 1 - DUMP_DELAY
                 cycle = ready + decimate_delay(stages)
                 if cycle < n0:
@@ -1105,6 +1112,7 @@ class Core:
                 windows["processed"].append(bool(processed[k]))
                 windows["issue"].append(-1)
                 windows["issued"].append(0)
+                windows["invalidated"].append(False)
                 if processed[k]:
                     banks.dump(index, last_sample + DUMP_DELAY - 1)
                     waiting_windows[index] = (index, bunch, window_turn, bool(valid[k]),
@@ -1117,6 +1125,7 @@ class Core:
         for index, load, issued in banks.fixed(ncycles + 4 * ISSUE_CYCLES):
             windows["issue"][index] = load + 1
             windows["issued"][index] = issued
+            windows["invalidated"][index] = index in banks.invalidated
 
         result = Result()
         result.stages = stages

@@ -448,7 +448,7 @@ def test_short_windows():
 
 
 def issue_backlog(spacing, shortest=5):
-    """Largest wait for issue and whether a window is ever cut, over every sequence of windows.
+    """Largest wait for issue and whether a window is ever dropped, over every sequence of windows.
 
     A window shorter than `shortest` samples needs a WINDOW_PHASE change within it, and the
     changes are `spacing` cycles apart or more. The state is the banks' content and the time
@@ -458,7 +458,7 @@ def issue_backlog(spacing, shortest=5):
     seen = {start}
     stack = [start]
     longest_wait = 0
-    cut = False
+    dropped = False
     while stack:
         hold, waiting, since = stack.pop()
         for length in range(1, max(shortest, spacing) + 1):
@@ -473,7 +473,7 @@ def issue_backlog(spacing, shortest=5):
             banks.hold = None if hold is None else (0, hold - length)
             banks.waiting = None if waiting is None else (1, waiting - length)
             banks.dump(2, 0)
-            cut |= any(issued < model.ISSUE_CYCLES for _, _, issued in banks.finished)
+            dropped |= any(issued == 0 for _, _, issued in banks.finished)
             if banks.waiting is not None:
                 longest_wait = max(longest_wait, banks.hold[1] + model.ISSUE_CYCLES)
             state = (banks.hold[1] if banks.hold[1] > -model.ISSUE_CYCLES else None,
@@ -481,21 +481,22 @@ def issue_backlog(spacing, shortest=5):
             if state not in seen:
                 seen.add(state)
                 stack.append(state)
-    return longest_wait, cut
+    return longest_wait, dropped
 
 
 def test_issue_backlog():
     # At the top bucket rate a window without a WINDOW_PHASE change is at least 5 samples long.
-    # Changes 12 cycles apart leave at most 3 cycles of wait and never cut a window, and 11
-    # cycles apart can pile the backlog up until windows are cut.
+    # Changes 12 cycles apart leave at most 3 cycles of wait and never drop a window, and 11
+    # cycles apart can pile the backlog up until windows are dropped.
     assert issue_backlog(12) == (3, False)
     assert issue_backlog(11)[1]
 
 
 def test_windows_above_top_rate():
-    # At 2.5 MHz a window is 3 samples, so the waiting window keeps cutting off the right
-    # phasor of the one being issued. The phase path still sees every window, the radial
-    # loop none.
+    # At 2.5 MHz a window is 3 samples, so the backlog grows until a window ends while another
+    # waits. Each window then issues four phasors or none, the waiting one of every drop is
+    # marked invalid, and from the first drop on no history sample is written and no radial
+    # update is made.
     stages = 8
     ncycles = 6000
     _, result = core_scenario(ncycles, stages, revolution=2.5e6)
@@ -504,11 +505,16 @@ def test_windows_above_top_rate():
     lengths = windows["last"] - windows["first"] + 1
     assert np.count_nonzero(lengths[processed] == 3) > 0.99 * len(processed)
     issued = windows["issued"][processed]
-    assert np.all(issued >= 2) and np.count_nonzero(issued == 3) > 0.95 * len(processed)
+    assert set(issued.tolist()) == {0, 4}
+    assert np.count_nonzero(issued == 0) > 0.2 * len(processed)
+    marked = processed[windows["invalidated"][processed]]
+    assert len(marked) > 0 and np.all(windows["issued"][marked] == 4)
     ready = windows["issue"] - model.DUMP_DELAY
-    due = [j for j in processed if ready[j] + model.decimate_delay(stages) < ncycles]
+    due = [j for j in processed if windows["issued"][j] and ready[j] + model.decimate_delay(stages) < ncycles]
     assert sorted(d[1] for d in result.decimation_log) == due
-    assert all(r[0] < 200 for r in result.radial_log)
+    first_drop = int(windows["issue"][processed[issued == 0][0]])
+    assert not any(d[7] for d in result.decimation_log if d[0] > first_drop + model.decimate_delay(stages))
+    assert not any(r[4] == "update" for r in result.radial_log if r[0] > first_drop)
 
 
 def test_latencies():
