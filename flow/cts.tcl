@@ -216,6 +216,62 @@ foreach name $roots {
               $name $added [expr {$round - 1}] [expr {$spread * 1e9}]]
 }
 
+proc microns_of {point} {
+    return [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+}
+
+# Common delay below a root gate
+# A root gate's enable comes from registers on its own gated tree, so it
+# has the period less that tree's latency behind the gate. The balance put
+# the same buffers in front of every tree below the filter's gate, and in
+# the build of 30e3fd2 its enable check missed by 0.377 ns at sign-off with
+# seven such buffers between the gate and its registers. The buffers that
+# every tree below a root gate has in common are moved in front of the gate,
+# all but the last of each tree, which drives the wire to the tree in place
+# of the gate's weak cell.
+proc balance_chain {iterm} {
+    set chain {}
+    set inst [$iterm getInst]
+    while {[string match clock_balance_buffer* [$inst getName]]} {
+        lappend chain $inst
+        set loads {}
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+    }
+    return $chain
+}
+
+foreach name $roots {
+    set root [$block findNet $name]
+    set gate [[$root getFirstOutput] getInst]
+    if {[$gate findITerm GCLK] eq "NULL"} continue
+    set chains {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend chains [balance_chain $iterm]
+        }
+    }
+    set common [expr {[tcl::mathfunc::min {*}[lmap chain $chains {llength $chain}]] - 1}]
+    if {$common <= 0} continue
+    set moved {}
+    foreach chain $chains {
+        foreach buffer [lrange $chain 0 [expr {$common - 1}]] {
+            lappend moved [$buffer getName]
+        }
+    }
+    foreach buffer $moved { remove_buffers $buffer }
+    set location [microns_of [$gate getLocation]]
+    for {set buffer 0} {$buffer < $common} {incr buffer} {
+        delay_tree $gate $location
+    }
+    puts "clock balance: $common buffers below [$gate getName] moved in front of it"
+}
+
 # Fanout limit on every clock net
 split_clock_fanout $::env(CTS_CLUSTER_SIZE) {clk link_clk tck}
 
@@ -258,10 +314,6 @@ proc delay_leaf {driver count} {
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[$driver getName]/A"] \
             -location $location -buffer_name clock_leaf_delay_buffer -net_name clock_leaf_delay
     }
-}
-
-proc microns_of {point} {
-    return [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
 }
 
 estimate_parasitics -placement

@@ -4,7 +4,10 @@
 // window the sums, shifted down by 6 bits, are loaded with the window tag into
 // the holding bank, which issues the beam, gap, left and right phasors on four
 // consecutive cycles. A window that ends before the holding bank has reached
-// its last phasor waits in a second bank and is issued right after it.
+// its last phasor waits in a second bank and is issued right after it. A
+// window that ends while another still waits is dropped, and the waiting one
+// is marked invalid, so that the decimator and the radial loop skip the block
+// and the turn of both.
 module bpc_integrator (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,6 +42,7 @@ module bpc_integrator (
   logic             waiting;
   logic             take_dump;
   logic             take_waiting;
+  logic             overflow;
   logic [1:0]       kind;
 
   assign counted = mix_start | (count < 9'(WINDOW_LIMIT));
@@ -81,7 +85,8 @@ module bpc_integrator (
   // entries equal and a further shift changes nothing.
   assign hold_free = remaining <= 3'd1;
   assign take_dump = mix_end & hold_free & ~waiting;
-  assign take_waiting = waiting & (hold_free | mix_end);
+  assign take_waiting = waiting & hold_free;
+  assign overflow = mix_end & waiting & ~hold_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,12 +115,11 @@ module bpc_integrator (
 
   // Waiting bank
   // A window shorter than 4 samples leaves a backlog of at most 3 cycles,
-  // which the following windows of at least 5 samples work off. With
-  // WINDOW_PHASE changes at least 12 cycles apart no window ends while
-  // another still waits, so one bank is enough. Above the top bucket rate
-  // one can, and the waiting window then moves into the holding bank at
-  // once. This cuts off the last phasors of the window being issued, its
-  // right phasor first and its gap phasor last.
+  // which the following windows of at least 5 samples work off. Writes of
+  // WINDOW_PHASE closer together can end a window while another still
+  // waits. The holding bank then issues its window to the end, the new
+  // window is dropped, and the waiting window keeps its place with the
+  // valid bit of its tag cleared.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_x <= '0;
@@ -123,10 +127,12 @@ module bpc_integrator (
       wait_tag <= '0;
       waiting <= 1'b0;
     end else begin
-      if (mix_end & (waiting | ~hold_free)) begin
+      if (mix_end & (waiting == hold_free)) begin
         wait_x <= load_x;
         wait_y <= load_y;
         wait_tag <= {mix_bucket, mix_turn, mix_valid};
+      end else if (overflow) begin
+        wait_tag[0] <= 1'b0;
       end
       waiting <= mix_end ? (waiting | ~hold_free) : (waiting & ~hold_free);
     end

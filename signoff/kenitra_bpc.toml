@@ -147,14 +147,24 @@ patch = "tests/faults/radial_mask_hold.patch"
 fails = "bench:run/test=radial"
 
 # The integrator's holding bank overwritten by a window of under four
-# samples, and a window entering the empty waiting bank with a stale tag,
-# both caught by the radial run's short windows
+# samples, a window entering the empty waiting bank with a stale tag, a
+# waiting window that cuts the one being issued, and a dropped window whose
+# waiting neighbour stays valid, caught by the radial run's short windows
+# and stalled writes
 [[fault]]
 patch = "tests/faults/integrator_overwrite.patch"
 fails = "bench:run/test=radial"
 
 [[fault]]
 patch = "tests/faults/integrator_wait_tag.patch"
+fails = "bench:run/test=radial"
+
+[[fault]]
+patch = "tests/faults/integrator_cut.patch"
+fails = "bench:run/test=radial"
+
+[[fault]]
+patch = "tests/faults/integrator_drop_mark.patch"
 fails = "bench:run/test=radial"
 
 # Ramp tables, phase history and quarter-wave sine

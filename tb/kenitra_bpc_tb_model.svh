@@ -820,7 +820,7 @@
       end
       "filter": begin
         play("filter");
-        play("filter_overrun");
+        play("above_top_rate");
       end
       "radial": begin
         play("radial");

@@ -967,8 +967,9 @@ def radial():
     return [s]
 
 
-def filter_overrun():
-    """Revolution above the top frequency, so requests pile up and some are dropped."""
+def above_top_rate():
+    """Revolution above the top frequency. Windows of 3 samples outrun the integrator's issue, so windows
+    are dropped and the waiting ones marked invalid, and no history sample or filter request is made."""
     rng = random.Random(10)
     harmonic = 16
     revolution = 2.5e6
@@ -977,7 +978,7 @@ def filter_overrun():
     stim = Stimulus(f_lo, harmonic)
     groups = [rng.uniform(-0.3, 0.3) for _ in range(16)]
     wrap_rows(stim, turns, groups, [5000] * 16, [0.05] * 16, rng)
-    s = Scenario("filter_overrun", stim, length=int(turns * turn_cycles(revolution)) - 100, read_interval=600)
+    s = Scenario("above_top_rate", stim, length=int(turns * turn_cycles(revolution)) - 100, read_interval=600)
     s.table(0, ramp_hold(f_lo))
     s.table(4, ramp_hold(f_lo))
     s.table(5, [schedule_entry(0, gain=0x1800)])
@@ -985,11 +986,13 @@ def filter_overrun():
     coefficients = [rng.randint(-131072, 131071) for _ in range(64)]
     base_setup(s, harmonic, gains=gains, coefficients=coefficients, control=0x3, dds=dds_control(run=0xF, phase=0x3))
     s.run_model()
-    overruns = relative(s, [c for c, _ in s.result.overruns])
-    assert len(overruns) > 4, "no overrun"
-    clear = safe_landing(s, overruns, overruns[2] + 20, overruns[2] + 600, margin=10)
-    s.at_write(clear, REG_STATUS, [0x1])
-    s.run_model()
+    windows = s.result.windows
+    processed = np.nonzero(windows["processed"])[0]
+    dropped = np.count_nonzero(windows["issued"][processed] == 0)
+    marked = np.count_nonzero(windows["invalidated"][processed])
+    assert dropped > 0.2 * len(processed) and marked > 0.2 * len(processed), (dropped, marked, len(processed))
+    assert not s.result.history_writes and not s.result.overruns
+    print("  %d windows, %d dropped, %d marked invalid" % (len(processed), dropped, marked))
     return [s]
 
 
@@ -1281,7 +1284,7 @@ SCENARIOS = {
     "idle": idle,
     "ramps": ramps,
     "detector": lambda: detector_wrap() + detector_stale() + detector_long() + history_fast() + history_drain(),
-    "filter": lambda: filter_reload() + filter_overrun(),
+    "filter": lambda: filter_reload() + above_top_rate(),
     "radial": radial,
     "lo_track": lambda: lo_track() + lo_detector_off(),
     "virus": lambda: virus(36 * 1024),
