@@ -81,22 +81,23 @@ cycle c0 issues its beam phasor in cycle::
 
     I = max(c0 + 4, I' + 4)
 
-where I' is the beam issue of the window before it. A window whose beam
-phasor would follow the previous one by less than four cycles therefore
-waits for that window's right phasor. Its wait ``w = I - c0 - 4`` delays
-every later event of the window (see Latencies). For example, a window of
-1 sample waits 3 cycles, and at h = 16 and 1.4 MHz the two 5-sample windows
-after it wait 2 and 1 cycles. Windows shorter than 4 samples come only from
-``WINDOW_PHASE`` changes, which the interface specification (section
-Registers) keeps far enough apart that w never exceeds 3 and a window never
-ends while another waits.
+where I' is the beam issue of the last window before it that was not
+dropped. A window whose beam phasor would follow the previous one by less
+than four cycles therefore waits for that window's right phasor. Its wait
+``w = I - c0 - 4`` delays every later event of the window (see Latencies).
+For example, a window of 1 sample waits 3 cycles, and at h = 16 and 1.4 MHz
+the two 5-sample windows after it wait 2 and 1 cycles.
 
-Above the top bucket rate, or with closer ``WINDOW_PHASE`` changes, a window
-can end while the one before it still waits. The waiting window then issues
-its beam phasor in cycle c0 + 4 of the window that ended, and the window
-being issued loses the phasors it has not issued yet. A window without its
-right phasor adds nothing to L and R and closes no turn, and one without its
-gap phasor is not decimated either.
+A window whose wait would exceed 4 cycles is dropped. It issues no phasors,
+and the window before it, which is still waiting, is issued with its valid
+flag cleared. The block flags are then cleared (see Decimation) and the
+radial loop skips the turn of both windows, since that turn's flag stays
+set until the next window of bunch 0 (see Radial loop). Windows shorter
+than 4 samples come from ``WINDOW_PHASE`` changes, or from an LO above
+30 MHz. With changes at least 12 cycles apart and the LO at most at its top
+rate, w never exceeds 3 and no window is dropped. For example, at h = 16 and
+1.4 MHz, windows of 1, 5 and 1 samples in a row wait 3, 2 and 5 cycles, so
+the third is dropped and the second marked invalid.
 
 The input is ``x0 = I >>> 6``, ``y0 = Q >>> 6`` on 28-bit signed x and y
 and a 16-bit angle z. The fold:
@@ -197,8 +198,8 @@ later, it leaves that turn without an end, because bunch 15 follows and no
 longer matches, and the turn gets no update.
 
 The turn's update runs after the window that ends it. It is skipped, with
-the integrator and the correction held, when any window of the turn was
-invalid, and it is skipped with ``STATUS`` bit 1 set when L + R <
+the integrator and the correction held, when any window since the last
+window of bunch 0 was invalid, and it is skipped with ``STATUS`` bit 1 set when L + R <
 ``RADIAL_MIN`` or L + R = 0. Otherwise bit 1 is cleared and::
 
     e     = sign(L - R) * min(floor(|L - R| * 2^15 / (L + R)), 32767)

@@ -282,11 +282,10 @@ The reset value of ``RAMP_PRESCALE`` is 3.
 
 ``WINDOW_PHASE`` can be written while the detector runs. A new W just ahead
 of the LO phase ends the window in progress early, and a window shorter
-than 4 samples makes the windows after it wait up to 3 cycles for the vector
-CORDIC (specification, section Arithmetic, Vector CORDIC). The register must
-change at most once in 12 cycles, or a window can lose phasors. A host that
-waits for the response to each ``WINDOW_PHASE`` write before it sends the
-next always meets this.
+than 4 samples makes the windows after it wait for the vector CORDIC. With
+changes closer than 12 cycles a window can be dropped, and its turn and
+block are then skipped as for an invalid window (specification, section
+Arithmetic, Vector CORDIC).
 
 Coefficients
 ~~~~~~~~~~~~

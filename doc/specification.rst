@@ -404,15 +404,21 @@ and the integrator keeps it in a second bank until the previous window's
 four issues are out. A window of k samples waits 4 - k cycles, at most 3,
 and each following window of L samples takes L - 4 off the wait. At the top
 rate every window without a W change has 5 or 6 samples, so the wait is
-gone after three windows at most. A second bank would overflow only if a
-window ended while another still waited, which needs a window shorter than
+gone after three windows at most. The second bank overflows only if a
+window ends while another still waits, which needs a window shorter than
 that wait and so another W change soon after the first. With W changes at
 least 12 cycles apart this never happens and the wait stays at 3 cycles or
 less, which the model's ``test_issue_backlog`` checks over every sequence of
-window lengths. With changes 11 cycles apart the backlog can grow until
-phasors are lost, so the interface specification sets the spacing at 12
-cycles (section Registers). The wait adds at most 3 cycles to the loop
-delay of that window, which gives 74 cycles at N = 10, inside the bound.
+window lengths. With changes 11 cycles apart the backlog can grow, and
+since no number of banks holds a backlog that keeps growing, the integrator
+drops the window that ends while another waits and clears the valid flag
+of the waiting one. The turn and the block of both are then skipped, as
+for an invalid window, and no sample or update is made from a window that
+lost phasors. With the LO above 30 MHz, where every window is shorter than
+4 samples, this happens every few windows, so the detector writes no
+history and the radial loop makes no update.
+The wait adds at most 3 cycles to the loop delay of a window, which gives
+74 cycles at N = 10, inside the bound.
 
 Throughput alone does not give the loop bound, because a bunch that waits
 for the filter adds its wait to its loop delay. The closing turns are
@@ -449,6 +455,14 @@ h     bucket, cycles  shortest gap between closings    longest wait, cycles
 15    5.71            6 buckets (34.3 cycles)          0
 16    5.36            7 buckets (37.5 cycles)          0
 ====  ==============  ===============================  ====================
+
+The table holds for a fixed h. Writes of ``HARMONIC`` from turn to turn can
+bring three closings into four windows. With h = 3 from a turn 5 (mod 8) and
+h = 2 from the turn after, bunch 2 closes in turn 6, bunch 1 in turn 7 and
+bunch 0 in turn 0, and the third request is dropped with the overrun bit
+set. With the LO above 30 MHz (windows shorter than 4 samples) the
+integrator drops windows and no history is written at all (see Loop delay
+and throughput).
 
 The loop bound of 80 cycles applies without contention, that is to a
 bunch that finds the filter free. It is counted from the last window sample

@@ -608,6 +608,9 @@ class Core:
         rises = self.bunch_enable & ~previous
         for cycle in np.nonzero(rises)[0]:
             self._push(int(cycle) + RISE_CLEAR_DELAY, _ORDER_CLEAR, "clear_bunches", int(rises[cycle]))
+        # An inactive bunch's stored product is held at zero
+        for bunch, cycle in zip(*np.nonzero(self.gain_active[:, :-1] & ~self.gain_active[:, 1:])):
+            self._push(int(cycle) + 1, _ORDER_CLEAR, "hold_zero", int(bunch))
         radial_enable = (self.control >> 2) & 1
         self._radial_enabled_prefix = np.concatenate(([0], np.cumsum(radial_enable)))
 
@@ -640,7 +643,10 @@ class Core:
         elif kind == "filter_end":
             self._filter_end(cycle, *payload)
         elif kind == "product":
-            self._store_product(cycle, *payload)
+            bunch, value = payload
+            self._store_product(cycle, bunch, value if self.gain_active[bunch, cycle] else 0)
+        elif kind == "hold_zero":
+            self._store_product(cycle, payload, 0)
         elif kind == "radial_start":
             self._radial_start(cycle, *payload)
         elif kind == "radial":

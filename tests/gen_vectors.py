@@ -891,6 +891,35 @@ def filter_reload():
     s.run_model()
     s.at_write(s.window_first(2, turn + 30) + 2, REG_BUNCH_ENABLE, [0xFFFF])
     s.run_model()
+
+    # Three closings in four windows: h = 3 from a turn t = 5 (mod 8), so that bunch 2 closes in turn 6, and
+    # h = 2 from turn 7, so that bunch 1 closes there just before bunch 0 of turn 0. The third request finds
+    # the second one waiting and sets the overrun bit, which a write then clears.
+    def window_at(bunch, turn_mod, after):
+        w = s.result.windows
+        j = next(j for j in range(len(w["first"]))
+                 if w["first"][j] - s.align > after and w["bucket"][j] == bunch and w["turn"][j] % 8 == turn_mod)
+        return int(w["first"][j]), int(w["last"][j])
+
+    # h = 16 comes back in turn 3, since a held write needs about 20 cycles after the one before it.
+    after = s.window_first(2, turn + 30) + 17 * int(turn_cycles(1.4e6))
+    start = after
+    s.length = after + 3000
+    for bunch, turn_mod, value in ((4, 5, 2), (0, 7, 1), (0, 3, harmonic - 1)):
+        first, last = window_at(bunch, turn_mod, after)
+        after = first - s.align
+        s.at_write((first + last) // 2 - s.align, REG_HARMONIC, [value], exact=True)
+        s.run_model()
+    overruns = relative(s, [c for c, _ in s.result.overruns])
+    assert len(overruns) == 1 and start < overruns[0] < after + 200, overruns
+    w = s.result.windows
+    seen = [(int(w["bucket"][j]), int(w["turn"][j]) % 8) for j in range(len(w["first"]))
+            if start < w["first"][j] - s.align <= after]
+    assert seen[seen.index((0, 6)):] == [(0, 6), (1, 6), (2, 6), (0, 7), (1, 7), (0, 0), (1, 0), (0, 1), (1, 1),
+                                         (0, 2), (1, 2), (0, 3)], seen
+    clear = safe_landing(s, overruns, overruns[0] + 800, overruns[0] + 1500, margin=10)
+    s.at_write(clear, REG_STATUS, [0x1])
+    s.run_model()
     return [s]
 
 
