@@ -12,9 +12,10 @@ module bpc_link_host (
   output logic        tx_ready
 );
 
-  // pacing, in percent of link cycles
+  // pacing, in percent of link cycles, and a stall of the responses for as long as hold_ready is set
   int unsigned gap_percent;
   int unsigned stall_percent;
+  bit          hold_ready;
 
   // words received from the core, with the core cycle of their arrival
   bit          capture;
@@ -36,6 +37,7 @@ module bpc_link_host (
     tx_ready = 1'b0;
     gap_percent = 0;
     stall_percent = 0;
+    hold_ready = 1'b0;
     capture = 1'b0;
     accepted = 0;
     last_accept_cycle = 0;
@@ -47,9 +49,9 @@ module bpc_link_host (
   // receive side
   always @(negedge link_clk) begin
     if (stall_percent == 0)
-      tx_ready <= capture;
+      tx_ready <= capture && !hold_ready;
     else
-      tx_ready <= capture && ($urandom_range(99) >= stall_percent);
+      tx_ready <= capture && !hold_ready && ($urandom_range(99) >= stall_percent);
   end
 
   always @(posedge link_clk) begin

@@ -145,9 +145,12 @@ module kenitra_bpc_tb;
   real period_ns;
   real high_ns;
 
-  // While clk_held is set the core clock stays low, and clock_step gives it single edges.
-  bit clk_held;
-  int clk_steps;
+  // While clk_held is set the core clock stays low, and clock_step gives it single edges. The rising edges,
+  // given or held, lie on a grid of clk_period_ps from clk_grid_ps.
+  bit     clk_held;
+  int     clk_steps;
+  longint clk_grid_ps;
+  longint clk_period_ps;
 
   initial begin
     clk = 1'b0;
@@ -157,8 +160,10 @@ module kenitra_bpc_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.333;
     high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_period_ps = longint'(high_ns * 1000.0) + longint'((period_ns - high_ns) * 1000.0);
     #1.3;
     forever begin
+      clk_grid_ps = longint'($realtime * 1000.0);
       if (!clk_held || clk_steps > 0) begin
         if (clk_held)
           clk_steps--;
@@ -173,11 +178,13 @@ module kenitra_bpc_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  localparam longint LINK_HALF_PS = 10000;
+
   initial begin
     link_clk = 1'b0;
     #0.7;
     forever begin
-      #10.0 link_clk = ~link_clk;
+      #(LINK_HALF_PS / 1000.0) link_clk = ~link_clk;
     end
   end
 

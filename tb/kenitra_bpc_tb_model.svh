@@ -22,6 +22,7 @@
   localparam int TAG_TIMED_TABLE = 8'h33;
   localparam int TAG_HISTORY_READ = 8'h34;
   localparam int TAG_TABLE_READ = 8'h35;
+  localparam int TAG_STALLED_WRITES = 8'h36;
   localparam int TAG_DAC_SUM = 8'h40;
   localparam int TAG_REGISTER = 8'h41;
   localparam int TAG_HISTORY = 8'h46;
@@ -33,6 +34,7 @@
   localparam int ACTION_TABLE = 2;
   localparam int ACTION_HISTORY_READ = 3;
   localparam int ACTION_TABLE_READ = 4;
+  localparam int ACTION_STALLED = 5;
 
   // landing of a timed request may miss the model's cycle by this much
   localparam int LANDING_TOLERANCE = 4;
@@ -47,6 +49,7 @@
   bit          run_exact_landing;
   bit          run_goes_on;
   bit          run_radial_poll;
+  bit          run_stalled;
   longint      read_interval;
   longint      align_model;
   longint      align_dut;
@@ -143,6 +146,7 @@
     run_exact_landing = 1'b0;
     run_goes_on = 1'b0;
     run_radial_poll = 1'b0;
+    run_stalled = 1'b0;
     read_interval = 0;
   endtask
 
@@ -202,6 +206,7 @@
           run_exact_landing = p[42];
           run_goes_on = p[43];
           run_radial_poll = p[44];
+          run_stalled = p[45];
         end
         TAG_ALIGN:
           align_model = longint'(p[31:0]);
@@ -252,6 +257,18 @@
           for (int k = 0; k < int'(p[15:8]); k++)
             pool.push_back(64'(vectors[i + 1 + k][31:0]));
           i += int'(p[15:8]);
+        end
+        TAG_STALLED_WRITES: begin
+          action_cycle.push_back(longint'(p[55:32]));
+          action_kind.push_back(ACTION_STALLED);
+          action_a.push_back(int'(p[7:0]));
+          action_b.push_back(int'(p[23:16]));
+          action_c.push_back(int'(p[31:24]));
+          action_exact.push_back(1'b1);
+          action_first.push_back(pool.size());
+          for (int k = 0; k < 3; k++)
+            pool.push_back(64'(vectors[i + 1 + k][31:0]));
+          i += 3;
         end
         TAG_TIMED_EVENT: begin
           action_cycle.push_back(longint'(p[55:32]));
@@ -547,6 +564,214 @@
     take_response(response, what);
   endtask
 
+  // Writes behind a stalled read
+
+  // The host holds link_tx_ready low and sends a read of 16 registers from 0 and three single-register writes
+  // behind it. The response fills the transmit side, so the decoder stops in the read and the writes wait in
+  // the receive FIFO. STALL_CYCLES later the core clock is stopped, link_tx_ready rises on a fall of link_clk
+  // and the clock runs on from an edge chosen as below, so the writes are carried out stall_latency,
+  // + stall_spacing[0] and + stall_spacing[1] cycles after the stop, as the setup measured them.
+  localparam int STALL_CYCLES = 400;
+  localparam int STALL_LEAD = 1000;
+
+  // core clock edges searched for one with the calibration's phase, about 4 us
+  localparam int STALL_SEARCH_EDGES = 480;
+
+  longint stall_latency;
+  longint stall_spacing[2];
+  longint stall_offset_ps;
+  longint stall_stop;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // first rising edge of the core clock grid at or after `when`
+  function automatic longint next_grid(input longint when);
+    if (when <= clk_grid_ps)
+      return clk_grid_ps;
+    return clk_grid_ps + ((when - clk_grid_ps + clk_period_ps - 1) / clk_period_ps) * clk_period_ps;
+  endfunction
+
+  // The link and the core side meet only on clock edges, so a release repeats the calibration exactly when
+  // each of its first `edges` core edges falls in the same half-period of link_clk, counted from the fall that
+  // raised link_tx_ready, and meets a link_clk edge exactly when that one did.
+  function automatic bit calibration_phase(input longint offset, input int edges);
+    for (int n = 0; n < edges; n++) begin
+      longint here;
+      longint there;
+      here = offset + n * clk_period_ps;
+      there = stall_offset_ps + n * clk_period_ps;
+      if (here / LINK_HALF_PS != there / LINK_HALF_PS || (here % LINK_HALF_PS == 0) != (there % LINK_HALF_PS == 0))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // `stop` is the cycle in which the core clock stops, or -1 for STALL_CYCLES after the read is taken. A
+  // calibration resumes on the core edge `edge_index` after the first one past the fall, and keeps its phase.
+  task automatic stalled_exchange(input logic [7:0] address, input logic [31:0] values[$], input longint stop,
+                                  input bit calibrating, input int edge_index, input string what);
+    logic [16:0] request[$];
+    logic [16:0] writes[$];
+    logic [16:0] response[$];
+    longint      sent;
+    longint      fall;
+    longint      rise;
+    int          edges;
+    int          taken;
+    bit          found;
+
+    link.hold_ready = 1'b1;
+    @(negedge link_clk);
+    @(negedge link_clk);
+    request = '{word(header(OP_READ, 4'h0, 16), 1'b0), word(16'h0000, 1'b1)};
+    send_request(request);
+    sent = request_cycle;
+    foreach (values[i]) begin
+      build_write(request, address, '{values[i]});
+      writes = {writes, request};
+    end
+    link.request = writes;
+    link.want_response = 1'b0;
+    link.posted++;
+
+    if (stop < 0)
+      stop = sent + STALL_CYCLES;
+    if (stop - sent < STALL_CYCLES - 40)
+      fail($sformatf("%s: the read waits only %0d cycles before the release", what, stop - sent));
+    while (cycle < stop)
+      @(negedge clk);
+    clk_held = 1'b1;
+    stall_stop = cycle;
+    taken = link.accept_cycles.size();
+    if (link_rx_ready !== 1'b0 || link_tx_valid !== 1'b1)
+      fail($sformatf("%s: the writes do not wait behind the read (link_rx_ready %b, link_tx_valid %b)", what,
+                     link_rx_ready, link_tx_valid));
+
+    // the fall of link_clk that raises link_tx_ready, and the core edge that the clock resumes on
+    @(posedge link_clk);
+    fall = now_ps() + LINK_HALF_PS;
+    found = 1'b0;
+    if (calibrating) begin
+      rise = next_grid(fall + 500) + edge_index * clk_period_ps;
+      stall_offset_ps = rise - fall;
+      found = 1'b1;
+    end else begin
+      edges = int'(stall_latency + stall_spacing[1]) + 4;
+      for (int k = 0; k < STALL_SEARCH_EDGES && !found; k++) begin
+        longint base;
+        longint here;
+        rise = next_grid(fall + stall_offset_ps - LINK_HALF_PS) + k * clk_period_ps;
+        base = (stall_offset_ps / LINK_HALF_PS) * LINK_HALF_PS;
+        here = fall + ((rise - base - fall) / (2 * LINK_HALF_PS)) * 2 * LINK_HALF_PS;
+        if (rise - here >= base && rise - here < base + LINK_HALF_PS && calibration_phase(rise - here, edges)) begin
+          fall = here;
+          found = 1'b1;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s: no core clock edge within %0d has the calibration's phase against link_clk", what,
+                     STALL_SEARCH_EDGES));
+      rise = next_grid(fall + stall_offset_ps);
+    end
+    #((fall - LINK_HALF_PS / 2 - now_ps()) / 1000.0);
+    link.hold_ready = 1'b0;
+    #((rise - 1000 - now_ps()) / 1000.0);
+    clk_held = 1'b0;
+    if (verbose)
+      note($sformatf("%s: core clock stopped in cycle %0d with %0d of %0d words of the writes taken, resumed %0d ps after link_tx_ready rose",
+                     what, stall_stop, taken, writes.size(), rise - fall));
+
+    wait (link.served == link.posted);
+    take_response(response, {what, ": read"});
+    check_response(response, OP_READ, ST_OK, 16, 32, {what, ": read"});
+    for (int i = 0; i < 16 && 2 * i + 2 < response.size(); i++) begin
+      logic [31:0] value;
+      value = {response[2 * i + 1][15:0], response[2 * i + 2][15:0]};
+      if (i == REG_ID)
+        expect_equal({what, ": ID"}, value, ID_VALUE);
+      else if (i == REG_LINK_DISCARDS)
+        expect_equal({what, ": LINK_DISCARDS"}, value, 32'h0);
+      else if (!calibrating)
+        check_timeline(i, sent, response_cycles[2 * i + 1], value);
+    end
+    foreach (values[i]) begin
+      take_response(response, $sformatf("%s: write %0d", what, i + 1));
+      check_response(response, OP_WRITE, ST_OK, 1, 0, $sformatf("%s: write %0d", what, i + 1));
+    end
+  endtask
+
+  // The same traffic with DDS_CONTROL writes that stop, start and stop the channels gives the cycles of the
+  // writes at DAC 0, three cycles after each, with the channels running at frequency 0. The spacing depends on
+  // where the core clock resumes against link_clk, so the 12 core edges after the fall are tried in turn until
+  // one gives the spacing of the vectors.
+  task automatic calibrate_stall(input logic [31:0] run_value);
+    logic [31:0] values[$];
+    longint      changed[3];
+    longint      wanted[2];
+    string       sweep;
+    bit          found;
+
+    wanted = '{-1, -1};
+    foreach (action_kind[n])
+      if (action_kind[n] == ACTION_STALLED && wanted[0] < 0)
+        wanted = '{action_b[n], action_c[n]};
+    values = '{32'h0, run_value, 32'h0};
+    sweep = "";
+    found = 1'b0;
+    for (int k = 0; k < 12 && !found; k++) begin
+      fork
+        stalled_exchange(REG_DDS_CONTROL, values, -1, 1'b1, k, "stalled DDS_CONTROL writes");
+        begin
+          wait_dac_change(0, dac_at_zero(0), 4000, changed[0]);
+          expect_equal("dac0 after the first stalled write", dac0_data, 14'd8192);
+          wait_dac_change(0, 14'd8192, 400, changed[1]);
+          expect_equal("dac0 after the second stalled write", dac0_data, dac_at_zero(0));
+          wait_dac_change(0, dac_at_zero(0), 400, changed[2]);
+          expect_equal("dac0 after the third stalled write", dac0_data, 14'd8192);
+        end
+      join
+      stall_latency = changed[0] - 3 - stall_stop;
+      stall_spacing[0] = changed[1] - changed[0];
+      stall_spacing[1] = changed[2] - changed[0];
+      if (changed[0] < 0 || changed[1] < 0 || changed[2] < 0 || stall_latency < 0) begin
+        fail($sformatf("stalled DDS_CONTROL writes did not all reach DAC 0 (cycles %0d, %0d, %0d after the stop in %0d)",
+                       changed[0], changed[1], changed[2], stall_stop));
+        break;
+      end
+      sweep = {sweep, $sformatf(" %0d/%0d/%0d", stall_latency, stall_spacing[0], stall_spacing[1])};
+      found = stall_spacing[0] == wanted[0] && stall_spacing[1] == wanted[1];
+      write1(REG_DDS_CONTROL, run_value);
+      wait_cycles(20);
+      expect_equal("dac0 running again after the stalled writes", dac0_data, dac_at_zero(0));
+    end
+    note($sformatf("writes behind a stalled read, by the core edge resumed on:%s", sweep));
+    if (!found)
+      fail($sformatf("no core edge of the sweep spaces the stalled writes by %0d and %0d cycles", wanted[0], wanted[1]));
+    else
+      note($sformatf("stalled writes land %0d, +%0d and +%0d cycles after the clock stop, resumed %0d ps after link_tx_ready rose",
+                     stall_latency, stall_spacing[0], stall_spacing[1], stall_offset_ps));
+  endtask
+
+  task automatic stalled_writes(input int n);
+    logic [31:0] values[$];
+    longint      stop;
+    string       what;
+    what = $sformatf("stalled writes at %h in model cycle %0d", action_a[n], action_cycle[n]);
+    if (action_b[n] != stall_spacing[0] || action_c[n] != stall_spacing[1])
+      fail($sformatf("%s: the vectors space the writes by %0d and %0d cycles, the setup measured %0d and %0d", what,
+                     action_b[n], action_c[n], stall_spacing[0], stall_spacing[1]));
+    stop = to_dut(action_cycle[n]) - stall_latency;
+    if (cycle > stop - STALL_CYCLES - 30)
+      fail($sformatf("%s: offered too late", what));
+    wait_until(stop - STALL_CYCLES - 30);
+    for (int k = 0; k < 3; k++)
+      values.push_back(pool[action_first[n] + k][31:0]);
+    stalled_exchange(8'(action_a[n]), values, stop, 1'b0, 0, what);
+  endtask
+
   task automatic perform_action(input int n);
     logic [16:0] request[$];
     logic [16:0] response[$];
@@ -585,6 +810,8 @@
         read_history(action_c[n], action_b[n]);
         last_history_read = action_cycle[n];
       end
+      ACTION_STALLED:
+        stalled_writes(n);
       ACTION_TABLE_READ: begin
         wait_until(to_dut(action_cycle[n]));
         table_read(action_a[n], action_c[n], action_b[n], entries, ST_OK);
@@ -679,6 +906,8 @@
           wait_cycles(20);
           expect_equal("dac0 running again at frequency 0", dac0_data, dac_at_zero(0));
         end
+        if (run_stalled)
+          calibrate_stall(setup_value[w]);
       end
   endtask
 
@@ -747,8 +976,10 @@
         next_read = cycle + 200;
         forever begin
           longint due;
+          longint lead;
           due = next < action_cycle.size() ? to_dut(action_cycle[next]) : finish + 1000000;
-          if (next < action_cycle.size() && cycle >= due - 600) begin
+          lead = next < action_cycle.size() && action_kind[next] == ACTION_STALLED ? STALL_LEAD : 600;
+          if (next < action_cycle.size() && cycle >= due - lead) begin
             perform_action(next);
             next++;
           end else if (cycle >= finish) begin
@@ -825,6 +1056,7 @@
       "radial": begin
         play("radial");
         play("short_windows");
+        play("stalled_writes");
       end
       "lo_track": begin
         play("lo_track");

@@ -30,6 +30,10 @@ LO_DELAY = model.lo_delay(STAGES)
 SETUP_CYCLE = 1
 START_GAP = 20
 
+# Cycles from the first to the second and third of three single-register writes that wait behind a stalled
+# 16-register read, once the host takes the response. The bench measures them at setup and fails if they differ.
+STALLED_SPACING = (5, 11)
+
 # vector record tags
 TAG_FILE = 0x01
 TAG_GEN_AT = 0x02
@@ -55,6 +59,7 @@ TAG_TIMED_EVENT = 0x32
 TAG_TIMED_TABLE = 0x33
 TAG_HISTORY_READ = 0x34
 TAG_TABLE_READ = 0x35
+TAG_STALLED_WRITES = 0x36
 TAG_DAC_SUM = 0x40
 TAG_REGISTER = 0x41
 TAG_HISTORY = 0x46
@@ -205,6 +210,7 @@ class Scenario:
         self.read_every_write = False
         self.exact_landing = False
         self.radial_poll = False
+        self.stalled = False
         self.tail = 400
 
     # setup
@@ -224,6 +230,10 @@ class Scenario:
 
     def at_table(self, cycle, target, address, entries):
         self.timed.append((cycle, "table", target, address, entries))
+
+    def at_stalled_writes(self, cycle, address, values, spacing):
+        self.timed.append((cycle, "stalled", address, [v & 0xFFFFFFFF for v in values], spacing))
+        self.stalled = True
 
     def history_read(self, cycle, start, count):
         self.history_reads.append((cycle, 6, start, count))
@@ -261,6 +271,9 @@ class Scenario:
                     schedule.append((cycle, "write", item[2] + offset, value))
             elif item[1] == "event":
                 schedule.append((cycle, "event", item[2], item[3]))
+            elif item[1] == "stalled":
+                for offset, value in zip((0,) + tuple(item[4]), item[3]):
+                    schedule.append((cycle + offset, "write", item[2], value))
             else:
                 schedule.append((cycle, "table", item[2], item[3], item[4]))
         ncycles = self.align + self.length + self.tail
@@ -301,7 +314,7 @@ class Scenario:
             add(TAG_GEN_SEED, (channel << 32) | seed)
         add(TAG_RUN, self.length | (self.block_log2 << 32) | (int(self.dac_check) << 40)
             | (int(self.read_every_write) << 41) | (int(self.exact_landing) << 42) | (int(self.tail > 400) << 43)
-            | (int(self.radial_poll) << 44))
+            | (int(self.radial_poll) << 44) | (int(self.stalled) << 45))
         add(TAG_ALIGN, self.align)
         add(TAG_READS, self.read_interval)
         for row in stim.rows:
@@ -336,6 +349,10 @@ class Scenario:
                     add(TAG_WRITE_VALUE, value)
             elif item[1] == "event":
                 add(TAG_TIMED_EVENT, (cycle << 32) | (item[2] << 8) | item[3])
+            elif item[1] == "stalled":
+                add(TAG_STALLED_WRITES, (cycle << 32) | (item[4][1] << 24) | (item[4][0] << 16) | item[2])
+                for value in item[3]:
+                    add(TAG_WRITE_VALUE, value)
             elif item[1] == "read":
                 tag = TAG_HISTORY_READ if item[2] == 6 else TAG_TABLE_READ
                 add(tag, (cycle << 32) | (item[2] << 28) | (item[4] << 12) | item[3])
@@ -1182,6 +1199,35 @@ def history_drain():
     return [s]
 
 
+def window_scenario(name, rng, f_lo):
+    """h = 16 with a phase and a plate ratio of its own in each bucket, for runs that move WINDOW_PHASE. Values
+    are compared in order, and every history write is read back."""
+    stim = Stimulus(f_lo, 16)
+    phase = [turn_fraction(rng.uniform(-0.2, 0.2)) for _ in range(16)]
+    left = [rng.randint(2500, 5500) for _ in range(16)]
+    right = [rng.randint(1500, 4000) for _ in range(16)]
+    stim.row(0, beam=[5000] * 16, phase=phase, left=left, right=right, gap=5000, gap_phase=turn_fraction(0.05),
+             noise=(100, 100, 100, 100))
+    s = Scenario(name, stim, length=4000, read_interval=0)
+    s.dac_check = False
+    s.radial_poll = True
+    s.reads_in_order = True
+    s.read_every_write = True
+    s.table(0, ramp_hold(f_lo))
+    s.table(4, ramp_hold(f_lo))
+    return s
+
+
+def window_after(s, bucket, after):
+    """First sample of the first window of `bucket` from `after` on, and the LO phase of every sample."""
+    s.length = after + 2000
+    s.run_model()
+    windows = s.result.windows
+    index = next(j for j in range(len(windows["first"]))
+                 if windows["bucket"][j] == bucket and windows["first"][j] - s.align >= after)
+    return int(windows["first"][index]), s.result.phi
+
+
 def short_windows():
     """WINDOW_PHASE written while the LO runs, at a value just ahead of theta, so that the window in progress
     ends 1, 2 or 3 samples after it started. Nine turns after each write the whole history is read, and the
@@ -1190,19 +1236,7 @@ def short_windows():
     harmonic = 16
     f_lo = frequency_word(16e6)
     turn = 120
-    stim = Stimulus(f_lo, harmonic)
-    phase = [turn_fraction(rng.uniform(-0.2, 0.2)) for _ in range(16)]
-    left = [rng.randint(2500, 5500) for _ in range(16)]
-    right = [rng.randint(1500, 4000) for _ in range(16)]
-    stim.row(0, beam=[5000] * 16, phase=phase, left=left, right=right, gap=5000, gap_phase=turn_fraction(0.05),
-             noise=(100, 100, 100, 100))
-    s = Scenario("short_windows", stim, length=4000, read_interval=0)
-    s.dac_check = False
-    s.radial_poll = True
-    s.reads_in_order = True
-    s.read_every_write = True
-    s.table(0, ramp_hold(f_lo))
-    s.table(4, ramp_hold(f_lo))
+    s = window_scenario("short_windows", rng, f_lo)
     s.table(5, [schedule_entry(0, kp=12, ki=1)])
     base_setup(s, harmonic, threshold=0, control=0x5, dds=dds_control(run=0xF))
 
@@ -1227,13 +1261,7 @@ def short_windows():
             after = read + HISTORY_READ_CYCLES + 700
         if length is None:
             break
-        s.length = after + 2000
-        s.run_model()
-        windows = s.result.windows
-        phi = s.result.phi
-        index = next(j for j in range(len(windows["first"]))
-                     if windows["bucket"][j] == bucket and windows["first"][j] - s.align >= after)
-        start = int(windows["first"][index])
+        start, phi = window_after(s, bucket, after)
         step = int(phi[start + length] - phi[start + length - 1]) & 0xFFFF
         value = (int(phi[start + length - 1]) + rng.randint(1, step)) & 0xFFFF
         landing = start + 1 - LO_DELAY + rng.randrange(length) - s.align
@@ -1271,6 +1299,103 @@ def short_windows():
     return [s]
 
 
+def stalled_writes():
+    """WINDOW_PHASE written three times behind a register read that waits for the host, so that the writes are
+    carried out a few cycles apart and make windows of 1, 5 and 1 samples. The third window ends while the
+    first is still being issued and the second waits, so it is dropped and the second is marked invalid."""
+    rng = random.Random(31)
+    harmonic = 16
+    revolution = 1.4e6
+    f_lo = frequency_word(harmonic * revolution)
+    turn = turn_cycles(revolution)
+    s = window_scenario("stalled_writes", rng, f_lo)
+    s.table(1, ramp_hold(frequency_word(3e6)))
+    s.table(5, [schedule_entry(0, kp=60, ki=20)])
+    base_setup(s, harmonic, threshold=0, radial_min=0, control=0x5, dds=dds_control(run=0xF, radial=0x2))
+
+    # the 1-sample windows of buckets k and k + 2, with the dropped or the marked window at bucket 15 or 0
+    buckets = [13, 14, 15] + rng.sample(range(13), 3)
+    rng.shuffle(buckets)
+    a, b = STALLED_SPACING
+    gap = int(20 * turn)
+
+    # Bucket k starts at sample `start` under the old W. W1 lies in the LO's step into `start`, so that edge
+    # stays, W2 in the step into start + 1 and early enough in it that its next edge falls at start + b - a,
+    # and W3 in the step into start + b - a + 1. Sample m uses W as it stands in cycle m - D.
+    after = 1500
+    placed = []
+    for bucket in buckets:
+        start, phi = window_after(s, bucket, after)
+        second = start + b - a
+
+        def step(m):
+            return int(phi[m] - phi[m - 1]) & 0xFFFF
+
+        def past(m, base):
+            return int(phi[m] - phi[base]) & 0xFFFF
+
+        first_value = (int(phi[start - 1]) + rng.randint(1, step(start))) & 0xFFFF
+        room = min(step(start + 1), past(second, start))
+        second_value = (int(phi[start]) + rng.randint(1, room)) & 0xFFFF
+        third_value = (int(phi[second]) + rng.randint(1, step(second + 1))) & 0xFFFF
+        landing = start - LO_DELAY - (a - 1) - s.align
+        s.at_stalled_writes(landing, REG_WINDOW_PHASE, [first_value, second_value, third_value], (a, b))
+        placed.append((start, bucket, landing))
+        after = landing + gap
+    s.length = after + 2000
+    s.run_model()
+
+    # one read of the whole history once the bursts are over
+    written = relative(s, [c for c, *_ in s.result.history_writes])
+    read = safe_landing(s, written, after, after + int(turn), margin=20)
+    for quarter in range(4):
+        s.history_read(read + quarter, 256 * quarter, 256)
+    s.length = read + HISTORY_READ_CYCLES + 600
+    s.run_model()
+    slots = [(bunch, slot) for c, bunch, slot, _ in s.result.history_writes if c - s.align < read]
+    assert len(slots) == len(set(slots)), "a history slot is written twice before the read"
+
+    windows = s.result.windows
+    lengths = windows["last"] - windows["first"] + 1
+    after_align = windows["first"] > s.align
+    short = sorted(int(windows["first"][j]) for j in np.nonzero(after_align & (lengths < 4))[0])
+    assert short == sorted(p[0] + o for p in placed for o in (0, b - a)), "unplanned short windows"
+    dropped = sorted(int(j) for j in np.nonzero(after_align & (windows["issued"] == 0))[0])
+    marked = sorted(int(j) for j in np.nonzero(after_align & windows["invalidated"])[0])
+    assert len(dropped) == len(placed) and len(marked) == len(placed), (dropped, marked)
+
+    # radial result of the turn that each bucket-15 window ends, by the cycle it is due
+    due = model.radial_delay(STAGES)
+    ends = [j for j in range(len(lengths)) if windows["bucket"][j] == harmonic - 1]
+
+    def outcome(j):
+        kinds = [kind for c, _, _, _, kind, _, _ in s.result.radial_log if abs(c - windows["last"][j] - due) <= 8]
+        return kinds[0] if kinds else "none"
+
+    skipped = 0
+    for start, bucket, landing in placed:
+        j = int(np.nonzero(windows["first"] == start)[0][0])
+        assert list(lengths[j:j + 3]) == [1, b - a - 1, 1], (start, list(lengths[j - 1:j + 4]))
+        assert [int(windows["bucket"][j + o]) for o in range(3)] == [(bucket + o) % harmonic for o in range(3)]
+        assert all(windows["valid"][j - 1:j + 3]) and windows["issued"][j - 1] == 4 and windows["issued"][j] == 4
+        assert j + 2 in dropped and j + 1 in marked, (j, dropped, marked)
+
+        # the turn of the marked window is not updated, nor the next one if it lost its bucket-0 window;
+        # the turns before and after update
+        end = next(e for e in ends if e >= j + 1)
+        position = ends.index(end)
+        held = 2 if (bucket + 2) % harmonic == 0 else 1
+        kinds = [outcome(e) for e in ends[position - 1:position + held + 1]]
+        assert kinds[0] == "update" and kinds[-1] == "update", (bucket, kinds)
+        assert all(kind != "update" for kind in kinds[1:-1]), (bucket, kinds)
+        skipped += held
+        print("  1-5-1 windows from bucket %2d, turn %d, at model cycle %d, write at %d, turns %s"
+              % (bucket, windows["turn"][j], start, landing + s.align, " ".join(kinds)))
+    print("  %d bursts, %d windows dropped, %d marked invalid, %d turns without a radial update"
+          % (len(placed), len(dropped), len(marked), skipped))
+    return [s]
+
+
 def radial_error(left, right):
     total = left + right
     size = min(abs(left - right) * (1 << 15) // total, 32767)
@@ -1287,6 +1412,7 @@ SCENARIOS = {
     "virus": lambda: virus(36 * 1024),
     "loop_delay": loop_delay_all,
     "short_windows": short_windows,
+    "stalled_writes": stalled_writes,
 }
 
 
