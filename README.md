@@ -24,7 +24,10 @@ active masks, the phase gain's settle starts from a flop, and the filter's
 wake is a copy of the filter request on the free-running clock. The
 integrator keeps a window that ends while the one before it is still being
 issued in a second bank, so a window of under four samples loses no
-phasor, and the window after it is issued up to 3 cycles later. Each reset
+phasor, and the window after it is issued up to 3 cycles later. A window
+that ends while another still waits is dropped whole and the waiting one
+is marked invalid, so no history sample or radial update is made from a
+window that lost phasors. Each reset
 reaches the other half of the link only on that half's clock edges, so no
 strobe or handshake is cut inside a cycle. The timing ECO puts a buffer
 beside every hold cell with far loads.
@@ -164,13 +167,16 @@ Known weaknesses of the verification, with their reasons:
   edge count (the testbench notes, section Resets at the link). The clear
   of the decoder's flops is not timed, and the strobes into the core are
   gated with the reset flops to keep them on timed paths.
-- Above the top bucket rate, or with `WINDOW_PHASE` changed less than 12
-  cycles apart, a window can end while another waits, and the window being
-  issued loses its last phasors. If that is the right phasor of bunch 0,
-  the RTL adds the rest of the turn onto the previous turn's radial sums.
-  No bench run covers that case with the radial loop on (the `filter` run
-  overloads the integrator with the radial loop off), so the reference
-  model's radial sums there were never compared with the RTL.
+- The `stalled_writes` scenario lands its `WINDOW_PHASE` writes through a
+  calibration with `DDS_CONTROL` writes of the same traffic, since the
+  window phase cannot be seen at the ports, and it restarts the stopped
+  core clock on an edge 1 ps before a `link_clk` edge. That holds in a
+  zero-delay simulation. A simulation with cell delays could see a
+  different write spacing, which the bench would report as a failure of its
+  calibration (the testbench notes, section Stalled writes).
+- The filter overrun is reached only through `HARMONIC` writes from turn
+  to turn (the `filter` run), since with the LO above 30 MHz the integrator
+  drops windows and no history is written.
 - DRC runs on the kit's decks without metal density, since the flow adds
   no metal fill, and treats the SRAM macros as black boxes.
 
