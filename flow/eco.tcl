@@ -145,8 +145,13 @@ proc repair_hold {} {
     set_mode func
 }
 
+# Sizing and pin swaps only. Gate cloning and buffer removal build their
+# trees from the global route guides, and after a first round a guide can
+# miss pins that the detailed route reached: the second round of the build
+# of cb6bf23 stopped on RSZ-0074 at fanout42860/X (route to 1 of 4 pins).
 set_mode func
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
 repair_hold
 for {set round 1} {$round <= 2} {incr round} {
     set far [far_hold_cells]
