@@ -262,7 +262,10 @@ eco_settings      := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) ROUTE_
 eco2_inputs       := $(BUILD)/7_1_eco.odb $(BUILD)/7_1_eco_extracted_max.spef $(BUILD)/7_1_eco_extracted_min.spef $(SDC_FILES) \
                      flow/eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
 eco2_settings     := $(eco_settings)
-names_inputs      := $(BUILD)/7_1_eco2.odb flow/names.tcl
+skew_inputs       := $(BUILD)/7_1_eco2.odb $(BUILD)/7_1_eco2_extracted_max.spef $(BUILD)/7_1_eco2_extracted_min.spef \
+                     $(SDC_FILES) flow/eco_skew.tcl flow/clock_eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
+skew_settings     := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) ROUTE_THREADS DONT_USE RCX_RULES PORT_SKEW_LATE
+names_inputs      := $(BUILD)/7_1_eco3.odb flow/names.tcl
 names_settings    :=
 release_inputs    := $(BUILD)/7_2_names.odb $(SDC_FILES) flow/final.tcl $(BACKEND_TCL)
 release_settings  := $(KIT_VARS)
@@ -285,7 +288,8 @@ $(BUILD)/clockeco.hash:   $(ROUTED).odb $(ROUTED).spef
 $(BUILD)/clockext.hash:   $(CLOCK_ECO).odb
 $(BUILD)/eco.hash:        $(CLOCK_ECO).odb $(CLOCK_ECO).spef
 $(BUILD)/eco2.hash:       $(BUILD)/7_1_eco.odb
-$(BUILD)/names.hash:      $(BUILD)/7_1_eco2.odb
+$(BUILD)/skew.hash:       $(BUILD)/7_1_eco2.odb
+$(BUILD)/names.hash:      $(BUILD)/7_1_eco3.odb
 $(BUILD)/release.hash:    $(BUILD)/7_2_names.odb
 $(BUILD)/releasegds.hash: $(RELEASE).def
 $(BUILD)/views.hash:      $(RELEASE).odb $(RELEASE).gds
@@ -406,9 +410,18 @@ $(BUILD)/7_1_eco2.odb: $(BUILD)/eco2.hash
 	    $(TIMED) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_eco2.log
 	@test -s $@
 
+$(BUILD)/7_1_eco2_extracted_max.spef $(BUILD)/7_1_eco2_extracted_min.spef: $(BUILD)/7_1_eco2.odb
+
+# Port-skew buffers taken out again ahead of late port registers
+$(BUILD)/7_1_eco3.odb: $(BUILD)/skew.hash
+	STAGE_IN=$(BUILD)/7_1_eco2.odb STAGE_OUT=$@ SPEF_SLOW=$(BUILD)/7_1_eco2_extracted_max.spef \
+	    SPEF_FAST=$(BUILD)/7_1_eco2_extracted_min.spef ECO_STAGE=7_1_eco3 \
+	    $(TIMED) $(OPENROAD_ROUTE) flow/eco_skew.tcl 2>&1 | tee $(LOGS)/7_1_eco3.log
+	@test -s $@
+
 # Nets that share a name with a cell are renamed ahead of the release
 $(BUILD)/7_2_names.odb: $(BUILD)/names.hash
-	STAGE_IN=$(BUILD)/7_1_eco2.odb STAGE_OUT=$@ \
+	STAGE_IN=$(BUILD)/7_1_eco3.odb STAGE_OUT=$@ \
 	    $(TIMED) $(OPENROAD) flow/names.tcl 2>&1 | tee $(LOGS)/7_2_names.log
 	@test -s $@
 
