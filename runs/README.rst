@@ -676,6 +676,56 @@ the count of markers from the kit's decks.
      - 0
      - 1.759 mm2 of cells, 55.2%
      - Seventh closure round, Sign-off
+   * - eighth round, seventh build, global route
+     - cb6bf23
+     - ``6_1_grt`` after repair
+     - -0.107 (flow)
+     - -0.89
+     - -0.440 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Eighth closure round, The seventh build
+   * - eighth round, seventh build, timing ECO
+     - cb6bf23 (and cce06be, the same figures)
+     - ``7_1_eco``, rerouted and extracted
+     - -0.186 (flow)
+     - -0.49
+     - +0.062 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Eighth closure round, The seventh build
+   * - eighth round, seventh build, second ECO round
+     - cce06be
+     - ``7_1_eco2``, rerouted and extracted
+     - -0.084 (flow)
+     - -0.08
+     - +0.079 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Eighth closure round, The seventh build
+   * - eighth round, seventh build, port-skew stage
+     - f23ff56
+     - ``7_1_eco3``, rerouted and extracted
+     - -0.084 (flow)
+     - -0.08
+     - +0.080 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Eighth closure round, The seventh build
+   * - eighth round, seventh build, sign-off
+     - f23ff56 (RTL of cb6bf23)
+     - ``7_eco``, sign-off
+     - -0.084
+     - -0.08
+     - +0.054 (fast)
+     - 0
+     - 0
+     - 1.765 mm2 of cells, 55.3%
+     - Eighth closure round, Sign-off
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so
