@@ -245,7 +245,7 @@ droute_inputs     := $(BUILD)/6_1_grt.odb flow/detail_route.tcl $(BACKEND_TCL)
 droute_settings   := $(ROUTE_VARS) ROUTE_THREADS
 fill_inputs       := $(BUILD)/6_2_route.odb flow/fill.tcl
 fill_settings     :=
-final_inputs      := $(BUILD)/6_3_fill.odb $(SDC_FILES) flow/final.tcl $(BACKEND_TCL)
+final_inputs      := $(BUILD)/6_3_fill.odb $(SDC_FILES) flow/final.tcl flow/net_names.tcl $(BACKEND_TCL)
 final_settings    := $(KIT_VARS)
 gds_inputs        := $(ROUTED).def flow/stream_gds.py
 gds_settings      := GDS_FILES LAYER_MAP
@@ -265,7 +265,7 @@ eco2_settings     := $(eco_settings)
 skew_inputs       := $(BUILD)/7_1_eco2.odb $(BUILD)/7_1_eco2_extracted_max.spef $(BUILD)/7_1_eco2_extracted_min.spef \
                      $(SDC_FILES) flow/eco_skew.tcl flow/clock_eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
 skew_settings     := $(KIT_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) ROUTE_THREADS DONT_USE RCX_RULES PORT_SKEW_LATE
-names_inputs      := $(BUILD)/7_1_eco3.odb flow/names.tcl
+names_inputs      := $(BUILD)/7_1_eco3.odb flow/names.tcl flow/net_names.tcl
 names_settings    :=
 release_inputs    := $(BUILD)/7_2_names.odb $(SDC_FILES) flow/final.tcl $(BACKEND_TCL)
 release_settings  := $(KIT_VARS)

@@ -28,8 +28,12 @@ CLOCK_VARS             := CLOCK_TRUNK_SPACING CLOCK_MACRO_GROUP_SPAN CLOCK_ROOT_
                           PLACE_DISPLACEMENT
 
 # Clock trees
+# Leaf clusters up to 80 um across. At 60 um the 470 sinks of the free
+# registers' tree made 109 to 114 clusters, either side of the 112 at which
+# the builder adds a fifth level of 32 buffers that run while the core idles;
+# at 80 um they make 92.
 CTS_CLUSTER_SIZE        := 8
-CTS_CLUSTER_DIAMETER    := 60
+CTS_CLUSTER_DIAMETER    := 80
 CTS_BUFFER_DISTANCE     := 200
 MACRO_SKEW_RESERVE      := 0.15
 CTS_ROOT_BUFFER         := sg13g2_buf_8

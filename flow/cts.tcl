@@ -11,7 +11,10 @@ set block [ord::get_db_block]
 # Trees
 # The cells' fanout limit of 8 holds on clock nets too, so leaf clusters stay
 # at 8 sinks. Only the nets below the hand-built structure are listed, or the
-# builder would buffer the trunks again.
+# builder would buffer the trunks again. The builder's dummy loads, cells
+# that only add load to a tree net, are left out: on the tree database of
+# f23ff56 those on the free trees took 0.21 mW of the idle power on
+# placement parasitics, and the balance below evens out the trees' latencies.
 set channel [open $::env(CLOCK_NETS)]
 set nets [split [string trim [read $channel]]]
 close $channel
@@ -24,7 +27,8 @@ clock_tree_synthesis -clk_nets [join $nets] \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
     -repair_clock_nets \
-    -apply_ndr none
+    -apply_ndr none \
+    -dont_use_dummy_load
 
 # Long tree wires
 # The builder left tree nets up to 1,400 um long on one buf_8, where the
@@ -89,24 +93,31 @@ proc shorten_clock_wires {limit} {
 # build of 619ea55 the packet decoder's sequence gate stood 250 um from that
 # buffer and took 1.53 ns into 0.33 pF of global-routed wire (slew 2.06 ns),
 # so its registers launched 1.9 ns after the mean. A buffer beside every gate
-# with a load farther than CLOCK_GATE_REACH drives that wire instead. The
-# root gates, whose branches are built by hand, are left as they are.
+# with a load farther than CLOCK_GATE_REACH drives that wire instead. A root
+# gate is treated so when the builder made its whole branch: with the
+# clusters of f23ff56 up to 80 um across, the radial gate's tree began 251 um
+# from the gate, which took 1.49 ns into 0.31 pF on the global route. Root
+# gates that drive a branch built by hand are left as they are.
 set reach [ord::microns_to_dbu $::env(CLOCK_GATE_REACH)]
 set added 0
 foreach inst [$block getInsts] {
     set output [$inst findITerm GCLK]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [string match u_gate_* [$inst getName]]} continue
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
     lassign [$inst getLocation] from_x from_y
     set far 0
+    set built 1
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [[$iterm getInst] getLocation] x y
         if {abs($x - $from_x) + abs($y - $from_y) > $reach} {
             set far 1
         }
+        if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+            set built 0
+        }
     }
-    if {!$far} continue
+    if {!$far || ([string match u_gate_* [$inst getName]] && !$built)} continue
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
         -location [list [ord::dbu_to_microns $from_x] [ord::dbu_to_microns $from_y]] \
         -buffer_name clkbuf_gate -net_name clock_gate
@@ -126,6 +137,13 @@ shorten_clock_wires $::env(CLOCK_WIRE_LIMIT)
 # rounds as trees overshot it in turn. Counts taken from one buffer's delay had let
 # the filter's trees overshoot each other (spread of tree means 0.34, then
 # 0.64 and 1.19 ns), and every other tree was then padded to meet them.
+# A tree's first buffer drives the wire from the root to the tree. Later
+# rounds put one buffer in front of the first buffers and chains that only
+# lagging trees are below, so the lagging trees share one chain of delay at
+# the root rather than each having its own: every buffer above a root gate runs while
+# the core idles, and eight chains of 2 to 12 buffers of their own took
+# 0.47 mW of the idle standard-cell power in the build of f23ff56. The chain
+# drives only first buffers beside it, so it takes the smaller buffer.
 # Register clock pins below an instance of the structure, by their timing names
 proc registers_below {inst} {
     set found {}
@@ -175,6 +193,59 @@ proc delay_tree {top location} {
     set input [expr {[$top findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$top getName]/$input] \
         -location $location -buffer_name clock_balance_buffer -net_name clock_balance
+    return [[[[$top findITerm $input] getNet] getFirstOutput] getInst]
+}
+
+proc delay_chain {pins location} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+        -location $location -buffer_name clock_balance_chain -net_name clock_balance_chain
+}
+
+# The balance cells below a net whose trees all lag, highest first: each
+# list holds the input pins of such cells on one net. Returns the trees
+# below the net and those lists.
+proc lagging_cells {net lagging} {
+    set trees {}
+    set found {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match clock_balance_* [$inst getName]]} {
+            lappend trees [$inst getName]
+            continue
+        }
+        lassign [lagging_cells [[$inst findITerm X] getNet] $lagging] below lists
+        lappend trees {*}$below
+        if {[llength [lmap tree $below {if {$tree in $lagging} continue; set tree}]]} {
+            lappend found {*}$lists
+        } else {
+            lappend cells "[$inst getName]/A"
+        }
+    }
+    if {[llength $cells]} {
+        lappend found $cells
+    }
+    return [list $trees $found]
+}
+
+# One round of delay for the lagging trees: a shared buffer in front of the
+# highest balance cells that only lagging trees are below, one for each net
+# of such cells, and a first buffer for a lagging tree that has none
+proc delay_lagging {root lagging firsts location} {
+    set block [ord::get_db_block]
+    lassign [lagging_cells $root $lagging] trees lists
+    foreach pins $lists {
+        delay_chain [get_pins $pins] $location
+    }
+    set count [llength $lists]
+    foreach top $lagging {
+        if {![dict exists $firsts $top]} {
+            dict set firsts $top [[delay_tree [$block findInst $top] $location] getName]
+            incr count
+        }
+    }
+    return [list $firsts $count]
 }
 
 # Deepest roots first, so that a parent's trees are compared once their own
@@ -197,14 +268,13 @@ foreach name $roots {
 
     set step 0.1e-9
     set added 0
+    set firsts {}
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     for {set round 1} {$round <= 24} {incr round} {
         set lagging [dict filter $means script {top mean} {expr {$latest - $mean > 0.6 * $step}}]
         if {![dict size $lagging]} break
-        dict for {top mean} $lagging {
-            delay_tree [$block findInst $top] $location
-            incr added
-        }
+        lassign [delay_lagging $root [dict keys $lagging] $firsts $location] firsts count
+        incr added $count
         estimate_parasitics -placement
         set after [tree_means $tops]
         set steps [lsort -real [lmap top [dict keys $lagging] {expr {[dict get $after $top] - [dict get $means $top]}}]]
@@ -223,25 +293,26 @@ proc microns_of {point} {
 # Common delay below a root gate
 # A root gate's enable comes from registers on its own gated tree, so it
 # has the period less that tree's latency behind the gate. The balance put
-# the same buffers in front of every tree below the filter's gate, and in
-# the build of 30e3fd2 its enable check missed by 0.377 ns at sign-off with
-# seven such buffers between the gate and its registers. The buffers that
-# every tree below a root gate has in common are moved in front of the gate,
-# all but the last of each tree, which drives the wire to the tree in place
+# the same delay in front of every tree below the filter's gate, and in the
+# build of 30e3fd2 its enable check missed by 0.377 ns at sign-off with
+# seven such buffers between the gate and its registers. The balance chain
+# that every tree below a root gate shares is moved in front of the gate;
+# the trees' first buffers stay, and drive the wires to the trees in place
 # of the gate's weak cell.
-proc balance_chain {iterm} {
+proc shared_chain {net} {
     set chain {}
-    set inst [$iterm getInst]
-    while {[string match clock_balance_buffer* [$inst getName]]} {
-        lappend chain $inst
+    while {1} {
         set loads {}
-        foreach load [[[$inst findITerm X] getNet] getITerms] {
-            if {[$load isInputSignal]} {
-                lappend loads $load
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
             }
         }
         if {[llength $loads] != 1} break
         set inst [[lindex $loads 0] getInst]
+        if {![string match clock_balance_chain* [$inst getName]]} break
+        lappend chain [$inst getName]
+        set net [[$inst findITerm X] getNet]
     }
     return $chain
 }
@@ -250,26 +321,14 @@ foreach name $roots {
     set root [$block findNet $name]
     set gate [[$root getFirstOutput] getInst]
     if {[$gate findITerm GCLK] eq "NULL"} continue
-    set chains {}
-    foreach iterm [$root getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend chains [balance_chain $iterm]
-        }
-    }
-    set common [expr {[tcl::mathfunc::min {*}[lmap chain $chains {llength $chain}]] - 1}]
-    if {$common <= 0} continue
-    set moved {}
-    foreach chain $chains {
-        foreach buffer [lrange $chain 0 [expr {$common - 1}]] {
-            lappend moved [$buffer getName]
-        }
-    }
-    foreach buffer $moved { remove_buffers $buffer }
+    set chain [shared_chain $root]
+    if {![llength $chain]} continue
+    foreach buffer $chain { remove_buffers $buffer }
     set location [microns_of [$gate getLocation]]
-    for {set buffer 0} {$buffer < $common} {incr buffer} {
-        delay_tree $gate $location
+    foreach buffer $chain {
+        delay_chain [get_pins [$gate getName]/CLK] $location
     }
-    puts "clock balance: $common buffers below [$gate getName] moved in front of it"
+    puts "clock balance: [llength $chain] buffers below [$gate getName] moved in front of it"
 }
 
 # Fanout limit on every clock net

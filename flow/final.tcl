@@ -5,6 +5,10 @@ set stem $::env(FINAL_STEM)
 
 # Supplies of every added cell
 global_connect
+
+# Net names apart from cell names before the first extraction
+source $::env(FLOW_DIR)/net_names.tcl
+puts "final: [part_net_names [ord::get_db_block]] nets renamed"
 write_db $stem.odb
 write_def $stem.def
 
