@@ -200,7 +200,10 @@ longer matches, and the turn gets no update.
 The turn's update runs after the window that ends it. It is skipped, with
 the integrator and the correction held, when any window since the last
 window of bunch 0 was invalid, and it is skipped with ``STATUS`` bit 1 set when L + R <
-``RADIAL_MIN`` or L + R = 0. Otherwise bit 1 is cleared and::
+``RADIAL_MIN`` or L + R = 0. A turn whose update cycle (c0 + w + N + 9)
+comes 1 to 16 cycles after that of a turn whose division started is
+skipped, and ``STATUS`` bit 1 keeps its value. Otherwise bit 1 is cleared
+and::
 
     e     = sign(L - R) * min(floor(|L - R| * 2^15 / (L + R)), 32767)
     integ = sat_32(integ + Ki * e)

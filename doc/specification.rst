@@ -417,8 +417,9 @@ for an invalid window, and no sample or update is made from a window that
 lost phasors. With the LO above 30 MHz, where every window is shorter than
 4 samples, this happens every few windows, so the detector writes no
 history and the radial loop makes no update.
-The wait adds at most 3 cycles to the loop delay of a window, which gives
-74 cycles at N = 10, inside the bound.
+The wait adds at most 3 cycles to the loop delay of a window with W changes
+at least 12 cycles apart, and at most 4 otherwise, which gives 75 cycles at
+N = 10, inside the bound.
 
 Throughput alone does not give the loop bound, because a bunch that waits
 for the filter adds its wait to its loop delay. The closing turns are

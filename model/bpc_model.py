@@ -83,6 +83,8 @@ PHASE_CORR_DELAY = 4
 RADIAL_UPDATE_DELAY_BASE = 9
 # Radial update start to the cycle in which STATUS bit 1 holds its result
 RADIAL_STATUS_DELAY = 3
+# Cycles after its start in which the divider of the radial update is busy
+DIVIDER_CYCLES = 16
 # Last sample of the window of bunch h-1 to the new c_r and e (+ N)
 RADIAL_DELAY_BASE = 34
 # Enable rise to the cycle in which the cleared registers read 0
@@ -384,7 +386,8 @@ class Result:
       decimation_log     (cycle, window index, bunch, turn, error, closing, sample, written)
       radial_log         (cycle, turn, L, R, kind, e, c_r), cycle of the result; kind is
                          "update", "low" or "invalid", or "disabled", "skipped" (first
-                         turn after the enable rise) or "dropped" when nothing is stored
+                         turn after the enable rise), "busy" (divider busy with an earlier
+                         turn) or "dropped" when nothing is stored
       status_log         (cycle, STATUS bits 2:0)
       overruns, commits, refused_writes, ramp_running
     """
@@ -863,14 +866,25 @@ class Core:
             self.radial_log.append(log + ("skipped",) + held)
             return
 
+        # A turn whose update starts 1 to DIVIDER_CYCLES cycles after that of a
+        # turn whose division started is skipped, and STATUS bit 1 keeps its
+        # value. An enable rise clears the divider.
+        if not invalid and self._divider_start is not None and 0 < cycle - self._divider_start <= DIVIDER_CYCLES:
+            if not (rise > 0 and self._radial_rises[rise - 1] > self._divider_start):
+                self.radial_log.append(log + ("busy",) + held)
+                return
+
         # STATUS bit 1 follows the low-sum check: RADIAL_MIN is read two cycles
-        # after the update starts and the bit changes in the cycle after that
+        # after the update starts and the bit changes in the cycle after that.
+        # The division starts unless the sum is low.
         check = cycle + RADIAL_STATUS_DELAY
         if not invalid and check < self.ncycles:
             if self._radial_enabled_prefix[check] - self._radial_enabled_prefix[cycle] == check - cycle:
                 total = left + right
                 low = total < int(self.radial_min[check - 1]) or total == 0
                 self._push(check, _ORDER_PIPE, "radial_status", low)
+                if not low:
+                    self._divider_start = cycle
 
         # An update is dropped if the loop is disabled before its result is stored
         high = min(finish, self.ncycles)
@@ -949,6 +963,7 @@ class Core:
         self._radial_left = 0
         self._radial_right = 0
         self._radial_invalid = False
+        self._divider_start = None
         self._integrator = 0
         self._radial_correction = 0
         self._radial_error = 0

@@ -863,3 +863,55 @@ if __name__ == "__main__":
                 line = traceback.extract_tb(error.__traceback__)[-1].lineno
                 print("FAIL", name, "line %d" % line, repr(error))
     sys.exit(1 if failures else 0)
+
+
+def test_radial_divider_busy():
+    """At h = 1 two WINDOW_PHASE writes end three turns 6 samples apart. The divider works 16 cycles on the
+    first turn's update, so the next two turns are skipped with STATUS bit 1 held, and the turn after them,
+    a revolution later, is updated. With RADIAL_MIN above every sum no division starts and no turn is skipped."""
+    stages = 6
+    ncycles = 6000
+    lo_word = round(1.4e6 / model.CLOCK_HZ * 2**48)
+    ramp = [[0] * 256 for _ in range(6)]
+    ramp[model.TABLE_RAMP_LO][0] = lo_word
+    ramp[model.TABLE_SCHEDULE][0] = (12 << 8) | 1
+    rng = np.random.default_rng(7)
+    angle = 2 * math.pi * lo_word / 2**48 * np.arange(ncycles)
+    adc = [np.round(amplitude * np.cos(angle - shift) + rng.normal(0, 200, ncycles)).astype(np.int64)
+           for amplitude, shift in ((4000, 0.3), (4000, 0.1), (3000, 0.0), (2000, 0.0))]
+    base = [(1, "write", model.REG_HARMONIC, 0),
+            (1, "write", model.REG_BUNCH_ENABLE, 0xFFFF),
+            (2, "event", model.EVENT_RAMP_START, 0x30),
+            (3, "write", model.REG_CONTROL, 5)]
+    phi = model.Core(stages, ramp_tables=ramp).run(*adc, schedule=base, ncycles=ncycles).phi
+    delay = model.lo_delay(stages)
+
+    def run(schedule):
+        return model.Core(stages, ramp_tables=ramp).run(*adc, schedule=schedule, ncycles=ncycles)
+
+    schedule = list(base)
+    starts = []
+    for after in (3000, None):
+        result = run(schedule)
+        start = int(next(f for f in result.windows["first"] if f > (after or starts[-1])))
+        value = (int(phi[start + 5]) + 1) & 0xFFFF
+        schedule.append((start + 6 - delay, "write", model.REG_WINDOW_PHASE, value))
+        starts.append(start)
+    result = run(schedule)
+    windows = result.windows
+    lengths = windows["last"] - windows["first"] + 1
+    short = [int(np.nonzero(windows["first"] == start)[0][0]) for start in starts]
+    assert [int(lengths[k]) for k in short] == [6, 6]
+
+    ends = [int(windows["last"][k]) + model.radial_delay(stages) for k in (short[0] - 1, *short, short[1] + 1)]
+    kinds = {r[0]: r for r in result.radial_log}
+    assert [kinds[end][4] for end in ends] == ["update", "busy", "busy", "update"]
+    assert np.all(result.radial_corr[ends[0]:ends[3]] == kinds[ends[0]][6])
+    updates = [r[0] for r in result.radial_log if r[4] == "update"]
+    assert all(b - a > model.DIVIDER_CYCLES for a, b in zip(updates, updates[1:]))
+    status = [bits for cycle, bits in result.status_log if ends[0] - 40 < cycle <= ends[3]]
+    assert all(not bits & 2 for bits in status)
+
+    low = run(schedule + [(2000, "write", model.REG_RADIAL_MIN, 0x1FFFFFFF)])
+    kinds = {r[0]: r[4] for r in low.radial_log}
+    assert [kinds[end] for end in ends] == ["low"] * 4
