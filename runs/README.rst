@@ -726,6 +726,36 @@ the count of markers from the kit's decks.
      - 0
      - 1.765 mm2 of cells, 55.3%
      - Eighth closure round, Sign-off
+   * - ninth round, eighth build, global route
+     - ee50c3c
+     - ``6_1_grt``, after repair
+     - -0.103
+     - -0.50
+     - -0.485 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Ninth closure round, The eighth build
+   * - ninth round, eighth build, second ECO round
+     - ee50c3c
+     - ``7_1_eco2``, rerouted and extracted
+     - -0.219 (flow)
+     - -2.88
+     - +0.079 (fast)
+     - 0
+     - not run
+     - not recorded
+     - Ninth closure round, The eighth build
+   * - ninth round, eighth build, sign-off
+     - e58ee25 (flow of ee50c3c, RTL of cb6bf23)
+     - ``7_eco``, sign-off
+     - -0.393
+     - -3.06
+     - +0.073 (fast)
+     - 0
+     - 0
+     - 1.754 mm2 of cells, 55.1%
+     - Ninth closure round, Sign-off
 
 An ECO keeps the global route of the routed database that it starts from,
 and the third pass reused the second pass's stages up to ``6_final``, so
